@@ -1,0 +1,94 @@
+=========================
+Lauderet-TF design review
+=========================
+
+The specification was reviewed before design work, and again after it was fixed, by working concrete cases through it by hand.
+Only faults with a failing case are listed.
+Rows R1 to R10 come from the first reading and rows S1 to S4 from the second, and nothing was run for either.
+Every row below was checked against the specification, and each fix is now part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - R1
+     - The partition window was 48 bins (384 bits), but the match rule reads bins 32q - 12 to 32q + 41. A valid template with only E[0][7] set and one hit at bin 34 must match at position 31, and partition 0 never saw bin 34.
+     - high
+     - ``win_hits`` is 512 bits, bins 32q - 16 to 32q + 47. The partition reads indices 4 to 57, and its structure allow-list names the unread outer bins.
+     - testbench run test=merge, with offsets -8 and +7 at positions 0 and 31 of every quadrant and across the wrap
+   * - R2
+     - Fill and frame buffers kept in phi order put about 750 horizontal nets across each seam of the north spine (halo and wrap bins, beat bus, lane-0 broadcast) against about 490 usable tracks.
+     - high
+     - A ``window_buffer`` above each partition is written from the beat bus, with the halo bins held in both neighbouring buffers. The worst cut carries about 300 nets.
+     - top floorplan script (cut counts), top global route
+   * - R3
+     - With frame N's last beat at cycle 127 (E0), frame N + 1's first beats at cycles 128 and 129 rewrote fill rows 0 and 1 before frame N's window loaded at E4. Frame N was matched with superlayers 0 and 1 of frame N + 1.
+     - high
+     - Beats sampled at E1 and E2 after an accepted last beat wait in a two-beat skid and reach the fill slices after the frame slices load.
+     - testbench run test=spacing, with frames exactly 128 cycles apart, one frame's beats bunched late and the next one's bunched early
+   * - R4
+     - A frame whose last beat came d < 128 cycles after the previous one waited for the sequencer, and its latency grew to 142 + (128 - d) cycles, 152 at d = 118 and 262 at d = 8. A third frame could overwrite the waiting one.
+     - high
+     - A frame is accepted only when its last beat comes at least 128 cycles after the previous accepted one. Other frames are dropped and counted as early, and no frame waits.
+     - testbench run test=spacing, with spacings of 127, 100 and 8 cycles, and the workload run's latency figure
+   * - R5
+     - Core reset set the active page to 0, writes to the active page were refused, and a page switch took effect only at a frame start. Without hit traffic page 0 could never be written, and frames scanned its power-up contents.
+     - medium
+     - A run enable, cleared by core reset. While it is 0, frames are dropped and counted and both pages can be written. The requested page is latched at each frame acceptance.
+     - testbench run test=pages, with a core reset during a template load, both pages written and read back, then the run enabled
+   * - R6
+     - With page 1 requested, a write to page 1 word 0 taken at E1 reached port 0 at E2, the edge at which port 1 reads word 0x80 for the new frame.
+     - medium
+     - While the run enable is 1, writes to the latched page and to the requested page are refused with PSLVERR.
+     - testbench run test=pages, with a write to the requested page in each cycle around a frame start
+   * - R7
+     - ``apb_rst_n`` cleared the request and the held address and data after the core's first synchronizer stage had caught the request. The core then wrote to a cleared address.
+     - medium
+     - The held address, data and direction and the reply fields have no reset. An access whose request reached the core completes in full, and any other is not performed.
+     - testbench run test=apb_reset, with ``apb_rst_n`` asserted in each ``apb_clk`` cycle of a write and of a read
+   * - R8
+     - ``core_rst_n`` cleared the acknowledge and reply data after the bridge's first stage had sampled the acknowledge. The bridge completed a read with PRDATA 0 and no error.
+     - medium
+     - The reply fields are held without reset, and the bridge answers PSLVERR while it sees the core in reset.
+     - testbench run test=core_reset, with ``core_rst_n`` asserted in each ``core_clk`` cycle of a read and of a write
+   * - R9
+     - The macro's Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to a slew of 0.04 ns, and ``sky130_fd_sc_hd__buf_16`` driving one pin gives about 46 ps at the slow corner.
+     - medium
+     - A buffer beside each such pin, an SDC slew limit that the slow corner meets, and the pins listed as macro pins with that reason. ``wmask0`` is tied high and never switches.
+     - sign-off timing, slow-corner slew at the SRAM pins
+   * - R10
+     - ``addr1[7:4]`` and port 0's side pins faced the die edge, and abutting SRAMs in the south row blocked 26 side pins.
+     - medium
+     - 40 um gaps between all SRAMs and 30 um strips at the north and south die edges.
+     - top floorplan script (gaps and strips), top global route with no overflow at SRAM pins
+   * - S1
+     - The chip's tree reaches the receiver and the trigger at 6.5 ns, and the block's tree was aimed at 4 ns. The trigger launches ``cand_tready`` at 6.5 ns and it arrives at 11.5 ns, while the block captures at 3.75 + 9.09 = 12.84 ns. That leaves 1.3 ns where sign-off, timing against the block's own clock, allows 4.1 ns. Candidate outputs launch 2.75 ns before the trigger's capture edge, but hold is checked as if the clocks were aligned.
+     - high
+     - The tree is built for an insertion of 5.9 to 6.5 ns, with the added delay in the trunk. The flat timing script also times the hit and candidate ports against neighbours clocked at 6.5 ns, for setup and hold. This is a rule of the specification (section Clock tree), and neither the tree nor the script is built yet.
+     - flat timing script, sign-off timing (insertion and skew)
+   * - S2
+     - A frame is accepted at E0, the run enable is cleared at E20, and word 80 of the same page is then written. The page rules allowed it because the run enable was 0. The write reached port 0 at E82, the edge at which port 1 reads word 80.
+     - medium
+     - ``scan_busy``, set at E1 and cleared at E130, keeps the latched page refused until the last port-1 read, and STATUS shows it.
+     - testbench run test=pages, with the run enable cleared during a scan and writes to the scanned page until ``scan_busy`` falls
+   * - S3
+     - The asynchronous core reset cleared the port-1 address register at any moment, so its output could change inside the SRAM's setup and hold window. The macro's behaviour is then undefined, and templates that must survive the reset can be corrupted.
+     - medium
+     - ``reset_sync`` asserts and releases the domain reset on a clock edge, and recovery and removal are timed at every register.
+     - testbench run test=core_reset, with templates read back after resets during scans and writes, and sign-off timing (recovery and removal)
+   * - S4
+     - The top's IR-drop budget of 2.0% was drawn up with no current from the partitions.
+     - medium
+     - No change to the budget. The top's sign-off analysis loads each hardened partition with the power of its own sign-off run by default, and the project's summed IR script adds the two levels' drops and checks the sum against 3%.
+     - sign-off IR drop at both levels, summed IR script
+
+Each failing case of S1 to S4 holds when worked through the specification as it then stood.
+S1 also applies to the hit inputs, which lose the same 2.75 ns of setup (2.7 ns left against 5.5 ns in sign-off).
+The hold risk of S1 is reduced but not removed by the new target, because a tree at 5.9 ns still launches the candidates up to 0.6 ns early, and the flat timing script is where that shows.
+
+The readings found the following sound: the cycle budget with frames exactly 128 cycles apart, the template and candidate widths, the SRAM read path (about 3.4 ns left after the falling-edge read, an estimate from the typical view with a 10% derate), the broadcast of up to 2.6 mm (about 2 to 3.6 ns against 5.45 ns at the slow corner), the partition area and edge pins, the clock insertion estimate (3.1 to 3.5 ns), the SRAM power (about 4.2 mW against 4 mW, an estimate) and the cell counts against what sign-off can run.

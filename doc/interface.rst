@@ -1,0 +1,590 @@
+=====================
+Lauderet-TF interface
+=====================
+
+.. sectnum::
+
+Lauderet-TF takes hit frames from the receiver on an AXI4-Stream without backpressure, sends candidates to the global trigger on an AXI4-Stream, and is set up over APB3.
+This document gives what you see at the ports of ``lauderet`` and ``match_partition`` and at the registers.
+The function behind them (framing, match rule, merge, candidate word and cycle budget) is in the Lauderet-TF specification, section Function.
+
+Top ports
+=========
+
+Every port of ``lauderet`` is listed below.
+The delays outside the block are in the Lauderet-TF specification, section Clocks, modes and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 10 38
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 110 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``hit_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - a beat is present
+   * - ``hit_tdata``
+     - in
+     - 128
+     - ``core_clk``
+     - west
+     - bit b is phi bin b of the beat's superlayer
+   * - ``hit_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - last beat of a frame
+   * - ``cand_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - a candidate is present
+   * - ``cand_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - the trigger takes the candidate
+   * - ``cand_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - east
+     - candidate word
+   * - ``cand_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - last candidate of a frame
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - south
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 16
+     - ``apb_clk``
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - south
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - south
+     - transfer failed
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable and clock-gate test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - south
+     - selects the reset ports over the synchronizers
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - south
+     - chain inputs, chain 8 on ``apb_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - south
+     - chain outputs, tied low in the RTL and stitched in the layout
+
+Hit stream
+==========
+
+Every ``core_clk`` cycle with ``hit_tvalid`` high is a beat, and the block takes it.
+There is no ``hit_tready``.
+``hit_tdata`` and ``hit_tlast`` are ignored while ``hit_tvalid`` is low.
+Beat k of a frame carries superlayer k.
+
+The outcome of a frame depends on its framing, the run enable and the spacing d, which is the number of cycles between the edge that samples its last beat and the edge that sampled the last beat of the previous accepted frame.
+The first row that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - frame
+     - outcome
+     - counter
+   * - beats up to and including the first ``hit_tlast`` after ``core_rst_n`` is released, or after beat 7 came without ``hit_tlast``
+     - ignored
+     - none
+   * - ``hit_tlast`` on beats 0 to 6 (the next beat is beat 0)
+     - dropped
+     - FRAMES_MALFORMED
+   * - beat 7 without ``hit_tlast`` (the input then ignores beats as in the first row)
+     - dropped
+     - FRAMES_MALFORMED
+   * - well formed, run enable 0
+     - dropped
+     - FRAMES_DISABLED
+   * - well formed, run enable 1, d < 128
+     - dropped
+     - FRAMES_EARLY
+   * - well formed, run enable 1, d >= 128 or no frame accepted since the core reset
+     - accepted
+     - FRAMES_ACCEPTED
+
+A dropped frame never changes the spacing, so it never delays an accepted frame.
+Beats that arrive while ``core_rst_n`` is asserted are ignored.
+
+Beats may come in the two cycles after an accepted last beat (edges E1 and E2).
+They are held in the skid register and written to the hit buffer after the accepted frame's window is loaded, so they count for the next frame exactly as if they had not been held.
+The accepted frame is matched on its own eight beats.
+
+Candidate stream
+================
+
+The candidate stream follows AXI4-Stream.
+A candidate is transferred at a ``core_clk`` edge at which ``cand_tvalid`` and ``cand_tready`` are both high.
+Once ``cand_tvalid`` is high it stays high, with ``cand_tdata`` and ``cand_tlast`` stable, until the candidate is transferred, unless ``core_rst_n`` is asserted.
+While ``cand_tvalid`` is low, ``cand_tdata`` and ``cand_tlast`` are zero.
+The candidate word is given in the Lauderet-TF specification, section Candidate word.
+
+Frames leave in the order in which they were accepted.
+A frame's candidates leave in run order, with ``cand_tlast`` on its last candidate, and a frame with no run sends nothing.
+With ``cand_tready`` held high and the FIFO empty, the first candidate of a frame is shown after edge E141 of the cycle budget (Lauderet-TF specification, section Throughput and latency), and the frame's later candidates follow on consecutive cycles.
+``cand_tvalid`` can be low between candidates in other cases, and you should not rely on back-to-back transfers.
+
+The FIFO holds 16 candidates, counting the output register.
+At edge E137 a frame with r runs is admitted when the candidates held before that edge, including one that leaves at that edge, plus the lesser of r and 8 come to at most 16.
+Otherwise every candidate of the frame is dropped and FRAMES_FIFO_DROPPED counts the frame.
+Its frame number is still used, so the trigger sees a gap in the frame numbers.
+``cand_tready`` can stay low for any time, and the hit stream is not affected.
+
+APB
+===
+
+Transfers and wait states
+-------------------------
+
+The APB3 slave serves one transfer at a time.
+The bridge takes a transfer when it is idle and sees ``apb_psel`` high, in the setup or the access phase.
+It holds ``apb_pready`` low until the transfer is complete and then drives it high for one cycle, together with ``apb_pslverr`` and, for a read without error, ``apb_prdata``.
+``apb_prdata`` is zero in every other cycle, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
+
+The number of wait states depends on the phase between the clocks and on whether a synchronizer loses a sample to metastability.
+In simulation, where no sample is lost, a transfer that finds the handshake idle takes exactly the lower figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - transfer
+     - wait states
+     - added while the previous handshake closes
+   * - register, or an error found by the core
+     - 4 to 6
+     - 1 to 3
+   * - template memory
+     - 6 to 8
+     - 1 to 3
+   * - while the bridge sees the core in reset
+     - 0
+     - 0
+
+A transfer whose setup phase comes in the cycle after the end of a transfer served by the core finds that handshake still closing, and waits the cycles of the last column before the bridge takes it.
+No transfer takes more than 11 wait states while the core is alive and neither reset is asserted.
+
+Errors
+------
+
+A transfer ends with PSLVERR in the following cases.
+It then has no effect, except for a template write cut short by a core reset (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - case
+     - found by
+   * - address not mapped, including 0x0040 to 0x007C
+     - core
+   * - template window with SRAM index 9 to 15, or 4 to 7 when ``LANES`` = 1
+     - core
+   * - write to a read-only register
+     - core
+   * - template write refused by the page rules (section Template memory)
+     - core
+   * - the bridge sees the core in reset, or not yet alive after a core reset
+     - bridge, at once
+   * - ``core_rst_n`` asserted during the transfer (section Resets)
+     - bridge
+
+Registers
+=========
+
+Registers are 32 bits wide at byte addresses, and ``paddr[1:0]`` is ignored.
+Unused bits read as zero, and writes to them are ignored.
+Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 14 42
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - IDENT
+     - RO
+     - 0x4C54_0102
+     - [31:4] 0x4C54010, [3:0] ``LANES`` (0x4C54_0101 when ``LANES`` = 1)
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0x0000_0000
+     - [0] run enable, [1] requested page
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] latched page, [1] ``scan_busy``, [2] run enable, [11:8] frame number
+   * - 0x0010
+     - FRAMES_ACCEPTED
+     - RO
+     - 0
+     - frames accepted
+   * - 0x0014
+     - FRAMES_MALFORMED
+     - RO
+     - 0
+     - frames with ``hit_tlast`` on the wrong beat
+   * - 0x0018
+     - FRAMES_EARLY
+     - RO
+     - 0
+     - well-formed frames less than 128 cycles after the previous accepted frame, with run enable 1
+   * - 0x001C
+     - FRAMES_DISABLED
+     - RO
+     - 0
+     - well-formed frames with run enable 0
+   * - 0x0020
+     - RUNS_DROPPED
+     - RO
+     - 0
+     - runs beyond the eighth, added once per frame
+   * - 0x0024
+     - FRAMES_FIFO_DROPPED
+     - RO
+     - 0
+     - frames not admitted to the candidate FIFO
+   * - 0x000C, 0x0028 to 0x003C
+     - none
+     - none
+     -
+     - PSLVERR
+   * - 0x0040 to 0x007C
+     - reserved
+     - none
+     -
+     - PSLVERR, kept free for the dead-sector mask
+   * - 0x4000 to 0x7FFF
+     - TEMPLATE
+     - RW
+     - kept
+     - template memory (section Template memory)
+   * - any other
+     - none
+     - none
+     -
+     - PSLVERR
+
+STATUS bit 2 reads the run enable of CONTROL.
+STATUS bits 11:8 equal FRAMES_ACCEPTED bits 3:0, which is the frame number that the next accepted frame will carry.
+The latched page keeps its value while the run enable is 0.
+RUNS_DROPPED counts the runs of every frame that reaches the merge, whether or not the frame is admitted to the FIFO.
+
+Template memory
+===============
+
+The TEMPLATE window addresses each SRAM word directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``paddr`` bits
+     - meaning
+   * - 15:14
+     - 01
+   * - 13:10
+     - SRAM index, 0 to 8
+   * - 9
+     - page
+   * - 8:2
+     - word a within the page
+   * - 1:0
+     - ignored
+
+For example, the lane-1 return mask of superlayers 4 to 7 in page 1, word 5, is SRAM 7 word 0x85, at 0x5E14.
+The meta word of page 0, word 0, is at 0x6000.
+The layout of each word is in the Lauderet-TF specification, section Template memory.
+Reads return the 32 stored bits, the unused meta bits included.
+The contents are undefined after power-up and kept through both resets.
+
+Reads are always allowed.
+Writes follow the page rules of the Lauderet-TF specification, section Pages and write protection, and a refused write ends with PSLVERR.
+
+Resets
+======
+
+What each reset clears, and its minimum length, are given in the Lauderet-TF specification, section Resets.
+At the ports you see the following.
+
+* ``cand_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls, and held candidates are lost.
+* After ``core_rst_n`` the run enable is 0, so frames are dropped and counted as disabled until software sets it, and every counter and the frame number start again from 0.
+* ``apb_pready`` and ``apb_pslverr`` are low from the second ``apb_clk`` edge after ``apb_rst_n`` falls until the bridge leaves reset at the 4th or 5th edge after ``apb_rst_n`` rises.
+* ``apb_rst_n`` has no effect on the hit and candidate streams, the registers or the counters.
+
+An APB transfer passes through five phases, and each reset ends it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - phase of the transfer
+     - ``core_rst_n`` asserted
+     - ``apb_rst_n`` asserted
+   * - not yet taken by the bridge
+     - PSLVERR at once, not performed
+     - not performed, no response
+   * - request raised, access not yet started by the core
+     - PSLVERR, not performed
+     - performed in full if the core caught the request, else not performed, no response
+   * - access in progress in the core
+     - PSLVERR, with a template write either complete or absent (the word holds the old or the new value) and a register write undone by the reset
+     - performed in full with its own address and data, no response
+   * - ``ack`` raised, transfer not yet complete
+     - true result, or PSLVERR if the bridge sees the reset before the acknowledge, the access having been performed
+     - performed in full, no response
+   * - complete, handshake closing
+     - no effect on the transfer
+     - no effect on the transfer
+
+"True result" means the completion that the transfer would have had without the reset.
+If the APB master holds a transfer across ``apb_rst_n`` instead of being reset with it, the bridge takes that transfer again once it leaves reset.
+No access has a side effect beyond its own write, so a transfer performed twice leaves the same state.
+
+After ``apb_rst_n`` rises, a transfer waits until the bridge leaves reset and then completes with the wait states of section APB.
+
+After ``core_rst_n`` rises, the bridge answers PSLVERR until it sees the core alive.
+The core sets ``core_alive`` at most 5 ``core_clk`` cycles (45.5 ns) after the release, before the 4th rising edge of ``apb_clk``.
+The bridge's synchronizer shows it by the 6th edge, with one lost sample counted.
+Every transfer whose setup phase is sampled at the 7th rising edge of ``apb_clk`` after ``core_rst_n`` rises, or later, is served normally.
+An earlier transfer can end with PSLVERR, and is then not performed.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - APB template write and a port-1 read of the same word
+     - never meet, because the page rules refuse every write to a page that port 1 can read
+   * - APB template read and a port-1 read of the same word
+     - both return the stored word
+   * - CONTROL write changing the requested page, and a frame's last beat
+     - the page is latched at acceptance, so a frame whose last beat is sampled after the write completes on APB uses the new page, one whose last beat comes before the transfer starts uses the old page, and one in between uses either, never a mix
+   * - CONTROL write changing the run enable, and a frame's last beat
+     - as for the page, with the frame accepted or counted as disabled
+   * - clearing the run enable during a scan
+     - the scan completes and its candidates are sent, and the scanned page stays refused, with ``scan_busy`` shown in STATUS, until the last port-1 read (edge E129), after which both pages can be written
+   * - template write to the requested page while it differs from the latched page, with run enable 1
+     - PSLVERR
+   * - template write to the page that is neither latched nor requested, with run enable 1
+     - performed
+   * - a frame whose candidates do not fit in the FIFO
+     - the whole frame is dropped and counted in FRAMES_FIFO_DROPPED
+   * - an early frame after an accepted frame
+     - the early frame is dropped and counted in FRAMES_EARLY, and the accepted frame goes on unchanged
+   * - beats in the two cycles after an accepted last beat
+     - held in the skid and written after the accepted frame's window loads, so both frames see their own beats
+   * - a counter increment and an APB read of that counter
+     - the read returns the value before or after the increment, the order is free
+   * - two APB transfers
+     - served one after the other, since the bridge takes the next only after the previous handshake has closed
+   * - a reset and an APB transfer
+     - see section Resets
+
+Partition ports
+===============
+
+``match_partition`` is identical in all four places.
+Its inputs come from registers at the top, and every input but clock, reset, scan and ``win_hits`` is registered inside it.
+Every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 12 9 52
+
+   * - port
+     - dir
+     - width
+     - edge
+     - contents
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - core reset, synchronized by the top
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - south
+     - chains, ``scan_out`` tied low in the RTL
+   * - ``win_hits``
+     - in
+     - 512
+     - north
+     - ``win_hits[64*s + i]`` = H[s][(32q - 16 + i) mod 128], i = 0 to 63
+   * - ``tpl_valid``, ``tpl_first``, ``tpl_last``
+     - in
+     - 1 each
+     - north
+     - template present, first and last template of a frame
+   * - ``tpl_address``
+     - in
+     - 7
+     - north
+     - word a within the page
+   * - ``tpl_entry_mask``
+     - in
+     - 64 x ``LANES``
+     - lane 0 north, lane 1 south
+     - bit 64 lane + 8s + b = E[s][b]
+   * - ``tpl_return_mask``
+     - in
+     - 64 x ``LANES``
+     - lane 0 north, lane 1 south
+     - bit 64 lane + 8s + b = R[s][b]
+   * - ``tpl_offset``
+     - in
+     - 4 x ``LANES``
+     - north
+     - two's complement offset, bits 4 lane + 3 to 4 lane
+   * - ``tpl_class``
+     - in
+     - 8 x ``LANES``
+     - north
+     - class
+   * - ``tpl_enable``
+     - in
+     - ``LANES``
+     - north
+     - the template's valid bit
+   * - ``res_done``
+     - out
+     - 1
+     - south
+     - high for one cycle when the frame's result is final
+   * - ``res_match``
+     - out
+     - 32
+     - south
+     - bit p set when position 32q + p matched
+   * - ``res_template``
+     - out
+     - 256
+     - south
+     - bits 8p + 7 to 8p, template number 2a + lane of the first match, 0 when none
+   * - ``res_class``
+     - out
+     - 256
+     - south
+     - bits 8p + 7 to 8p, class of that template, 0 when none
+
+A template whose tokens are registered at the partition's port at edge X is folded into the accumulators at edge X + 3.
+A cycle with ``tpl_valid`` low folds nothing.
+The template with ``tpl_first`` restarts every position, and the one with ``tpl_last`` makes ``res_done`` high in the cycle after its fold.
+The ``res_*`` outputs hold the frame's result in that cycle and keep it until the next frame's first template is folded.
+``win_hits`` must stay stable from the edge after the first template's port register to the edge after the last one's.
+At the top these edges are E4 (port register of word 0), E7 (fold of word 0), E134 (fold of word 127) and E135 (capture by the merge), and the frame slice loads at E4 and not again before E132.
+``core_rst_n`` clears the tokens, ``res_done`` and ``res_match``, and the other outputs keep their values.
+
+Scan
+====
+
+In mode ``func``, ``scan_en`` and ``scan_mode`` are held at 0.
+In mode ``shift``, both are 1 and both clocks run at 25 MHz.
+The top's 9 chains and the way they pass through the partitions are given in the Lauderet-TF specification, section Scan and clock gating.
+The order of the flops within each chain is set by the layout and handed over with the pin order.
