@@ -224,7 +224,8 @@ Transfers and wait states
 The APB3 slave serves one transfer at a time.
 The bridge takes a transfer when it is idle and sees ``apb_psel`` high, in the setup or the access phase.
 It holds ``apb_pready`` low until the transfer is complete and then drives it high for one cycle, together with ``apb_pslverr`` and, for a read without error, ``apb_prdata``.
-``apb_prdata`` is zero in every other cycle, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
+``apb_prdata`` is valid only in that cycle and holds the last read's data in the others, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
+A template write returns zero data.
 
 The number of wait states depends on the phase between the clocks and on whether a synchronizer loses a sample to metastability.
 In simulation, where no sample is lost, a transfer that finds the handshake idle takes exactly the lower figure.
@@ -243,7 +244,7 @@ In simulation, where no sample is lost, a transfer that finds the handshake idle
      - 6 to 8
      - 1 to 3
    * - while the bridge sees the core in reset
-     - 0
+     - 1
      - 0
 
 A transfer whose setup phase comes in the cycle after the end of a transfer served by the core finds that handshake still closing, and waits the cycles of the last column before the bridge takes it.

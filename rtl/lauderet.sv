@@ -158,7 +158,6 @@ module lauderet
     .requested_page     (requested_page),
     .latched_page       (latched_page),
     .scan_busy          (scan_busy),
-    .frame_number       (frame_number),
     .frame_accept       (frame_accept),
     .frame_malformed    (frame_malformed),
     .frame_early        (frame_early),

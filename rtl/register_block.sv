@@ -17,7 +17,6 @@ module register_block
   output logic        requested_page,
   input  logic        latched_page,
   input  logic        scan_busy,
-  input  logic [3:0]  frame_number,
   input  logic        frame_accept,
   input  logic        frame_malformed,
   input  logic        frame_early,
@@ -105,7 +104,7 @@ module register_block
     case (register_word)
       IDENT: register_value = IDENT_VALUE;
       CONTROL: register_value = {30'd0, requested_page, run_enable};
-      STATUS: register_value = {20'd0, frame_number, 5'd0, run_enable, scan_busy, latched_page};
+      STATUS: register_value = {20'd0, frames_accepted[3:0], 5'd0, run_enable, scan_busy, latched_page};
       FRAMES_ACCEPTED: register_value = {16'd0, frames_accepted};
       FRAMES_MALFORMED: register_value = {16'd0, frames_malformed};
       FRAMES_EARLY: register_value = {16'd0, frames_early};
