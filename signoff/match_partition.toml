@@ -3,8 +3,8 @@ include = "signoff/match_partition.limits.toml"
 design = "designs/match_partition.json"
 
 [files]
-synth = "build/match_partition/synth/match_partition.v"
-def = "build/match_partition/final/match_partition.def"
+synth = "build/synth/match_partition/match_partition.v"
+def = "build/match_partition/placed.def"
 gds = "build/match_partition/final/match_partition.gds"
 
 # Modes
@@ -19,7 +19,7 @@ sdc = ["constraints/match_partition/shift.sdc"]
 # Port budgets from the specification, section Partition interface
 [[timing.port]]
 name = "tpl_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 60]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 5
@@ -27,7 +27,7 @@ against = "mean"
 
 [[timing.port]]
 name = "win_hits*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 45]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 5
@@ -35,7 +35,7 @@ against = "mean"
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_pct = [0, 60]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 5
@@ -43,7 +43,7 @@ against = "mean"
 
 [[timing.port]]
 name = "core_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 50]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 5
@@ -51,12 +51,17 @@ against = "mean"
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 5
 against = "mean"
+
+# Clock port
+[[timing.port]]
+name = "core_clk"
+driver = "sky130_fd_sc_hd__buf_2"
 
 # Scan is stitched in the layout
 [[inserted]]

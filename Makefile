@@ -1,0 +1,233 @@
+# Lauderet-TF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+# Level and thread counts
+# Thread counts are pinned, so that a stage given the same inputs gives the same layout.
+LEVEL ?= match_partition
+NUM_CORES ?= 4
+SYNTH_THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+include $(wildcard tools/*.mk)
+-include tb/bench.mk
+
+# Folders of one level
+BUILD := build
+SYNTH_DIR = $(BUILD)/synth/$(LEVEL)
+LEVEL_DIR = $(BUILD)/$(LEVEL)
+KEYS = $(LEVEL_DIR)/keys
+ORFS_WORK = $(CURDIR)/$(LEVEL_DIR)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/$(LEVEL)/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/sky130hd/$(LEVEL)/base
+NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+PLACED_ODB = $(ORFS_RESULTS)/3_place.odb
+PLACED_DEF = $(LEVEL_DIR)/placed.def
+STAGE_TIMES = $(LEVEL_DIR)/stage_times.txt
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Inputs of each stage
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/$(LEVEL)/func.sdc
+CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+REPORT_SCRIPTS = $(addprefix flow/common/,abstract.tcl picture.tcl route_probe.tcl sram_views.tcl)
+FLOW_FILES = $(filter-out $(REPORT_SCRIPTS),$(sort $(wildcard flow/$(LEVEL)/* flow/common/*)))
+
+# Level specifics
+# The top reads the partition as a black box with its timing view, and the SRAMs through run-time views.
+VIEWS_DIR = $(BUILD)/views
+SRAM_LIB = $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PARTITION_LIB = $(BUILD)/match_partition/abstract/match_partition_slow.lib
+ifeq ($(LEVEL),lauderet)
+SYNTH_BLACKBOXES := match_partition
+SYNTH_MACRO_LIBS := $(CURDIR)/$(SRAM_LIB) $(CURDIR)/$(PARTITION_LIB)
+LEVEL_SYNTH_INPUTS := $(SRAM_LIB) $(PARTITION_LIB)
+LEVEL_PREREQUISITES := $(VIEWS_DIR)/views.done partition-view
+else
+SYNTH_BLACKBOXES :=
+SYNTH_MACRO_LIBS :=
+endif
+export SYNTH_BLACKBOXES SYNTH_MACRO_LIBS
+
+# Stage keys
+# A key holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage reruns when
+# the content of an input changes and never for a date alone. Each key also holds the key of the stage before.
+update_key = mkdir -p $(dir $(1)) && { sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $(1).new \
+  && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key: $(1) changed"; fi
+
+# Time a stage into the level's record
+timed = /usr/bin/time -f "$(1) %e s" -a -o $(STAGE_TIMES)
+
+# Run the stock flow on this level's settings
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+.PHONY: synth synth-partition synth-top
+synth: $(NETLIST)
+
+synth-partition:
+	$(MAKE) synth LEVEL=match_partition
+
+synth-top:
+	$(MAKE) synth LEVEL=lauderet
+
+$(SYNTH_DIR)/synth.key: $(LEVEL_PREREQUISITES) FORCE
+	@$(call update_key,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(LEVEL_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.key
+	@echo "synth: $(LEVEL)"
+	@mkdir -p $(SYNTH_DIR) $(LEVEL_DIR)
+	@$(call timed,synth) $(call synthesize,$(LEVEL),rtl,rtl/lauderet_pkg.sv,$(FUNC_SDC),$(SYNTH_DIR))
+	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
+
+# Run-time views of the SRAM
+$(VIEWS_DIR)/views.key: FORCE
+	@$(call update_key,$@,flow/common/sram_views.tcl,$(PDK_ROOT))
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.key
+	@tclsh flow/common/sram_views.tcl $(VIEWS_DIR)
+	@touch $@
+
+# Timing view of the partition for the top
+.PHONY: partition-view
+partition-view:
+	@$(MAKE) --no-print-directory abstract LEVEL=match_partition
+
+# Cell counts for both sizes
+# LANES = 1 is built from a scratch copy of the package, as rtl/ holds the planned size only. The top then reads
+# the partition without its timing view, whose ports are those of LANES = 2.
+LANES1_DIR = $(BUILD)/synth/lanes1
+.PHONY: cell-counts
+cell-counts: $(NETLIST)
+	@mkdir -p $(LANES1_DIR)/$(LEVEL)
+	@sed -e 's/parameter int LANES = 2;/parameter int LANES = 1;/' rtl/lauderet_pkg.sv > $(LANES1_DIR)/lauderet_pkg.sv
+	@grep -q "LANES = 1;" $(LANES1_DIR)/lauderet_pkg.sv || { echo "cell-counts: LANES not found in the package"; exit 1; }
+	@SYNTH_MACRO_LIBS="$(filter-out %/$(notdir $(PARTITION_LIB)),$(SYNTH_MACRO_LIBS))" \
+	  $(call synthesize,$(LEVEL),rtl,$(LANES1_DIR)/lauderet_pkg.sv,$(FUNC_SDC),$(LANES1_DIR)/$(LEVEL))
+	@for lanes in 2 1; do \
+	  folder=$$([ $$lanes = 2 ] && echo $(SYNTH_DIR) || echo $(LANES1_DIR)/$(LEVEL)); \
+	  grep -h "$(SYNTH_SUMMARY)" $$folder/synth.log | sed "s/^/cell-counts: $(LEVEL) LANES = $$lanes: /"; \
+	done
+
+# Floorplan, power grid and pins
+.PHONY: floorplan place
+floorplan: $(LEVEL_DIR)/floorplan.done
+place: $(LEVEL_DIR)/place.done
+
+$(KEYS)/floorplan.key: $(NETLIST) FORCE
+	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk,$(NUM_CORES))
+
+$(LEVEL_DIR)/floorplan.done: $(KEYS)/floorplan.key
+	@echo "floorplan: $(LEVEL)"
+	@mkdir -p $(ORFS_RESULTS)
+	@rm -f $(ORFS_RESULTS)/[1-6]_*
+	@cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	@cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	@$(call timed,floorplan) $(ORFS) do-1_synth do-floorplan > $(LEVEL_DIR)/floorplan.log 2>&1 \
+	  || { tail -30 $(LEVEL_DIR)/floorplan.log; exit 1; }
+	@grep -h "^floorplan:\|^scan:\|^pins:" $(LEVEL_DIR)/floorplan.log || true
+	@touch $@
+
+# Placement and chain stitching
+$(KEYS)/place.key: $(LEVEL_DIR)/floorplan.done FORCE
+	@$(call update_key,$@,$(KEYS)/floorplan.key $(FLOW_FILES),$(NUM_CORES))
+
+$(LEVEL_DIR)/place.done: $(KEYS)/place.key
+	@echo "place: $(LEVEL)"
+	@rm -f $(ORFS_RESULTS)/3_*
+	@$(call timed,place) $(ORFS) do-place > $(LEVEL_DIR)/place.log 2>&1 || { tail -30 $(LEVEL_DIR)/place.log; exit 1; }
+	@grep -h "^scan:" $(LEVEL_DIR)/place.log || true
+	@LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(CURDIR)/$(PLACED_DEF) $(pnr_script) flow/common/write_def.tcl > $(LEVEL_DIR)/def.log 2>&1
+	@for corner in slow fast; do \
+	  LAYOUT_ODB=$(PLACED_ODB) LAYOUT_SDC=$(FUNC_SDC) CORNER=$$corner CORNER_LIB=$(CELL_LIBS)/$$( \
+	    [ $$corner = slow ] && echo $(notdir $(SLOW_LIB)) || echo $(notdir $(FAST_LIB))) \
+	    $(pnr_script) flow/common/report_timing.tcl > $(LEVEL_DIR)/place_timing_$$corner.txt 2>&1 \
+	    || { tail -20 $(LEVEL_DIR)/place_timing_$$corner.txt; exit 1; }; \
+	  grep -h "^timing:" $(LEVEL_DIR)/place_timing_$$corner.txt; \
+	done
+	@touch $@
+
+# Routing probe of the placed layout
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/$(LEVEL)/config.mk)
+.PHONY: route-probe
+route-probe: $(LEVEL_DIR)/place.done
+	@mkdir -p $(LEVEL_DIR)/route_probe
+	@LAYOUT_ODB=$(PLACED_ODB) CORNER_LIB=$(SLOW_LIB) PROBE_DIR=$(LEVEL_DIR)/route_probe \
+	  SIGNAL_LAYERS=$(call config_value,MIN_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  CLOCK_LAYERS=$(call config_value,MIN_CLK_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  $(call timed,route-probe) $(pnr_script) flow/common/route_probe.tcl > $(LEVEL_DIR)/route_probe/probe.log 2>&1 \
+	  || { tail -20 $(LEVEL_DIR)/route_probe/probe.log; exit 1; }
+	@grep -h "$(ROUTE_SUMMARY)\|^Total wire length =\|^route:" $(LEVEL_DIR)/route_probe/probe.log
+
+# Sign-off of constraints and taps on the placed layout
+.PHONY: early
+early: $(if $(filter lauderet,$(LEVEL)),$(NETLIST),$(LEVEL_DIR)/place.done)
+	signoff run signoff/$(LEVEL).toml --early $(if $(filter lauderet,$(LEVEL)),$(NETLIST),$(PLACED_DEF))
+
+# Layout targets
+.PHONY: check-layout check-layout-bad
+check-layout: $(LEVEL_DIR)/place.done
+	@LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	  $(pnr_script) scripts/check_layout.tcl
+
+# Show the check failing on flow settings that break the targets
+check-layout-bad: $(LEVEL_DIR)/place.done
+	@if LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=tests/cases/check_layout/bad_config.mk \
+	  LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	  $(pnr_script) scripts/check_layout.tcl; then \
+	  echo "check-layout-bad: the check passed a bad input"; exit 1; \
+	else \
+	  echo "check-layout-bad: the check failed on the bad input, as it must"; \
+	fi
+
+# Partition abstract
+.PHONY: abstract
+abstract: $(LEVEL_DIR)/abstract.done
+
+$(KEYS)/abstract.key: $(LEVEL_DIR)/place.done FORCE
+	@$(call update_key,$@,$(KEYS)/place.key flow/common/abstract.tcl,$(NUM_CORES))
+
+$(LEVEL_DIR)/abstract.done: $(KEYS)/abstract.key
+	@echo "abstract: $(LEVEL)"
+	@rm -rf $(LEVEL_DIR)/abstract
+	@mkdir -p $(LEVEL_DIR)/abstract
+	@grep -v "^set_driving_cell" $(ORFS_RESULTS)/3_place.sdc > $(LEVEL_DIR)/abstract/views.sdc
+	@for corner in slow fast; do \
+	  lib=$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)); \
+	  LAYOUT_ODB=$(PLACED_ODB) LAYOUT_SDC=$(LEVEL_DIR)/abstract/views.sdc CORNER=$$corner CORNER_LIB=$$lib \
+	    ABSTRACT_DIR=$(LEVEL_DIR)/abstract $(pnr_script) flow/common/abstract.tcl > $(LEVEL_DIR)/abstract/$$corner.log 2>&1 \
+	    || { tail -20 $(LEVEL_DIR)/abstract/$$corner.log; exit 1; }; \
+	  grep -h "^abstract:" $(LEVEL_DIR)/abstract/$$corner.log; \
+	done
+	@touch $@
+
+# Picture of the placed layout
+LAYOUT_UNITS = $(if $(filter match_partition,$(LEVEL)),u_template_input. u_window_shifter. u_match_array. u_match_accumulator.)
+.PHONY: picture
+picture: $(LEVEL_DIR)/place.done
+	@LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(LEVEL_DIR)/placed.png LAYOUT_UNITS="$(LAYOUT_UNITS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 || { tail $(LEVEL_DIR)/picture.log; exit 1; }
+	@convert $(LEVEL_DIR)/placed.png -resize 480x -colors 16 PNG8:$(LEVEL_DIR)/placed_small.png
+	@echo "picture: $(LEVEL_DIR)/placed.png and placed_small.png"
+
+# Stage times of the last runs
+.PHONY: times
+times:
+	@cat $(STAGE_TIMES)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/match_partition $(BUILD)/lauderet
