@@ -224,11 +224,10 @@ Transfers and wait states
 The APB3 slave serves one transfer at a time.
 The bridge takes a transfer when it is idle and sees ``apb_psel`` high, in the setup or the access phase.
 It holds ``apb_pready`` low until the transfer is complete and then drives it high for one cycle, together with ``apb_pslverr`` and, for a read without error, ``apb_prdata``.
-``apb_prdata`` is valid only in that cycle and holds the last read's data in the others, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
-A template write returns zero data.
+``apb_prdata`` is valid only in the completion cycle of a read and is not specified in other cycles, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
 
 The number of wait states depends on the phase between the clocks and on whether a synchronizer loses a sample to metastability.
-In simulation, where no sample is lost, a transfer that finds the handshake idle takes exactly the lower figure.
+In simulation, where no sample is lost, a transfer that finds the handshake idle takes the lower figure or one more, depending on the phase between the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +237,10 @@ In simulation, where no sample is lost, a transfer that finds the handshake idle
      - wait states
      - added while the previous handshake closes
    * - register, or an error found by the core
-     - 4 to 6
+     - 3 to 6
      - 1 to 3
    * - template memory
-     - 6 to 8
+     - 5 to 8
      - 1 to 3
    * - while the bridge sees the core in reset
      - 1

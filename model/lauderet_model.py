@@ -334,12 +334,13 @@ class Lauderet:
         self.pending.remove(access)
         first, last = access.cycle, access.cycle + access.window
         address = access.address & 0xFFFC
+        template = TEMPLATE_BASE <= address < 2 * TEMPLATE_BASE
         if self._reset_between(first, last):
-            if address >= TEMPLATE_BASE and access.write:
+            if template and access.write:
                 self._template_write(access, loose=True)
                 return
             raise Ambiguous(f"cycle {first}: access to {address:#06x} meets a core reset")
-        if address >= TEMPLATE_BASE:
+        if template:
             if access.write:
                 self._template_write(access)
             else:
@@ -441,9 +442,6 @@ class Lauderet:
         if value is None:
             raise Ambiguous(f"cycle {access.cycle}: read of a word whose contents are unknown")
         access.response, access.data = "okay", value
-
-    def forget(self, sram, word):
-        self.memory.words[sram][word] = None
 
     # Hit stream
 

@@ -1,0 +1,856 @@
+#!/usr/bin/env python3
+# Lauderet-TF testbench vectors
+
+import argparse
+import pathlib
+import random
+import sys
+
+from lauderet_model import (
+    ALL_BINS, BINS, CONTROL, COUNTERS, FRAMES_ACCEPTED, IDENT, META_SRAM, PAGE_WORDS, SRAMS, STATUS,
+    SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet, Template, TemplateMemory, frame_candidates,
+    template_address)
+
+# Record kinds of the stream file
+# A stream line holds cycle [191:160], kind [159:152], argument [151:128] and data [127:0]. A WRITE or READ
+# has the address in argument [15:0] and the response in [18:16]; its data holds the value and the old
+# value or mask in [63:0] and the window in cycles in [79:64]. An expected line holds segment [87:72],
+# the cycle of the frame's last beat [71:40], flags [39:32] and the candidate word [31:0].
+SEGMENT = 0x10
+BEAT = 0x01
+WRITE = 0x02
+READ = 0x03
+RESET = 0x04
+READY = 0x05
+MARK = 0x06
+END = 0x1F
+
+RESPONSES = {"okay": 0, "error": 1, "either": 2, "loose": 3}
+READY_MODES = {"low": 0, "high": 1, "random": 2}
+
+# Segment flags
+TIMED = 1
+QUIET = 2
+
+# Expected candidate flags
+LAST = 1
+FIRST = 2
+LATENCY = 4
+BENCH_NUMBER = 8
+
+STREAM_RECORDS = 8192
+EXPECT_RECORDS = 4096
+SEGMENT_GAP = 1_000_000
+ASAP_STEP = 200
+ACCESS_SPACING = 64
+
+
+class Stream:
+    """The records of one run, with the model that predicts its outcome.
+
+    Scenario code may add events out of order within a segment; they are sorted by cycle
+    before the model sees them.
+    """
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = Lauderet()
+        self.shadow = TemplateMemory()
+        self.records = []
+        self.events = []
+        self.segment = -1
+        self.base = 0
+        self.timed = False
+        self.asap_cycle = 0
+        self.access_cycles = []
+        self.segments = []
+        self.bench_numbered = set()
+
+    # Segments
+
+    def start_segment(self, timed=True, quiet=False, bench_number=False):
+        self.flush()
+        self.segment += 1
+        self.base = self.model.now + SEGMENT_GAP
+        self.timed = timed
+        self.asap_cycle = 0
+        self.access_cycles = []
+        flags = (TIMED if timed else 0) | (QUIET if quiet else 0)
+        self.records.append((0, SEGMENT, (self.segment << 8) | flags, 0))
+        self.segments.append(self.base)
+        if bench_number:
+            self.bench_numbered.add(self.segment)
+
+    def _event(self, cycle, action):
+        self.events.append((cycle, len(self.events), action))
+
+    def flush(self):
+        for cycle, _, action in sorted(self.events, key=lambda event: event[:2]):
+            record = action()
+            if record:
+                self.records.append(record)
+        self.events = []
+        spacing = sorted(self.access_cycles)
+        for previous, cycle in zip(spacing, spacing[1:]):
+            if cycle - previous < ACCESS_SPACING:
+                raise ValueError(f"{self.name}: accesses at {previous} and {cycle} are too close")
+
+    # Stream records
+
+    def beat(self, cycle, data, last=False):
+        assert self.timed
+        absolute = self.base + cycle
+
+        def action():
+            self.model.beat_in(absolute, data, last)
+            return cycle, BEAT, int(last), data
+        self._event(absolute, action)
+
+    def frame(self, last_cycle, data, cycles=None):
+        """One well-formed frame; beats 0 to 6 default to the seven cycles before the last."""
+        cycles = cycles or list(range(last_cycle - 7, last_cycle))
+        assert len(cycles) == 7 and cycles == sorted(cycles) and cycles[-1] < last_cycle
+        assert len(set(cycles)) == 7
+        for row in range(7):
+            self.beat(cycles[row], data[row])
+        self.beat(last_cycle, data[7], True)
+
+    def beats(self, first_cycle, count, last_on=None, step=1):
+        """count beats of random data, with tlast on beat last_on if given."""
+        cycle = first_cycle
+        for index in range(count):
+            self.beat(cycle, self.random.getrandbits(BINS), index == last_on)
+            cycle += step
+        return cycle - step
+
+    def reset(self, cycle):
+        assert self.timed
+        absolute = self.base + cycle
+
+        def action():
+            self.model.core_reset(absolute)
+            return cycle, RESET, 0, 0
+        self._event(absolute, action)
+
+    def ready(self, cycle, mode, probability=1.0):
+        absolute = self.base + cycle
+
+        def action():
+            self.model.set_ready(absolute, mode, probability)
+            return cycle, READY, 0, READY_MODES[mode] | (min(255, int(probability * 256)) << 8)
+        self._event(absolute, action)
+
+    def mark(self, cycle, which):
+        self._event(self.base + cycle, lambda: (cycle, MARK, which, 0))
+
+    # APB accesses
+
+    def _access_cycle(self, cycle):
+        if not self.timed:
+            self.asap_cycle += ASAP_STEP
+            return 0, self.base + self.asap_cycle
+        self.access_cycles.append(cycle)
+        return cycle, self.base + cycle
+
+    def write(self, cycle, address, value, window=None):
+        relative, absolute = self._access_cycle(cycle)
+        if TEMPLATE_BASE <= address < 2 * TEMPLATE_BASE and (address >> 10) & 0xF < SRAMS:
+            self.shadow.words[(address >> 10) & 0xF][(address >> 2) & 0xFF] = value
+
+        def action():
+            if address & 0xFFFC == CONTROL:
+                access = self.model.write_control(absolute, value)
+            else:
+                access = self.model.access(absolute, address, True, value, window)
+            return relative, WRITE, address, access
+        self._event(absolute, action)
+
+    def read(self, cycle, address, window=None):
+        relative, absolute = self._access_cycle(cycle)
+
+        def action():
+            return relative, READ, address, self.model.access(absolute, address, False, 0, window)
+        self._event(absolute, action)
+
+    def control(self, cycle, run, page):
+        self.write(cycle, CONTROL, int(run) | (page << 1))
+
+    def counters(self, cycle):
+        for address in COUNTERS.values():
+            self.read(cycle, address)
+            cycle = None if cycle is None else cycle + ACCESS_SPACING
+        return cycle
+
+    def store(self, page, number, template, cycle=None, read_back=False):
+        """Write one template; in a timed segment the writes start at cycle, one every access spacing."""
+        writes = self.shadow.template_writes(page, number, template)
+        for sram, word, value in writes:
+            self.write(cycle, template_address(sram, word), value)
+            cycle = None if cycle is None else cycle + ACCESS_SPACING
+        if read_back:
+            for sram, word, value in writes:
+                self.read(cycle, template_address(sram, word))
+                cycle = None if cycle is None else cycle + ACCESS_SPACING
+        return cycle
+
+    def load_page(self, page, templates, read_back=False):
+        """Write every meta word of a page and the masks of its valid templates."""
+        assert not self.timed
+        full = [templates.get(number, Template(valid=False)) for number in range(TEMPLATES)]
+        written = []
+        for word in range(PAGE_WORDS):
+            for lane in range(2):
+                template = full[2 * word + lane]
+                if template.valid:
+                    for sram, address, value in self.shadow.template_writes(page, 2 * word + lane, template):
+                        if sram != META_SRAM:
+                            written.append(template_address(sram, address))
+                            self.write(None, written[-1], value)
+            meta = full[2 * word].meta() | (full[2 * word + 1].meta() << 16)
+            written.append(template_address(META_SRAM, (page << 7) | word))
+            self.write(None, written[-1], meta)
+        if read_back:
+            for address in written:
+                self.read(None, address)
+
+    # Output
+
+    def write_files(self, folder, command):
+        self.flush()
+        self.model.finish()
+        lines = [f"// {command}"]
+        segment_timed = False
+        for cycle, kind, arg, data in self.records:
+            if kind == SEGMENT:
+                segment_timed = bool(arg & TIMED)
+            if kind in (WRITE, READ):
+                access = data
+                arg = (arg & 0xFFFF) | (RESPONSES[access.response] << 16) | (int(segment_timed) << 20)
+                if kind == WRITE:
+                    data = access.value | (access.old << 32)
+                else:
+                    data = access.data | (access.mask << 32)
+                data |= (access.window if segment_timed else 0) << 64
+            lines.append(f"{cycle & 0xFFFFFFFF:08x}{kind:02x}{arg & 0xFFFFFF:06x}{data:032x}")
+        lines.append(f"{0:08x}{END:02x}{0:06x}{0:032x}")
+        if len(lines) - 1 > STREAM_RECORDS:
+            raise ValueError(f"{self.name}: {len(lines) - 1} stream records")
+        (folder / f"{self.name}_stream.hex").write_text("\n".join(lines) + "\n")
+
+        expect = [f"// {command}"]
+        for frame in self.model.frames:
+            if not frame.admitted:
+                continue
+            segment = max(index for index, base in enumerate(self.segments) if base <= frame.cycle)
+            relative = frame.cycle - self.segments[segment]
+            for index, word in enumerate(frame.candidates):
+                flags = (LAST if index == len(frame.candidates) - 1 else 0) | (FIRST if index == 0 else 0)
+                if index == 0 and self.model.latency_checked(frame):
+                    flags |= LATENCY
+                if segment in self.bench_numbered:
+                    flags |= BENCH_NUMBER
+                expect.append(f"{segment:04x}{relative:08x}{flags:02x}{word:08x}")
+        expect.append(f"{0xFFFF:04x}{0:08x}{0:02x}{0:08x}")
+        if len(expect) - 1 > EXPECT_RECORDS:
+            raise ValueError(f"{self.name}: {len(expect) - 1} expected candidates")
+        (folder / f"{self.name}_expect.hex").write_text("\n".join(expect) + "\n")
+
+    def summary(self):
+        frames = self.model.frames
+        admitted = [frame for frame in frames if frame.admitted]
+        candidates = sum(len(frame.candidates) for frame in admitted)
+        checked = sum(1 for frame in admitted if frame.candidates and self.model.latency_checked(frame))
+        overflow = sum(1 for frame in frames if frame.runs_dropped)
+        empty = sum(1 for frame in frames if not frame.candidates)
+        return (f"{self.name}: {len(self.records)} records, {len(frames)} frames accepted, "
+                f"{empty} without a run, {overflow} with more than eight, "
+                f"{len(frames) - len(admitted)} dropped at the FIFO, {candidates} candidates, "
+                f"{checked} latencies checked")
+
+
+# Hit and template makers
+
+def bits(*positions):
+    value = 0
+    for position in positions:
+        value |= 1 << (position % BINS)
+    return value
+
+
+def span(first, last):
+    """Bins first to last inclusive, around the ring."""
+    return bits(*[(first + k) % BINS for k in range((last - first) % BINS + 1)])
+
+
+def hits(rng, occupancy):
+    return [sum(1 << b for b in range(BINS) if rng.random() < occupancy) for _ in range(SUPERLAYERS)]
+
+
+def rows(**layers):
+    """Frame data from keyword rows such as h0=bits(1, 2)."""
+    data = [0] * SUPERLAYERS
+    for key, value in layers.items():
+        data[int(key[1:])] = value
+    return data
+
+
+def marker(layer, bit=4, template_class=0, extra=None):
+    """Template that matches at g when H[layer][g + bit - 4] is set."""
+    template = Template(template_class=template_class)
+    template.entry[layer] = 1 << bit
+    for other_layer, other_bit in extra or []:
+        template.entry[other_layer] |= 1 << other_bit
+    return template
+
+
+def busy_frame(rng, occupancy=0.08, layers=(0, 1)):
+    """Random hits with a coincidence in two layers that a two-layer marker finds."""
+    data = hits(rng, occupancy)
+    for _ in range(rng.randrange(1, 3)):
+        position = rng.randrange(BINS)
+        for layer in layers:
+            data[layer] |= bits(position)
+    return data
+
+
+def track_template(rng):
+    """A curling track: an arc of entry bins and a returning arc at the offset."""
+    template = Template(template_class=rng.randrange(256), offset=rng.randrange(-8, 8))
+    entry_layers = rng.randrange(2, 5)
+    first = rng.randrange(0, SUPERLAYERS - entry_layers + 1)
+    slope = rng.choice([-1, 0, 1])
+    window_bit = rng.randrange(2, 6)
+    for s in range(first, first + entry_layers):
+        template.entry[s] |= 1 << max(0, min(7, window_bit))
+        window_bit += slope if rng.random() < 0.6 else 0
+    return_layers = rng.randrange(1, 3)
+    for s in rng.sample(range(SUPERLAYERS), return_layers):
+        template.ret[s] |= 1 << rng.randrange(8)
+    return template
+
+
+def random_templates(rng, numbers):
+    return {number: track_template(rng) for number in numbers}
+
+
+# Scenarios
+
+def workload(stream):
+    rng = stream.random
+    templates = random_templates(rng, range(TEMPLATES))
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True, quiet=True)
+    stream.beat(20, 0, True)
+    last = 300
+    stream.mark(last - 140, 0)
+    for index in range(64):
+        data = hits(rng, rng.uniform(0.08, 0.12))
+        cycles = sorted(rng.sample(range(last - 120, last), 7))
+        stream.frame(last, data, cycles)
+        last += 128
+    last -= 128
+    stream.mark(last, 1)
+    cycle = last + 400
+    cycle = stream.counters(cycle)
+    stream.read(cycle, STATUS)
+
+
+def frames(stream):
+    rng = stream.random
+    templates = random_templates(rng, range(0, 48, 2))
+    templates[1] = marker(0, 4, 0x31, [(1, 4)])
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+
+    # Beats ahead of the first tlast after reset
+    stream.beats(20, 5, step=2)
+    stream.beat(40, rng.getrandbits(BINS), True)
+
+    # Well-formed, tlast early, and a frame right behind it
+    stream.frame(200, busy_frame(rng))
+    stream.beats(300, 4, last_on=3)
+    stream.frame(311, busy_frame(rng))
+
+    # tlast missing, then seeking up to the next tlast
+    stream.beats(500, 10, last_on=None)
+    stream.beat(510, rng.getrandbits(BINS), True)
+    stream.frame(518, busy_frame(rng))
+
+    # tlast on beat 0 and on beat 6
+    stream.beat(700, rng.getrandbits(BINS), True)
+    stream.beats(710, 7, last_on=6)
+    stream.frame(727, busy_frame(rng), [719, 720, 721, 722, 723, 724, 726])
+
+    # Frames with no run, then one whose frame number shows both were counted
+    stream.frame(900, [0] * SUPERLAYERS)
+    stream.frame(1100, [bits(5)] + [0] * 7)
+    stream.frame(1300, busy_frame(rng), [1180, 1190, 1200, 1250, 1251, 1290, 1299])
+
+    # Run enable cleared, a frame dropped as disabled, then set again
+    stream.control(1400, False, 0)
+    stream.frame(1550, busy_frame(rng))
+    stream.control(1600, True, 0)
+    stream.frame(1750, busy_frame(rng))
+
+    # Counters, control and status
+    cycle = stream.counters(2000)
+    stream.read(cycle, CONTROL)
+    stream.read(cycle + 64, STATUS)
+    stream.read(cycle + 128, IDENT)
+
+    # Refused accesses: read-only and unmapped registers, SRAM numbers past the last
+    cycle += 192
+    for write, address in ((True, IDENT), (True, STATUS), (True, FRAMES_ACCEPTED), (False, 0x000C),
+                           (False, 0x0028), (False, 0x0040), (True, 0x007C), (False, 0x1000),
+                           (False, 0x8000), (True, 0xFFFC), (False, template_address(9, 0)),
+                           (True, template_address(15, 0x80))):
+        if write:
+            stream.write(cycle, address, rng.getrandbits(32))
+        else:
+            stream.read(cycle, address)
+        cycle += 64
+    stream.write(cycle, CONTROL | 1, 0xFFFFFFFD)
+    stream.read(cycle + 64, CONTROL | 2)
+
+    # Core reset, then a complete frame that only ends the seeking
+    reset = cycle + 300
+    stream.reset(reset)
+    stream.frame(reset + 100, busy_frame(rng))
+    stream.control(reset + 120, True, 0)
+    stream.frame(reset + 300, busy_frame(rng))
+
+    # Core reset in the middle of a frame's beats
+    stream.frame(reset + 600, busy_frame(rng))
+    stream.beats(reset + 700, 4)
+    stream.reset(reset + 704)
+    stream.beats(reset + 706, 4, last_on=None, step=20)
+    stream.beat(reset + 800, rng.getrandbits(BINS), True)
+    stream.control(reset + 820, True, 0)
+    stream.frame(reset + 1000, busy_frame(rng))
+
+    # Sixteen frames to wrap the frame number, some malformed among them
+    cycle = reset + 1200
+    for index in range(18):
+        if index % 5 == 2:
+            stream.beats(cycle - 60, 3 + index % 4, last_on=2 + index % 4)
+        stream.frame(cycle, busy_frame(rng) if index % 3 else [0] * SUPERLAYERS)
+        cycle += 130 + rng.randrange(40)
+    cycle = stream.counters(cycle + 300)
+    stream.read(cycle, STATUS)
+    stream.read(cycle + 64, CONTROL)
+
+
+def spacing(stream):
+    rng = stream.random
+    templates = random_templates(rng, range(0, 80, 2))
+    templates[3] = marker(0, 4, 0x03, [(1, 4)])
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(50, 0, True)
+
+    # Frames 127, 100 and 8 cycles after an accepted one
+    stream.frame(200, busy_frame(rng))
+    stream.frame(327, busy_frame(rng))
+    stream.frame(500, busy_frame(rng))
+    stream.frame(600, busy_frame(rng))
+    stream.frame(800, busy_frame(rng), list(range(700, 707)))
+    stream.frame(808, busy_frame(rng), list(range(801, 808)))
+    stream.frame(928, busy_frame(rng), list(range(921, 928)))
+
+    # One frame half-way between two accepted frames 128 cycles apart
+    stream.frame(1200, busy_frame(rng))
+    stream.frame(1264, busy_frame(rng))
+    stream.frame(1328, busy_frame(rng))
+
+    # Exactly 128 apart: beats bunched late in one frame and early in the next
+    patterns = [
+        [1, 2, 3, 4, 5, 6, 7],
+        [1, 2, 60, 61, 62, 63, 127],
+        [1, 2, 3, 120, 121, 122, 123],
+        [2, 3, 4, 5, 6, 7, 8],
+        [1, 3, 5, 7, 9, 11, 13],
+        [1, 2, 4, 100, 101, 102, 103],
+        [3, 4, 5, 6, 7, 8, 9],
+        [121, 122, 123, 124, 125, 126, 127],
+        [1, 2, 3, 4, 5, 6, 120],
+    ]
+    last = 1600
+    stream.frame(last, busy_frame(rng), list(range(last - 7, last)))
+    for round_ in range(2):
+        for pattern in patterns:
+            stream.frame(last + 128, busy_frame(rng), [last + offset for offset in pattern])
+            last += 128
+
+    # Saturated spacing after a long gap
+    stream.frame(last + 5000, busy_frame(rng))
+    stream.frame(last + 5128, busy_frame(rng))
+    stream.frame(last + 5255, busy_frame(rng))
+    cycle = stream.counters(last + 5600)
+    stream.read(cycle, STATUS)
+
+
+def pages(stream):
+    rng = stream.random
+    first = random_templates(rng, range(0, 24, 2))
+    first[1] = marker(0, 4, 0x10, [(1, 4)])
+    second = random_templates(rng, range(1, 25, 2))
+    second[0] = marker(1, 4, 0x20, [(0, 4)])
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, first)
+    stream.load_page(1, second)
+    for index in range(13):
+        stream.write(None, template_address(4 + index % 4, 0xF0 + index), rng.getrandbits(32))
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(30, 0, True)
+
+    # Page 0 runs while page 1 changes
+    cycle = 200
+    for index in range(4):
+        stream.frame(cycle, busy_frame(rng))
+        number = 41 + 2 * index
+        stream.store(1, number, track_template(rng), cycle + 10)
+        cycle += 500
+    stream.read(cycle - 150, template_address(0, 0))
+
+    # Switch to page 1, then page 0 is free
+    stream.control(cycle, True, 1)
+    cycle += 200
+    for index in range(3):
+        stream.frame(cycle, busy_frame(rng))
+        stream.write(cycle + 2, template_address(1, 0x80 + index), rng.getrandbits(32))
+        stream.store(0, 100 + 2 * index, track_template(rng), cycle + 70)
+        cycle += 600
+
+    # Writes to the requested page in each cycle around a frame start
+    for offset in range(-16, 17):
+        stream.frame(cycle, busy_frame(rng))
+        sram = (offset + 16) % 9
+        stream.write(cycle + offset, template_address(sram, 0x80 + (offset + 16) // 9), rng.getrandbits(32))
+        cycle += 300
+
+    # Writes to the free page around a frame start
+    for offset in range(-16, 17):
+        stream.frame(cycle, busy_frame(rng))
+        sram = (offset + 16) % 8
+        stream.write(cycle + offset, template_address(sram, 0x7E - (offset + 16) // 8 * 2), rng.getrandbits(32))
+        cycle += 300
+
+    # Pending switch: the page left behind becomes free at the frame start
+    for index, offset in enumerate(range(-12, 13, 2)):
+        stream.control(cycle - 200, True, 0)
+        stream.frame(cycle, busy_frame(rng))
+        stream.write(cycle + offset, template_address(4 + index % 4, 0xF0 + index), rng.getrandbits(32))
+        stream.control(cycle + 130, True, 1)
+        cycle += 500
+        stream.frame(cycle, busy_frame(rng))
+        cycle += 300
+
+    # Run enable cleared during a scan: status shows the scan, writes wait for its end
+    stream.frame(cycle, busy_frame(rng))
+    stream.control(cycle + 1, False, 1)
+    stream.read(cycle + 65, STATUS)
+    stream.write(cycle + 200, template_address(META_SRAM, 0x80 + 60), stream.shadow.words[META_SRAM][0x80 + 60])
+    stream.read(cycle + 264, STATUS)
+    stream.control(cycle + 400, True, 1)
+    cycle += 600
+    stream.frame(cycle, busy_frame(rng))
+    stream.control(cycle + 1, False, 1)
+    stream.write(cycle + 65, template_address(4, 0x81), 0x12345678)
+    stream.write(cycle + 140, template_address(4, 0x82), stream.shadow.words[4][0x82])
+    stream.read(cycle + 204, template_address(4, 0x81))
+    cycle += 400
+
+    # Core reset during a reload of page 0
+    reload = random_templates(rng, range(0, 24, 2))
+    reload[1] = marker(0, 4, 0x11, [(1, 4)])
+    writes = []
+    for number, template in sorted(reload.items()):
+        writes += stream.model.memory.template_writes(0, number, template)
+    for index, (sram, word, value) in enumerate(writes[:30]):
+        stream.write(cycle, template_address(sram, word), value)
+        if index == 12:
+            stream.reset(cycle + 10)
+        cycle += 64
+    cycle += 200
+
+    # Both pages written whole and read back, then run enabled
+    stream.start_segment(timed=False)
+    stream.load_page(0, reload, read_back=True)
+    stream.load_page(1, second, read_back=True)
+    stream.read(None, CONTROL)
+    stream.read(None, STATUS)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(30, 0, True)
+    cycle = 200
+    for index in range(3):
+        stream.frame(cycle, busy_frame(rng))
+        cycle += 200
+    stream.control(cycle, True, 1)
+    cycle += 200
+    for index in range(3):
+        stream.frame(cycle, busy_frame(rng))
+        cycle += 200
+    cycle = stream.counters(cycle + 200)
+
+
+def stream_run(stream):
+    rng = stream.random
+    templates = {5: marker(0, 4, 0x55), 6: marker(1, 4, 0x66)}
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    def runs(count, width=2, layer=0):
+        data = [0] * SUPERLAYERS
+        for index in range(count):
+            data[layer] |= span(4 + 12 * index, 4 + 12 * index + width - 1)
+        return data
+
+    stream.start_segment(timed=True)
+    stream.beat(20, 0, True)
+
+    # Fill the FIFO with cand_tready low
+    stream.ready(40, "low")
+    cycle = 200
+    for count in (5, 6, 4, 2, 1, 1, 0, 3, 8):
+        stream.frame(cycle, runs(count))
+        cycle += 200
+    cycle = stream.counters(cycle + 200)
+
+    # Drain with random ready, then high
+    stream.ready(cycle + 100, "random", 0.3)
+    stream.ready(cycle + 600, "high")
+    cycle += 800
+
+    # Full frames with random ready
+    stream.ready(cycle, "random", 0.5)
+    cycle += 200
+    for index in range(12):
+        stream.frame(cycle, runs(8, 1 + index % 3, index % 2))
+        cycle += 128
+    cycle += 400
+    stream.ready(cycle, "random", 0.15)
+    cycle += 200
+    for index in range(8):
+        stream.frame(cycle, runs(1 + index % 2))
+        cycle += 400
+    cycle += 600
+    stream.ready(cycle, "high")
+
+    # Fill again, then release with the FIFO full
+    cycle += 200
+    stream.ready(cycle, "low")
+    cycle += 200
+    for count in (8, 8, 10, 1):
+        stream.frame(cycle, runs(count, 3))
+        cycle += 130
+    cycle += 300
+    stream.ready(cycle, "high")
+    cycle += 200
+    stream.frame(cycle, runs(3))
+    cycle = stream.counters(cycle + 400)
+
+
+def merge(stream):
+    rng = stream.random
+    templates = {
+        2: marker(1, 4, 0x22),
+        5: marker(0, 4, 0x55),
+        9: marker(2, 4, 0x99),
+        255: marker(7, 4, 0xFF),
+    }
+    minus = Template(template_class=0xA0, offset=-8)
+    minus.entry[3] = 0x81
+    minus.ret[4] = 0x81
+    plus = Template(template_class=0xA1, offset=7)
+    plus.entry[5] = 0x81
+    plus.ret[6] = 0x81
+    templates[20] = minus
+    templates[21] = plus
+    page = [templates.get(number, Template(valid=False)) for number in range(TEMPLATES)]
+
+    def offsets_frame(g):
+        """minus matches at g alone and plus at g + 64 alone, each reading its outermost bins."""
+        h = (g + 64) % BINS
+        data = rows(h3=bits(g - 4, g + 3), h4=bits(g - 12, g - 5), h5=bits(h - 4, h + 3), h6=bits(h + 3, h + 10))
+        runs = frame_candidates(data, page, 0)[2]
+        assert runs == sorted([(g, 1), (h, 1)]), (g, runs)
+        return data
+
+    def expect_runs(data, expected, dropped=0):
+        words, runs_dropped, runs = frame_candidates(data, page, 0)
+        assert runs == expected, (expected, runs)
+        assert runs_dropped == dropped
+        return data
+
+    alternate = sum(1 << (2 * k) for k in range(64))
+    frames = [
+        expect_runs(rows(h0=sum(span(3 + 12 * k, 4 + 12 * k) for k in range(10))),
+                    [(3 + 12 * k, 2) for k in range(10)], 2),
+        expect_runs(rows(h0=alternate), [(2 * k, 1) for k in range(64)], 56),
+        expect_runs(rows(h0=sum(span(10 * k, 10 * k + 2) for k in range(8))), [(10 * k, 3) for k in range(8)]),
+        expect_runs(rows(h0=span(28, 35) | span(60, 66) | span(94, 97) | span(125, 2), h1=bits(33), h2=bits(62, 61)),
+                    [(28, 8), (60, 7), (94, 4), (125, 6)]),
+        expect_runs(rows(h0=sum(span(5 + 12 * k, 6 + 12 * k) for k in range(9)) | span(126, 1)),
+                    [(5 + 12 * k, 2) for k in range(9)] + [(126, 4)], 2),
+        expect_runs(rows(h0=ALL_BINS, h1=bits(77), h7=bits(3)), [(0, 128)]),
+        expect_runs(rows(h0=ALL_BINS & ~bits(50), h2=bits(49, 51)), [(51, 127)]),
+        expect_runs(rows(h0=bits(127, 0)), [(127, 2)]),
+        expect_runs(rows(h0=bits(0)), [(0, 1)]),
+        expect_runs(rows(h0=bits(127), h1=bits(127)), [(127, 1)]),
+        expect_runs(rows(h0=span(40, 55) | span(60, 74) | span(80, 96) | span(100, 101)),
+                    [(40, 16), (60, 15), (80, 17), (100, 2)]),
+        expect_runs(rows(h0=span(31, 32), h1=bits(32), h7=bits(64, 65)), [(31, 2), (64, 2)]),
+        expect_runs(rows(h0=span(62, 63) | span(65, 66), h2=bits(63, 64, 65)), [(62, 5)]),
+        expect_runs(rows(h0=span(94, 95), h2=bits(96, 97), h1=bits(97)), [(94, 4)]),
+        expect_runs(rows(h7=bits(0, 10, 11, 127)), [(10, 2), (127, 2)]),
+        expect_runs(rows(h0=sum(span(16 * k + 15, 16 * k + 16) for k in range(7)) | bits(127, 0)),
+                    [(16 * k + 15, 2) for k in range(7)] + [(127, 2)]),
+        expect_runs([0] * SUPERLAYERS, []),
+    ]
+    for g in (0, 31, 32, 63, 64, 95, 96, 127):
+        frames.append(offsets_frame(g))
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(20, 0, True)
+    cycle = 200
+    for data in frames:
+        stream.frame(cycle, data)
+        cycle += 140 + rng.randrange(20)
+    cycle = stream.counters(cycle + 300)
+
+    # Page 1: one entry bit at window bit 7 and a single hit at bin 34
+    single = Template(template_class=0x34)
+    single.entry[0] = 0x80
+    assert frame_candidates(rows(h0=bits(34)), [Template(valid=False)] * 3 + [single], 0)[2] == [(31, 1)]
+    stream.start_segment(timed=False)
+    stream.load_page(1, {3: single})
+    stream.control(None, True, 1)
+
+    stream.start_segment(timed=True)
+    cycle = 200
+    stream.frame(cycle, rows(h0=bits(34)))
+    stream.frame(cycle + 200, rows(h0=bits(34, 66, 98, 2)))
+    stream.control(cycle + 400, True, 0)
+    stream.frame(cycle + 600, frames[3])
+
+    # Page 1: a valid template with no mask bit matches everywhere
+    stream.start_segment(timed=False)
+    stream.load_page(1, {7: Template(template_class=0x77), 9: marker(0, 4, 0x99)})
+    stream.control(None, True, 1)
+
+    stream.start_segment(timed=True)
+    stream.frame(200, hits(rng, 0.2))
+    stream.frame(400, rows(h0=bits(5)))
+    stream.counters(700)
+
+
+def probe(stream, templates):
+    """Templates of page 0, then a segment that a run replays after each reset.
+
+    Eight beats without tlast put the hit input into seeking from any state, and the tlast
+    after them ends it, so the frame that follows is accepted whatever came before.
+    """
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+
+    stream.start_segment(timed=True, bench_number=True)
+    stream.control(0, True, 0)
+    stream.beats(20, 8, step=3)
+    stream.beat(100, 0, True)
+    data = rows(h0=span(10, 12) | span(70, 71) | bits(127), h1=bits(11, 71), h3=bits(40))
+    stream.frame(300, data)
+
+
+PROBE_TEMPLATES = {4: marker(1, 4, 0x44), 7: marker(0, 4, 0x77), 12: marker(3, 4, 0xC0)}
+
+
+def reset_probe(stream):
+    probe(stream, PROBE_TEMPLATES)
+
+
+def core_reset(stream):
+    rng = stream.random
+    templates = dict(PROBE_TEMPLATES)
+    templates.update(random_templates(rng, range(20, 40, 2)))
+    probe(stream, templates)
+
+    # Core reset in mid-traffic: while candidates leave, during a scan, and during beats
+    stream.start_segment(timed=True)
+    stream.reset(0)
+    stream.control(100, True, 0)
+    stream.beat(180, 0, True)
+    cycle = 400
+    for reset_offset in (143, 60, 124):
+        for index in range(3):
+            stream.frame(cycle, busy_frame(rng, 0.01), sorted(rng.sample(range(cycle - 100, cycle), 7)))
+            cycle += 128
+        cycle -= 128
+        reset = cycle + reset_offset
+        if reset_offset == 124:
+            stream.beats(cycle + 120, 3)
+        stream.reset(reset)
+        stream.beats(reset + 2, 8, step=6)
+        stream.beat(reset + 80, 0)
+        stream.beat(reset + 82, rng.getrandbits(BINS), True)
+        stream.read(reset + 100, CONTROL)
+        stream.read(reset + 164, STATUS)
+        stream.read(reset + 228, FRAMES_ACCEPTED)
+        stream.control(reset + 292, True, 0)
+        cycle = reset + 500
+        stream.frame(cycle, busy_frame(rng, 0.01))
+        cycle += 200
+    stream.counters(cycle + 200)
+
+
+SCENARIOS = {
+    "workload": workload,
+    "frames": frames,
+    "spacing": spacing,
+    "pages": pages,
+    "stream": stream_run,
+    "merge": merge,
+    "core_reset": core_reset,
+    "reset_probe": reset_probe,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors of each run.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("runs", nargs="*", default=list(SCENARIOS))
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in arguments.runs:
+        stream = Stream(name, arguments.seed * 1000 + list(SCENARIOS).index(name))
+        try:
+            SCENARIOS[name](stream)
+            stream.write_files(folder, f"python3 model/generate_vectors.py --seed {arguments.seed}")
+        except Ambiguous as error:
+            sys.exit(f"{name}: {error}")
+        print(stream.summary())
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,53 @@
+# Testbench runs
+
+PDK_ROOT ?= /opt/pdk
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD_NS ?= 9.09
+BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets
+
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref
+KIT_SRAM_MODEL := $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+BENCH_SRAM_MODEL := $(BENCH_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+BENCH_MODELS := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
+  $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(BENCH_SRAM_MODEL)
+BENCH_RTL ?= rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_SOURCES := tb/lauderet_tb.sv
+BENCH_VECTORS := $(wildcard tests/cases/*.hex)
+BENCH_PROGRAM := $(BENCH_BUILD)/verilator/lauderet_tb
+
+.PHONY: bench bench-build vectors $(addprefix bench-,$(BENCH_RUNS))
+
+# Quiet the kit's SRAM model, which prints every access, in a copy outside the repository
+$(BENCH_SRAM_MODEL): $(KIT_SRAM_MODEL)
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+# Build the bench as the sign-off check does, with the kit's cell and SRAM models
+$(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_SRAM_MODEL)
+	@mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY=#0 \
+	  --top-module lauderet_tb --Mdir $(BENCH_BUILD)/verilator/obj -o ../lauderet_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+	  || { tail -40 $(BENCH_BUILD)/verilator/build.log; exit 1; }
+
+bench-build: $(BENCH_PROGRAM)
+
+# Run each test from the project's root; a run passes when its last line is BENCH PASS
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_VECTORS)
+	@echo "bench run $*"
+	@status=0; start=$$(date +%s%N); \
+	$(BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1 || status=$$?; \
+	end=$$(date +%s%N); \
+	grep -E '^(FIGURE|ERROR|BENCH)' $(BENCH_BUILD)/$*.log || true; \
+	printf 'bench run %s: %.1f s\n' $* $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
+	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF && !/^FIGURE / { line = $$0 } END { print line }' $(BENCH_BUILD)/$*.log); \
+	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+# Regenerate the vectors from the reference model
+vectors:
+	python3 model/generate_vectors.py
