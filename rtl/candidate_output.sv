@@ -33,8 +33,17 @@ module candidate_output (
   logic        fits;
   logic        arriving;
   logic        output_free;
-  logic        from_storage;
-  logic        to_storage;
+  logic [3:0]  write_next_held;
+  logic [3:0]  stored_next_held;
+  logic [3:0]  write_next_free;
+  logic [3:0]  read_next_free;
+  logic [3:0]  stored_next_free;
+  logic [33:0] output_next_free;
+
+  // Step a pointer around the storage
+  function automatic logic [3:0] step(input logic [3:0] pointer);
+    return (pointer == 4'(DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+  endfunction
 
   // Admit a frame only if all its candidates fit
   // The count is taken before any transfer in the same cycle.
@@ -61,8 +70,6 @@ module candidate_output (
   always_comb begin
     arriving = candidate_valid & admitted;
     output_free = !cand_tvalid | cand_tready;
-    from_storage = output_free & (stored != 4'd0);
-    to_storage = arriving & !(output_free & (stored == 4'd0));
   end
 
   // Write the storage entries
@@ -93,28 +100,36 @@ module candidate_output (
     end
   end
 
+  // Prepare the next state for a free and for a held output register
+  // cand_tready arrives late in the cycle, so it only selects between the two prepared states.
+  always_comb begin
+    write_next_held = arriving ? step(write_pointer) : write_pointer;
+    stored_next_held = stored + 4'(arriving);
+    write_next_free = (arriving & (stored != 4'd0)) ? step(write_pointer) : write_pointer;
+    read_next_free = (stored != 4'd0) ? step(read_pointer) : read_pointer;
+    stored_next_free = stored - 4'(stored != 4'd0) + 4'(arriving & (stored != 4'd0));
+    if (stored != 4'd0) begin
+      output_next_free = {1'b1, head_entry};
+    end else if (arriving) begin
+      output_next_free = {1'b1, candidate_last, candidate_data};
+    end else begin
+      output_next_free = 34'd0;
+    end
+  end
+
   // Advance the pointers
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       stored <= 4'd0;
+    end else if (output_free) begin
+      write_pointer <= write_next_free;
+      read_pointer <= read_next_free;
+      stored <= stored_next_free;
     end else begin
-      if (to_storage) begin
-        if (write_pointer == 4'(DEPTH - 1)) begin
-          write_pointer <= 4'd0;
-        end else begin
-          write_pointer <= write_pointer + 4'd1;
-        end
-      end
-      if (from_storage) begin
-        if (read_pointer == 4'(DEPTH - 1)) begin
-          read_pointer <= 4'd0;
-        end else begin
-          read_pointer <= read_pointer + 4'd1;
-        end
-      end
-      stored <= stored + 4'(to_storage) - 4'(from_storage);
+      write_pointer <= write_next_held;
+      stored <= stored_next_held;
     end
   end
 
@@ -126,16 +141,7 @@ module candidate_output (
       cand_tlast <= 1'b0;
       cand_tdata <= 32'd0;
     end else if (output_free) begin
-      if (from_storage) begin
-        cand_tvalid <= 1'b1;
-        {cand_tlast, cand_tdata} <= head_entry;
-      end else if (arriving) begin
-        cand_tvalid <= 1'b1;
-        {cand_tlast, cand_tdata} <= {candidate_last, candidate_data};
-      end else begin
-        cand_tvalid <= 1'b0;
-        {cand_tlast, cand_tdata} <= 33'd0;
-      end
+      {cand_tvalid, cand_tlast, cand_tdata} <= output_next_free;
     end
   end
 
