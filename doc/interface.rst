@@ -240,7 +240,7 @@ In simulation, where no sample is lost, a transfer that finds the handshake idle
      - 3 to 6
      - 1 to 3
    * - template memory
-     - 5 to 8
+     - 6 to 9
      - 1 to 3
    * - while the bridge sees the core in reset
      - 1

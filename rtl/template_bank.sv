@@ -40,7 +40,9 @@ module template_bank
   logic [31:0]                 mask_word [MASK_SRAMS];
   logic [FIELD_BITS*LANES-1:0] meta_fields;
   logic                        meta_clock;
-  logic [1:0]                  access_stage;
+  logic [2:0]                  access_stage;
+  logic [31:0]                 north_word;
+  logic [31:0]                 south_word;
 
   // Serve port 0 beside each SRAM
   for (genvar k = 0; k < SRAMS; k++) begin : g_port
@@ -111,21 +113,31 @@ module template_bank
     assign read_word[k] = word & {32{read_done}};
   end
 
-  // Return the word read on port 0
-  always_comb begin
-    mem_read_data = '0;
-    for (int k = 0; k < SRAMS; k++) begin
-      mem_read_data = mem_read_data | read_word[k];
-    end
+  // Gather each SRAM row's word before the run to the register block
+  // A register per row keeps the port-0 return to 32 wires across the partition row, where the words of every
+  // SRAM would otherwise crowd the channel above the register block.
+  always_ff @(posedge core_clk) begin
+    north_word <= read_word[0] | read_word[1] | read_word[2] | read_word[3] | read_word[META];
   end
+
+  if (LANES > 1) begin : g_south_row
+    always_ff @(posedge core_clk) begin
+      south_word <= read_word[4] | read_word[5] | read_word[6] | read_word[7];
+    end
+  end else begin : g_no_south_row
+    assign south_word = '0;
+  end
+
+  // Return the word read on port 0
+  assign mem_read_data = north_word | south_word;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_stage <= '0;
       mem_done <= 1'b0;
     end else begin
-      access_stage <= {access_stage[0], mem_select};
-      mem_done <= access_stage[1];
+      access_stage <= {access_stage[1:0], mem_select};
+      mem_done <= access_stage[2];
     end
   end
 
