@@ -763,6 +763,100 @@ def merge(stream):
     stream.frame(400, rows(h0=bits(5)))
     stream.counters(700)
 
+    match_terms(stream)
+
+
+def column_templates():
+    """Templates with one mask bit in every superlayer, all at the same window bit.
+
+    Column c of a lane is template 2c + lane, with entry bit c for c < 8 and return bit c - 8 above.
+    The offsets make a hit at bin x match at positions x - 10 to x - 5 and x - 3 to x + 12, so the
+    columns read window indices 4 to 57 and a hit gives two runs of at most 16.
+    """
+    offsets = [[-8] * 8, [-5, 2, 7, 7, 7, 7, 7, 7]]
+    templates = {}
+    for lane in range(2):
+        for column in range(16):
+            number = 2 * column + lane
+            template = Template(template_class=0x80 + number)
+            for s in range(SUPERLAYERS):
+                if column < 8:
+                    template.entry[s] = 1 << column
+                else:
+                    template.ret[s] = 1 << (column - 8)
+            if column >= 8:
+                template.offset = offsets[lane][column - 8]
+            templates[number] = template
+    return templates
+
+
+def window_coverage(frames, page):
+    """Window bins (quadrant, superlayer, index) whose hit alone decides a match in the quadrant."""
+    covered = set()
+    for data in frames:
+        matched = frame_candidates(data, page, 0)[2]
+        matched = sum(span(start, start + length - 1) for start, length in matched)
+        for q in range(BINS // 32):
+            quadrant = span(32 * q, 32 * q + 31)
+            for s in range(SUPERLAYERS):
+                for index in range(4, 58):
+                    x = (32 * q - 16 + index) % BINS
+                    if not (data[s] >> x) & 1:
+                        continue
+                    lost = list(data)
+                    lost[s] &= ~bits(x)
+                    runs = frame_candidates(lost, page, 0)[2]
+                    if sum(span(start, start + length - 1) for start, length in runs) & quadrant != matched & quadrant:
+                        covered.add((q, s, index))
+    return covered
+
+
+def match_terms(stream):
+    templates = column_templates()
+    page = [templates.get(number, Template(valid=False)) for number in range(TEMPLATES)]
+
+    # Empty one superlayer and fill the rest
+    # Every template then fails at every position on its one bit in the empty superlayer, so a mask
+    # term that is lost anywhere shows as a match.
+    near_misses = []
+    for layer in range(SUPERLAYERS):
+        data = [0 if s == layer else ALL_BINS for s in range(SUPERLAYERS)]
+        for template in templates.values():
+            others = Template(list(template.entry), list(template.ret), template.offset)
+            others.entry[layer] = 0
+            others.ret[layer] = 0
+            assert others.match_vector(data) == ALL_BINS
+        assert frame_candidates(data, page, 0)[2] == []
+        near_misses.append(data)
+
+    # Hit the same four bins in every superlayer
+    # Over the 32 frames, every window index that a quadrant reads decides one of its matches.
+    sparse = []
+    for k in range(32):
+        hit_bins = [k + 32 * m for m in range(4)]
+        data = [bits(*hit_bins)] * SUPERLAYERS
+        expected = sorted([((x - 10) % BINS, 6) for x in hit_bins] + [((x - 3) % BINS, 16) for x in hit_bins])
+        assert frame_candidates(data, page, 0)[2] == expected, k
+        sparse.append(data)
+    covered = window_coverage(sparse, page)
+    assert len(covered) == 4 * SUPERLAYERS * 54, len(covered)
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    stream.control(None, True, 0)
+
+    # Follow every fourth sparse frame with a near miss
+    stream.start_segment(timed=True)
+    cycle = 200
+    for k, data in enumerate(sparse):
+        stream.frame(cycle, data)
+        cycle += 130
+        if k % 4 == 3:
+            stream.frame(cycle, near_misses[k // 4])
+            cycle += 130
+    cycle = stream.counters(cycle + 300)
+    stream.read(cycle, STATUS)
+
 
 def probe(stream, templates):
     """Templates of page 0, then a segment that a run replays after each reset.

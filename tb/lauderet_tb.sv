@@ -882,8 +882,8 @@ module lauderet_tb;
     check_wait_states(1'b0, IDENT, 3, 6, 1'b0);
     check_wait_states(1'b1, CONTROL, 3, 6, 1'b0);
     check_wait_states(1'b0, 16'h000C, 3, 6, 1'b1);
-    check_wait_states(1'b0, target, 5, 8, 1'b0);
-    check_wait_states(1'b1, target, 5, 8, 1'b0);
+    check_wait_states(1'b0, target, 6, 9, 1'b0);
+    check_wait_states(1'b1, target, 6, 9, 1'b0);
     fork
       core_reset_pulse(RESET_NS);
       begin
