@@ -12,9 +12,16 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(SYNTH_THREA
 # Run a layout script in batch
 pnr_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
+# Prove netlist $(2) equal to the RTL, under the name $(1)
+prove_equal = env EQUIV_DIR=$(EQUIV_DIR) EQUIV_NAME=$(1) EQUIV_NETLIST=$(2) EQUIV_TOP=$(LEVEL) EQUIV_LIB=$(SLOW_LIB) \
+  EQUIV_RTL="$(EQUIV_RTL)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+  EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_SCRIPTS=scripts \
+  EQUIV_WALL=1800 EQUIV_THREADS=$(NUM_CORES) tools/equivalence.sh
+
 # Versions for the stage keys
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) --version 2>&1 | head -1)
 
 # Summary lines of the logs
 SYNTH_SUMMARY = \[FLOW-040\]
 ROUTE_SUMMARY = GRT-9011\|GRT-0018\|GRT-9010
+ROUTE_RESULT = DRT-0199\|ANT-0002\|ANT-0001
