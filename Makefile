@@ -33,12 +33,27 @@ STAGE_TIMES = $(LEVEL_DIR)/stage_times.txt
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Corners of the reports and views
+# Each corner's cells go with the extraction rules of its own wire corner.
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+LIB_slow = $(SLOW_LIB)
+LIB_fast = $(FAST_LIB)
+LIB_typical = $(TYPICAL_LIB)
+RC_slow = $(RC_RULES).max.calibre
+RC_fast = $(RC_RULES).min.calibre
+RC_typical = $(RC_RULES).nom.calibre
 
 # Inputs of each stage
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+# A level's synthesis is keyed on the RTL files that its design description lists.
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 FUNC_SDC = constraints/$(LEVEL)/func.sdc
+FLOW_SDC = $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) $(FUNC_SDC))
+MODES = $(sort $(basename $(notdir $(FUNC_SDC) $(filter-out $(FLOW_SDC),$(CONSTRAINTS)))))
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
-REPORT_SCRIPTS = $(addprefix flow/common/,abstract.tcl picture.tcl route_probe.tcl sram_views.tcl)
+REPORT_SCRIPTS = $(addprefix flow/common/,abstract.tcl clock_summary.tcl gds_pins.py picture.tcl report_timing.tcl route_probe.tcl \
+  sram_views.tcl)
 FLOW_FILES = $(filter-out $(REPORT_SCRIPTS),$(sort $(wildcard flow/$(LEVEL)/* flow/common/*)))
 
 # Level specifics
@@ -49,8 +64,8 @@ PARTITION_LIB = $(BUILD)/match_partition/abstract/match_partition_slow.lib
 ifeq ($(LEVEL),lauderet)
 SYNTH_BLACKBOXES := match_partition
 SYNTH_MACRO_LIBS := $(CURDIR)/$(SRAM_LIB) $(CURDIR)/$(PARTITION_LIB)
-LEVEL_SYNTH_INPUTS := $(SRAM_LIB) $(PARTITION_LIB)
-LEVEL_PREREQUISITES := $(VIEWS_DIR)/views.done partition-view
+LEVEL_SYNTH_INPUTS := $(SRAM_LIB) $(PARTITION_LIB) $(VIEWS_DIR)/match_partition.lef
+LEVEL_PREREQUISITES := $(VIEWS_DIR)/views.done partition-view $(VIEWS_DIR)/match_partition.lef
 else
 SYNTH_BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
@@ -65,6 +80,16 @@ update_key = mkdir -p $(dir $(1)) && { sha256sum $(2) /dev/null; echo '$(3)'; } 
 
 # Time a stage into the level's record
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(STAGE_TIMES)
+
+# Report the timing of a layout in each mode and corner
+# Words: stage, database, modes, corners, and parasitics (placement, or extracted by each corner's rules).
+layout_timing = $(foreach mode,$(3),$(foreach corner,$(4),\
+  LAYOUT_ODB=$(2) LAYOUT_SDC=constraints/$(LEVEL)/$(mode).sdc MODE=$(mode) CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
+  CLOCK_TREE_BUILT=$(if $(filter place,$(1)),0,1) LAYOUT_PARASITICS=$(if $(filter extracted,$(5)),$(RC_$(corner)),placement) \
+  LAYOUT_SPEF=$(LEVEL_DIR)/$(1)_$(corner).spef \
+  $(pnr_script) flow/common/report_timing.tcl > $(LEVEL_DIR)/$(1)_timing_$(mode)_$(corner).txt 2>&1 \
+  || { tail -20 $(LEVEL_DIR)/$(1)_timing_$(mode)_$(corner).txt; exit 1; }; \
+  grep -h "^timing:\|^clock:" $(LEVEL_DIR)/$(1)_timing_$(mode)_$(corner).txt;))
 
 # Run the stock flow on this level's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -85,7 +110,7 @@ synth-top:
 	$(MAKE) synth LEVEL=lauderet
 
 $(SYNTH_DIR)/synth.key: $(LEVEL_PREREQUISITES) FORCE
-	@$(call update_key,$@,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(LEVEL_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+	@$(call update_key,$@,$(sort $(DESIGN_FILES)) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(LEVEL_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	@echo "synth: $(LEVEL)"
@@ -100,6 +125,11 @@ $(VIEWS_DIR)/views.key: FORCE
 $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.key
 	@tclsh flow/common/sram_views.tcl $(VIEWS_DIR)
 	@touch $@
+
+# Run-time LEF of the partition, with a gate area on every input
+$(VIEWS_DIR)/match_partition.lef: $(dir $(PARTITION_LIB))match_partition.lef flow/lauderet/partition_lef.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@tclsh flow/lauderet/partition_lef.tcl $< $@
 
 # Timing view of the partition for the top
 .PHONY: partition-view
@@ -135,7 +165,7 @@ $(LEVEL_DIR)/floorplan.done: $(KEYS)/floorplan.key
 	@mkdir -p $(ORFS_RESULTS)
 	@rm -f $(ORFS_RESULTS)/[1-6]_*
 	@cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	@cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	@echo "source $(CURDIR)/$(FLOW_SDC)" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	@$(call timed,floorplan) $(ORFS) do-1_synth do-floorplan > $(LEVEL_DIR)/floorplan.log 2>&1 \
 	  || { tail -30 $(LEVEL_DIR)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^scan:\|^pins:" $(LEVEL_DIR)/floorplan.log || true
@@ -151,14 +181,74 @@ $(LEVEL_DIR)/place.done: $(KEYS)/place.key
 	@$(call timed,place) $(ORFS) do-place > $(LEVEL_DIR)/place.log 2>&1 || { tail -30 $(LEVEL_DIR)/place.log; exit 1; }
 	@grep -h "^scan:" $(LEVEL_DIR)/place.log || true
 	@LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(CURDIR)/$(PLACED_DEF) $(pnr_script) flow/common/write_def.tcl > $(LEVEL_DIR)/def.log 2>&1
-	@for corner in slow fast; do \
-	  LAYOUT_ODB=$(PLACED_ODB) LAYOUT_SDC=$(FUNC_SDC) CORNER=$$corner CORNER_LIB=$(CELL_LIBS)/$$( \
-	    [ $$corner = slow ] && echo $(notdir $(SLOW_LIB)) || echo $(notdir $(FAST_LIB))) \
-	    $(pnr_script) flow/common/report_timing.tcl > $(LEVEL_DIR)/place_timing_$$corner.txt 2>&1 \
-	    || { tail -20 $(LEVEL_DIR)/place_timing_$$corner.txt; exit 1; }; \
-	  grep -h "^timing:" $(LEVEL_DIR)/place_timing_$$corner.txt; \
-	done
+	@$(call layout_timing,place,$(PLACED_ODB),func,slow fast,placement)
 	@touch $@
+
+# Clock tree and timing repair
+CTS_ODB = $(ORFS_RESULTS)/4_cts.odb
+.PHONY: cts
+cts: $(LEVEL_DIR)/cts.done
+
+$(KEYS)/cts.key: $(LEVEL_DIR)/place.done FORCE
+	@$(call update_key,$@,$(KEYS)/place.key,$(NUM_CORES))
+
+$(LEVEL_DIR)/cts.done: $(KEYS)/cts.key
+	@echo "cts: $(LEVEL)"
+	@rm -f $(ORFS_RESULTS)/4_*
+	@$(call timed,cts) $(ORFS) do-cts > $(LEVEL_DIR)/cts.log 2>&1 || { tail -30 $(LEVEL_DIR)/cts.log; exit 1; }
+	@$(call layout_timing,cts,$(CTS_ODB),$(MODES),slow fast typical,placement)
+	@touch $@
+
+# Global and detailed routing, antenna repair and fill cells
+ROUTED_ODB = $(ORFS_RESULTS)/5_route.odb
+.PHONY: route
+route: $(LEVEL_DIR)/route.done
+
+$(KEYS)/route.key: $(LEVEL_DIR)/cts.done FORCE
+	@$(call update_key,$@,$(KEYS)/cts.key,$(NUM_CORES))
+
+$(LEVEL_DIR)/route.done: $(KEYS)/route.key
+	@echo "route: $(LEVEL)"
+	@rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide
+	@$(call timed,route) $(ORFS) do-route > $(LEVEL_DIR)/route.log 2>&1 || { tail -30 $(LEVEL_DIR)/route.log; exit 1; }
+	@grep -h "$(ROUTE_SUMMARY)\|$(ROUTE_RESULT)" $(LEVEL_DIR)/route.log | tail -8
+	@touch $@
+
+# Final database, netlist, DEF and GDS
+# The GDS keeps the pin shapes on the drawing layers too, where the top's wires meet them.
+FINAL_DIR = $(LEVEL_DIR)/final
+FINAL_ODB = $(ORFS_RESULTS)/6_final.odb
+.PHONY: final
+final: $(LEVEL_DIR)/final.done
+
+$(KEYS)/final.key: $(LEVEL_DIR)/route.done FORCE
+	@$(call update_key,$@,$(KEYS)/route.key flow/common/gds_pins.py,$(NUM_CORES))
+
+$(LEVEL_DIR)/final.done: $(KEYS)/final.key
+	@echo "final: $(LEVEL)"
+	@rm -rf $(ORFS_RESULTS)/6_* $(FINAL_DIR)
+	@mkdir -p $(FINAL_DIR)
+	@$(call timed,final) $(ORFS) do-finish > $(LEVEL_DIR)/final.log 2>&1 || { tail -30 $(LEVEL_DIR)/final.log; exit 1; }
+	@$(call timed,gds) $(ORFS) do-gds > $(LEVEL_DIR)/gds.log 2>&1 || { tail -30 $(LEVEL_DIR)/gds.log; exit 1; }
+	@klayout -zz -rd source=$(ORFS_RESULTS)/6_final.gds -rd target=$(FINAL_DIR)/$(LEVEL).gds -r flow/common/gds_pins.py \
+	  > $(FINAL_DIR)/gds_pins.log 2>&1 || { tail -20 $(FINAL_DIR)/gds_pins.log; exit 1; }
+	@grep -h "^gds:" $(FINAL_DIR)/gds_pins.log
+	@cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(LEVEL).def
+	@cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(LEVEL).v
+	@$(call layout_timing,final,$(FINAL_ODB),$(MODES),slow fast typical,extracted)
+	@touch $@
+
+# Equivalence of the synthesized and the final netlist with the RTL
+# Both are compared with scan enable held low, and without the scan outputs, which the layout stitches.
+EQUIV_DIR = $(LEVEL_DIR)/equiv
+EQUIV_RTL = rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(DESIGN_FILES))
+EQUIV_CLOCKS = $(if $(filter lauderet,$(LEVEL)),core_clk apb_clk,core_clk)
+EQUIV_CONSTANTS = scan_en=0 $(if $(filter lauderet,$(LEVEL)),scan_mode=0)
+EQUIV_REMOVED_PORTS = scan_out
+.PHONY: equiv
+equiv: $(LEVEL_DIR)/final.done
+	@$(call timed,equiv-synth) $(call prove_equal,synth,$(NETLIST))
+	@$(call timed,equiv-final) $(call prove_equal,final,$(FINAL_DIR)/$(LEVEL).v)
 
 # Routing probe of the placed layout
 config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/$(LEVEL)/config.mk)
@@ -174,13 +264,19 @@ route-probe: $(LEVEL_DIR)/place.done
 
 # Sign-off of constraints and taps on the placed layout
 .PHONY: early
-early: $(if $(filter lauderet,$(LEVEL)),$(NETLIST),$(LEVEL_DIR)/place.done)
-	signoff run signoff/$(LEVEL).toml --early $(if $(filter lauderet,$(LEVEL)),$(NETLIST),$(PLACED_DEF))
+early: $(LEVEL_DIR)/place.done
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 # Layout targets
 .PHONY: check-layout check-layout-bad
 check-layout: $(LEVEL_DIR)/place.done
 	@LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	  $(pnr_script) scripts/check_layout.tcl
+
+# Hold the routed layout to the same targets
+.PHONY: check-layout-final
+check-layout-final: $(LEVEL_DIR)/final.done
+	@LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Show the check failing on flow settings that break the targets
@@ -193,25 +289,29 @@ check-layout-bad: $(LEVEL_DIR)/place.done
 	  echo "check-layout-bad: the check failed on the bad input, as it must"; \
 	fi
 
-# Partition abstract
+# Hand-off views of a hardened level
+# Each corner's timing view comes from a session of its own, with the final constraints less their driving cells
+# and derates. A driving cell would count into every arc, and the top derates the view's arcs as its own. The
+# top reads the GDS beside them.
+ABSTRACT_DIR = $(LEVEL_DIR)/abstract
 .PHONY: abstract
 abstract: $(LEVEL_DIR)/abstract.done
 
-$(KEYS)/abstract.key: $(LEVEL_DIR)/place.done FORCE
-	@$(call update_key,$@,$(KEYS)/place.key flow/common/abstract.tcl,$(NUM_CORES))
+$(KEYS)/abstract.key: $(LEVEL_DIR)/final.done FORCE
+	@$(call update_key,$@,$(KEYS)/final.key flow/common/abstract.tcl,$(NUM_CORES))
 
 $(LEVEL_DIR)/abstract.done: $(KEYS)/abstract.key
 	@echo "abstract: $(LEVEL)"
-	@rm -rf $(LEVEL_DIR)/abstract
-	@mkdir -p $(LEVEL_DIR)/abstract
-	@grep -v "^set_driving_cell" $(ORFS_RESULTS)/3_place.sdc > $(LEVEL_DIR)/abstract/views.sdc
-	@for corner in slow fast; do \
-	  lib=$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)); \
-	  LAYOUT_ODB=$(PLACED_ODB) LAYOUT_SDC=$(LEVEL_DIR)/abstract/views.sdc CORNER=$$corner CORNER_LIB=$$lib \
-	    ABSTRACT_DIR=$(LEVEL_DIR)/abstract $(pnr_script) flow/common/abstract.tcl > $(LEVEL_DIR)/abstract/$$corner.log 2>&1 \
-	    || { tail -20 $(LEVEL_DIR)/abstract/$$corner.log; exit 1; }; \
-	  grep -h "^abstract:" $(LEVEL_DIR)/abstract/$$corner.log; \
-	done
+	@rm -rf $(ABSTRACT_DIR)
+	@mkdir -p $(ABSTRACT_DIR)
+	@grep -v "^set_driving_cell\|^set_timing_derate" $(ORFS_RESULTS)/6_final.sdc > $(ABSTRACT_DIR)/views.sdc
+	@$(foreach corner,slow fast typical,\
+	  LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SDC=$(ABSTRACT_DIR)/views.sdc CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
+	  CORNER_RULES=$(RC_$(corner)) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  $(call timed,abstract-$(corner)) $(pnr_script) flow/common/abstract.tcl > $(ABSTRACT_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(ABSTRACT_DIR)/$(corner).log; exit 1; }; \
+	  grep -h "^abstract:" $(ABSTRACT_DIR)/$(corner).log;)
+	@cp $(FINAL_DIR)/$(LEVEL).gds $(ABSTRACT_DIR)/6_final.gds
 	@touch $@
 
 # Picture of the placed layout
@@ -223,6 +323,15 @@ picture: $(LEVEL_DIR)/place.done
 	@convert $(LEVEL_DIR)/placed.png -resize 480x -colors 16 PNG8:$(LEVEL_DIR)/placed_small.png
 	@echo "picture: $(LEVEL_DIR)/placed.png and placed_small.png"
 
+# Picture of the routed layout
+.PHONY: picture-final
+picture-final: $(LEVEL_DIR)/final.done
+	@LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_IMAGE=$(LEVEL_DIR)/final.png LAYOUT_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 \
+	  || { tail $(LEVEL_DIR)/picture.log; exit 1; }
+	@convert $(LEVEL_DIR)/final.png -resize 480x -colors 32 PNG8:$(LEVEL_DIR)/final_small.png
+	@echo "picture: $(LEVEL_DIR)/final.png and final_small.png"
+
 # Stage times of the last runs
 .PHONY: times
 times:
@@ -231,3 +340,5 @@ times:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/match_partition $(BUILD)/lauderet
+
+-include scripts/checks.mk

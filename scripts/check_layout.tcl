@@ -219,7 +219,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
         incr high_shapes
       }
@@ -263,6 +266,7 @@ foreach group [dict get $targets order] {
 
 # Trace each scan chain from its input port to its output port
 # A flop's output may also feed an output port, so the scan output port is preferred where a net reaches both.
+# Buffers and the delay cells of hold repair are followed.
 proc next_scan_flop {net} {
   set queue [list $net]
   set seen {}
@@ -280,7 +284,7 @@ proc next_scan_flop {net} {
       if {$pin eq "SCD"} {
         return [list flop $inst]
       }
-      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]

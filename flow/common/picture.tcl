@@ -9,10 +9,17 @@ foreach lef [expr {[info exists ::env(LAYOUT_LEFS)] ? $::env(LAYOUT_LEFS) : ""}]
 }
 read_def $::env(LAYOUT_DEF)
 
-# Show the cells and pins without wires
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
+# Show the cells and pins, or every layer of a routed layout but its supply nets
+if {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)} {
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/*" visible false
+} else {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Colour the registers of each unit

@@ -65,8 +65,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
     [serpentine [lrange $stripe $half end] $band 0]]
 
-  # Link the chain from its input port to its output port
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Buffer the input port
+  # The flow buffered the ports before the chains had loads, so this port has none yet. The buffer goes to the
+  # port's place at the core edge, and legalization moves it into a row.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_box [$port getBBox]
+  set core [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$port getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
+  set port_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set port_y [expr {[$port_box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [[$buffer getMaster] getHeight]}]
+  $buffer setLocation $port_x $port_y
+  $buffer setPlacementStatus PLACED
+
+  # Link the chain from its input buffer to its output port
   set length 0
   set last_x {}
   foreach entry $order {

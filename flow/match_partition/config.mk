@@ -41,3 +41,23 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/tie_padding.tcl
+
+# Wire estimates
+# Every stage estimates wires from the extraction rules of sign-off's slow corner, so that the tree and the
+# repairs see the loads that the routed layout will have.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/tools/wire_estimates.tcl
+
+# Clock tree
+# Timing repair waits for the hook, which reads the constraints again once the port budgets can follow the tree.
+# The leaves aim at 160 ps at the slow corner, which leaves the typical corner about a third below its limit.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/tools/clock_tree.tcl
+export CLOCK_LEAF_SLEW = 0.16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON)/post_cts.tcl
+export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/match_partition/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing and antennas
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/tie_padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
