@@ -1,0 +1,179 @@
+# Companion checks of sign-off
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
+CHECK_CELLS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog
+CHECK_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+CHECK_SRAM_LEF := $(CHECK_KIT)/sky130_sram_macros/lef/$(CHECK_SRAM).lef
+CHECK_SRAM_LIB := $(CHECK_KIT)/sky130_sram_macros/lib/$(CHECK_SRAM)_TT_1p8V_25C.lib
+CHECK_SRAM_MODEL := $(CHECKS_DIR)/models/$(CHECK_SRAM).v
+CHECK_PARTITIONS := u_partition0 u_partition1 u_partition2 u_partition3
+
+# Layouts of both levels
+PARTITION_BUILD := $(BUILD)/match_partition
+PARTITION_NETLIST := $(PARTITION_BUILD)/final/match_partition.v
+PARTITION_DEF := $(PARTITION_BUILD)/final/match_partition.def
+PARTITION_CHAINS := $(PARTITION_BUILD)/orfs/reports/sky130hd/match_partition/base/scan_chains.txt
+PARTITION_LEF := $(PARTITION_BUILD)/abstract/match_partition.lef
+TOP_BUILD := $(BUILD)/lauderet
+TOP_NETLIST := $(TOP_BUILD)/final/lauderet.v
+TOP_DEF := $(TOP_BUILD)/final/lauderet.def
+TOP_CHAINS := $(TOP_BUILD)/orfs/reports/sky130hd/lauderet/base/scan_chains.txt
+
+.PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
+  check-flat-partition check-ir check-final-layout check-final-layout-partition check-final-layout-top
+checks: check-scan check-reset check-flat check-ir check-final-layout
+
+# Run what the partition alone can show
+checks-partition: check-scan-partition check-reset check-flat-partition check-final-layout-partition
+
+# Quiet the kit's SRAM model in a copy outside the repository
+$(CHECK_SRAM_MODEL): $(CHECK_KIT)/sky130_sram_macros/verilog/$(CHECK_SRAM).v
+	@mkdir -p $(dir $@)
+	@sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
+
+# List the sources of a gate-level run: words are the folder, the extra defines and the design files
+check_sources = mkdir -p $(1) && printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=\#0' $(2) $(CHECK_CELLS)/primitives.v \
+  $(CHECK_CELLS)/sky130_fd_sc_hd.v $(CHECK_SRAM_MODEL) $(3) > $(1)/files.f
+
+# Scan shift through every chain
+# Words: the run's name, the level, its netlists, its defines and the chain reports (the top's with the
+# partition's).
+scan_shift = echo "scan: $(2), run $(1)"; \
+  $(call check_sources,$(CHECKS_DIR)/scan/$(1),$(4),$(3) scripts/scan_shift_tb.sv); \
+  rm -f $(CHECKS_DIR)/scan/$(1)/lengths.f; \
+  status=0; tclsh scripts/scan_lengths.tcl $(2) $(5) $(CHECKS_DIR)/scan/$(1)/lengths.f $(6) || status=1; \
+  test -s $(CHECKS_DIR)/scan/$(1)/lengths.f || exit 1; \
+  $(call check_simulate,$(CHECKS_DIR)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/$(1)/lengths.f,$(CHECKS_DIR)/scan/$(1)/shift.log) \
+    || status=1; \
+  grep -h "^scan:\|ERROR" $(CHECKS_DIR)/scan/$(1)/shift.log || true; \
+  grep -q "^scan: PASS" $(CHECKS_DIR)/scan/$(1)/shift.log && exit $$status; \
+  echo "scan: run $(1) failed, see $(CHECKS_DIR)/scan/$(1)/shift.log"; exit 1
+
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition: $(CHECK_SRAM_MODEL)
+	@$(call scan_shift,match_partition,match_partition,$(PARTITION_NETLIST),,$(PARTITION_CHAINS))
+
+check-scan-top: $(CHECK_SRAM_MODEL)
+	@$(call scan_shift,lauderet,lauderet,$(PARTITION_NETLIST) $(TOP_NETLIST),-DTOP_LEVEL,$(TOP_CHAINS),$(PARTITION_CHAINS))
+
+# Control outputs after reset, in four states
+# Words: the run's name and its design files.
+reset_unknowns = echo "reset: $(1)"; \
+  $(call check_sources,$(CHECKS_DIR)/reset/$(1),,$(2) scripts/reset_unknowns_tb.sv); \
+  : > $(CHECKS_DIR)/reset/$(1)/plusargs.f; \
+  status=0; \
+  $(call check_simulate,$(CHECKS_DIR)/reset/$(1)/files.f,reset_unknowns_tb,$(CHECKS_DIR)/reset/$(1)/plusargs.f,$(CHECKS_DIR)/reset/$(1)/run.log) \
+    || status=1; \
+  grep -h "^reset:\|ERROR" $(CHECKS_DIR)/reset/$(1)/run.log || true; \
+  grep -q "^reset: PASS" $(CHECKS_DIR)/reset/$(1)/run.log && exit $$status; \
+  echo "reset: $(1) failed, see $(CHECKS_DIR)/reset/$(1)/run.log"; exit 1
+
+CHECK_RTL := rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+check-reset: $(CHECK_SRAM_MODEL)
+	@$(call reset_unknowns,rtl,$(CHECK_RTL))
+	@$(call reset_unknowns,synth,$(BUILD)/synth/match_partition/match_partition.v $(BUILD)/synth/lauderet/lauderet.v)
+
+# Flat timing, clock tree and neighbour ports
+# Words: the mode, the corner, the level, its SDC folder, and the clock and neighbour limits as environment words.
+# Every session runs before the verdict.
+FLAT_NETLISTS_lauderet := $(PARTITION_NETLIST) $(TOP_NETLIST)
+FLAT_SPEF_lauderet := $(TOP_BUILD)/final
+FLAT_BLOCKS_lauderet := $(CHECK_PARTITIONS)
+FLAT_NETLISTS_match_partition := $(PARTITION_NETLIST)
+FLAT_SPEF_match_partition := $(PARTITION_BUILD)/final
+FLAT_BLOCKS_match_partition :=
+flat_log = $(CHECKS_DIR)/flat/$(notdir $(4))_$(1)_$(2).log
+flat_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(LIB_$(2)) FLAT_TOP=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS_$(3))" \
+  FLAT_SPEF=$(FLAT_SPEF_$(3))_$(2).spef FLAT_BLOCK_INSTANCES="$(FLAT_BLOCKS_$(3))" \
+  FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(2).spef FLAT_SDC=$(4)/$(1).sdc \
+  FLAT_MACRO_LEFS="$(CHECK_SRAM_LEF)" FLAT_MACRO_LIBS="$(CHECK_SRAM_LIB)" $(5) \
+  $(pnr_script) scripts/flat_timing.tcl > $(flat_log) 2>&1 || status=1; \
+  grep -h "^flat:" $(flat_log) || true; \
+  grep -q "^flat: all figures met" $(flat_log) || status=1;
+CHECK_CLOCK_LIMITS := CLOCK_INSERTION_NS=6.5 CLOCK_SKEW_NS=0.8
+
+# Clock the neighbours 6.5 ns late at the slow corner
+# The chip's tree is balanced to this figure at the slow corner. At the fast corner it is scaled by the block's
+# own mean insertion there and at the slow corner, since both trees are built of the same cells.
+CHECK_CLOCK_MEAN := $(CHECKS_DIR)/flat/clock_mean_slow.txt
+CHECK_NEIGHBOUR_slow := NEIGHBOUR_LATENCY_NS=6.5 CLOCK_MEAN_FILE=$(CHECK_CLOCK_MEAN)
+CHECK_NEIGHBOUR_fast := NEIGHBOUR_LATENCY_NS=6.5 NEIGHBOUR_SLOW_MEAN_FILE=$(CHECK_CLOCK_MEAN)
+
+check-flat:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@rm -f $(CHECK_CLOCK_MEAN)
+	@status=0; \
+	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_slow)) \
+	$(call flat_session,func,fast,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_fast)) \
+	$(call flat_session,shift,slow,lauderet,constraints/lauderet,) \
+	$(call flat_session,shift,fast,lauderet,constraints/lauderet,) \
+	exit $$status
+
+# Time the partition alone with the same script
+check-flat-partition:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	$(call flat_session,func,slow,match_partition,constraints/match_partition,$(CHECK_CLOCK_LIMITS)) \
+	$(call flat_session,func,fast,match_partition,constraints/match_partition,) \
+	$(call flat_session,shift,slow,match_partition,constraints/match_partition,) \
+	$(call flat_session,shift,fast,match_partition,constraints/match_partition,) \
+	exit $$status
+
+# Static IR drop of both levels added at each partition
+ir_sum = IR_LIMIT_PCT=3.0 IR_PARTITIONS="$(CHECK_PARTITIONS)" IR_TOP_REPORT=$(1) IR_PARTITION_REPORT=$(2) \
+  tclsh scripts/ir_sum.tcl
+
+check-ir:
+	@$(call ir_sum,$(BUILD)/signoff/lauderet/report.json,$(BUILD)/signoff/match_partition/report.json)
+
+# Utilization, channels, pins and layers of the final layouts
+final_layout = status=0; LAYOUT_DEF=$(1) LAYOUT_TARGETS=$(2) LAYOUT_LEFS="$(3)" \
+  $(pnr_script) scripts/check_final_layout.tcl > $(CHECKS_DIR)/layout/$(notdir $(1)).log 2>&1 || status=$$?; \
+  grep -h "^final-layout:" $(CHECKS_DIR)/layout/$(notdir $(1)).log || tail -5 $(CHECKS_DIR)/layout/$(notdir $(1)).log; \
+  exit $$status
+
+check-final-layout: check-final-layout-partition check-final-layout-top
+
+check-final-layout-partition:
+	@mkdir -p $(CHECKS_DIR)/layout
+	@$(call final_layout,$(PARTITION_DEF),flow/match_partition/layout_targets.tcl,)
+
+check-final-layout-top:
+	@mkdir -p $(CHECKS_DIR)/layout
+	@$(call final_layout,$(TOP_DEF),scripts/lauderet_layout_targets.tcl,$(CHECK_SRAM_LEF) $(PARTITION_LEF))
+
+# Show each check failing on a bad input
+# Each bad input is applied to a copy, and the target passes only when the check fails on it.
+CASES := tests/cases
+expect_failure = if ( $(1) ); then echo "$(2): the check passed a bad input"; exit 1; \
+  else echo "$(2): the check failed on the bad input, as it must"; fi
+
+.PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad
+checks-bad: check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad
+
+check-scan-bad: $(CHECK_SRAM_MODEL)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f $(CASES)/scan_shift/broken_chain.sed $(PARTITION_NETLIST) > $(CHECKS_DIR)/bad/match_partition.v
+	@$(call expect_failure,$(call scan_shift,bad,match_partition,$(CHECKS_DIR)/bad/match_partition.v,,$(PARTITION_CHAINS)),check-scan-bad)
+
+check-reset-bad: $(CHECK_SRAM_MODEL)
+	@mkdir -p $(CHECKS_DIR)/bad/rtl
+	@cp $(CHECK_RTL) $(CHECKS_DIR)/bad/rtl/
+	@sed -i -f $(CASES)/reset_unknowns/open_partition_reset.sed $(CHECKS_DIR)/bad/rtl/lauderet.sv
+	@$(call expect_failure,$(call reset_unknowns,bad,$(addprefix $(CHECKS_DIR)/bad/,$(CHECK_RTL))),check-reset-bad)
+
+check-flat-bad:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(call expect_failure,status=0; \
+	  $(call flat_session,func,slow,match_partition,$(CASES)/flat_timing,$(CHECK_CLOCK_LIMITS)) exit $$status,check-flat-bad)
+
+check-ir-bad:
+	@$(call expect_failure,$(call ir_sum,$(CASES)/ir_sum/top/report.json,$(CASES)/ir_sum/partition/report.json),check-ir-bad)
+
+check-final-layout-bad:
+	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad
+	@sed -f $(CASES)/final_layout/pin_on_met5.sed $(PARTITION_DEF) > $(CHECKS_DIR)/bad/match_partition_bad.def
+	@$(call expect_failure,$(call final_layout,$(CHECKS_DIR)/bad/match_partition_bad.def,flow/match_partition/layout_targets.tcl,),check-final-layout-bad)
