@@ -52,3 +52,34 @@ sim-random-start: $(SIM_FILES)
 	grep -E '^(ERROR|BENCH)' $(SIM_BUILD)/resets_random_start.log || true; \
 	verdict=$$(awk '/^BENCH (PASS|FAIL)$$/ { line = $$0 } END { print line }' $(SIM_BUILD)/resets_random_start.log); \
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+# Partition testbench runs in Poppy
+SIM_PARTITION_RUNS ?= rule results reset reset_keep
+SIM_PARTITION_RTL := rtl/lauderet_pkg.sv rtl/clock_gate.sv rtl/template_input.sv rtl/window_shifter.sv \
+  rtl/match_array.sv rtl/match_accumulator.sv rtl/match_partition.sv
+SIM_PARTITION_BENCH := tb/match_partition_tb.sv
+SIM_PARTITION_FILES := $(SIM_BUILD)/partition_files.f
+
+.PHONY: sim-partition $(addprefix sim-partition-,$(SIM_PARTITION_RUNS))
+
+# List the sources: cell models for the clock gate, the partition's RTL and its bench
+$(SIM_PARTITION_FILES): $(SIM_PARTITION_RTL) $(SIM_PARTITION_BENCH)
+	@mkdir -p $(dir $@)
+	printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=#0' '--timescale 1ns/1ps' \
+	  $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	  $(SIM_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  $(SIM_PARTITION_RTL) $(SIM_PARTITION_BENCH) > $@
+
+# Run each partition test in four states from the project's root
+$(addprefix sim-partition-,$(SIM_PARTITION_RUNS)): sim-partition-%: $(SIM_PARTITION_FILES)
+	@echo "simulator partition run $*, seed $(SIM_SEED)"
+	@status=0; start=$$(date +%s%N); \
+	$(SIM_EXE) sim -f $(SIM_PARTITION_FILES) --top match_partition_tb --seed $(SIM_SEED) +test=$* \
+	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/partition_$*.log 2>&1 || status=$$?; \
+	end=$$(date +%s%N); \
+	grep -E '^(ERROR|BENCH)' $(SIM_BUILD)/partition_$*.log || true; \
+	printf 'simulator partition run %s: %.1f s\n' $* $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
+	verdict=$$(awk '/^BENCH (PASS|FAIL)$$/ { line = $$0 } END { print line }' $(SIM_BUILD)/partition_$*.log); \
+	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+sim-partition: $(addprefix sim-partition-,$(SIM_PARTITION_RUNS))
