@@ -51,3 +51,38 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 # Regenerate the vectors from the reference model
 vectors:
 	python3 model/generate_vectors.py
+
+# Partition testbench runs
+PARTITION_BENCH_RUNS ?= rule results reset reset_keep
+PARTITION_BENCH_RTL := rtl/lauderet_pkg.sv rtl/clock_gate.sv rtl/template_input.sv rtl/window_shifter.sv \
+  rtl/match_array.sv rtl/match_accumulator.sv rtl/match_partition.sv
+PARTITION_BENCH_SOURCES := tb/match_partition_tb.sv
+PARTITION_BENCH_PROGRAM := $(BENCH_BUILD)/verilator_partition/match_partition_tb
+
+.PHONY: partition-bench partition-bench-build $(addprefix partition-bench-,$(PARTITION_BENCH_RUNS))
+
+# Build the partition bench with the kit's cell models, split into small functions to keep the compile short
+$(PARTITION_BENCH_PROGRAM): $(PARTITION_BENCH_RTL) $(PARTITION_BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)/verilator_partition
+	verilator --binary --timing -j 4 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY=#0 --output-split-cfuncs 1000 \
+	  --top-module match_partition_tb --Mdir $(BENCH_BUILD)/verilator_partition/obj -o ../match_partition_tb \
+	  $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  $(PARTITION_BENCH_RTL) $(PARTITION_BENCH_SOURCES) > $(BENCH_BUILD)/verilator_partition/build.log 2>&1 \
+	  || { tail -40 $(BENCH_BUILD)/verilator_partition/build.log; exit 1; }
+
+partition-bench-build: $(PARTITION_BENCH_PROGRAM)
+
+# Run each partition test from the project's root; a run passes when its last line is BENCH PASS
+$(addprefix partition-bench-,$(PARTITION_BENCH_RUNS)): partition-bench-%: $(PARTITION_BENCH_PROGRAM)
+	@echo "partition bench run $*"
+	@status=0; start=$$(date +%s%N); \
+	$(PARTITION_BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/partition_$*.log 2>&1 || status=$$?; \
+	end=$$(date +%s%N); \
+	grep -E '^(ERROR|BENCH)' $(BENCH_BUILD)/partition_$*.log || true; \
+	printf 'partition bench run %s: %.1f s\n' $* $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
+	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF { line = $$0 } END { print line }' $(BENCH_BUILD)/partition_$*.log); \
+	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
+
+partition-bench: $(addprefix partition-bench-,$(PARTITION_BENCH_RUNS))
