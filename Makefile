@@ -158,7 +158,7 @@ floorplan: $(LEVEL_DIR)/floorplan.done
 place: $(LEVEL_DIR)/place.done
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
-	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk,$(NUM_CORES))
+	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk   $(wildcard tools/*.tcl),$(NUM_CORES))
 
 $(LEVEL_DIR)/floorplan.done: $(KEYS)/floorplan.key
 	@echo "floorplan: $(LEVEL)"
@@ -265,7 +265,7 @@ route-probe: $(LEVEL_DIR)/place.done
 # Sign-off of constraints and taps on the placed layout
 .PHONY: early
 early: $(LEVEL_DIR)/place.done
-	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) $(SIGNOFF_VARS)
 
 # Layout targets
 .PHONY: check-layout check-layout-bad
@@ -342,3 +342,34 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/match_partition $(BUILD)/lauderet
 
 -include scripts/checks.mk
+
+# Hold the routed layout to the flow's pass criteria
+# Negative slack and router rule violations pass only where signoff/pending lists them.
+.PHONY: check-flow check-flow-bad
+check-flow: $(LEVEL_DIR)/final.done
+	@LEVEL=$(LEVEL) TIMING_DIR=$(LEVEL_DIR) ROUTE_DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt LAYOUT_ODB=$(FINAL_ODB) \
+	  $(pnr_script) scripts/check_flow.tcl
+
+# Show the check failing on a timing report with negative slack and a rule violation
+check-flow-bad: $(LEVEL_DIR)/final.done
+	@if LEVEL=$(LEVEL) TIMING_DIR=tests/cases/check_flow ROUTE_DRC_REPORT=tests/cases/check_flow/5_route_drc.rpt \
+	  LAYOUT_ODB=$(FINAL_ODB) $(pnr_script) scripts/check_flow.tcl; then \
+	  echo "check-flow-bad: the check passed a bad input"; exit 1; \
+	else \
+	  echo "check-flow-bad: the check failed on the bad input, as it must"; \
+	fi
+
+# Project test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Sign-off of every level
+# The partition goes first, because the top's levels check reads the partition's own run.
+.PHONY: signoff
+signoff:
+	$(MAKE) final abstract LEVEL=match_partition
+	signoff run signoff/match_partition.toml -j 8
+	$(MAKE) final LEVEL=lauderet
+	signoff run signoff/lauderet.toml -j 8
+	$(MAKE) checks

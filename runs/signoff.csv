@@ -1,4 +1,22 @@
 name,figure,value
+lauderet,bench_frame_cycles,128
+lauderet,bench_latency_cycles,142
+lauderet,bench_workload_end_ns,307006
+lauderet,bench_workload_start_ns,232431
+lauderet,cell_area_um2,439776
+lauderet,core_area_um2,4.89524e+06
+lauderet,die_area_um2,4.95e+06
+lauderet,die_aspect,1.52778
+lauderet,excepted_endpoints,1308
+lauderet,exceptions,16
+lauderet,hold_slack_ns,0.08997
+lauderet,max_delays_ns,9
+lauderet,period_ns,9.09
+lauderet,power_mw,89.6532
+lauderet,setup_slack_ns,0.398256
+lauderet,synth_cells,18818
+lauderet,timed_endpoints,45426
+lauderet,wire_length_um,3.21802e+06
 match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006

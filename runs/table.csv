@@ -12,3 +12,14 @@ cluster diameter 50 um,match_partition,13796,routed,0.320,0.000,0.109,,0,,partit
 estimates from extraction rules,match_partition,13796,routed,0.635,0.000,0.084,,0,,partition_back_end.rst
 leaf slew aim 160 ps,match_partition,13796,routed,0.636,0.000,0.093,46 gcell edges at global route,0,169376,partition_back_end.rst
 sign-off,match_partition,13796,signed off (SIGNOFF PASS),0.696,0.000,0.083,,0,165311,partition_signoff.rst
+plan bands,lauderet,18766,placed,-0.837,-5.986,0.283 ideal clock,2114 tracks on 1733 gcell edges at global route,,414668,top_first_placement.rst
+south spine 260,lauderet,18766,placed,-0.774,-4.137,0.358 ideal clock,1334 tracks on 709 gcell edges at global route,,414942,top_first_placement.rst
+port-0 regions,lauderet,18766,placed,-0.816,-19.133,0.342 ideal clock,1254 tracks on 692 gcell edges at global route,,,top_first_placement.rst
+candidate region,lauderet,18766,placed,-2.347,-28.332,0.328 ideal clock,,,,top_first_placement.rst
+wider partition probe,lauderet,18766,placed,not timed,,,2169 tracks on 882 gcell edges at global route,,,top_first_placement.rst
+routed partition views,lauderet,18870,placed,-0.945,-20.543,0.307 ideal clock,2189 tracks on 1157 gcell edges at global route,,415801,top_first_placement.rst
+RTL fixes at placement,lauderet,18831,placed,0.188,0.000,0.354 ideal clock,,,424294,top_clock_tree_and_routing.rst
+soft channel keep-outs,lauderet,18831,global route failed (GRT-0116),0.286 after clock tree,0.000,0.006 fast after clock tree,3395 tracks at global route,,,top_clock_tree_and_routing.rst
+no rows in channels,lauderet,18831,GDS,0.122,0.000,0.070 fast,559 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
+middle channel 39.56 um,lauderet,18831,GDS,0.645,0.000,0.086 fast,168 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
+antenna and slew repair,lauderet,18831,GDS and sign-off (OPEN: lvs and levels),0.398,0.000,0.090 fast,12 tracks at global route,0 router and 0 deck markers,439776,top_clock_tree_and_routing.rst

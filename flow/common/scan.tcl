@@ -1,4 +1,4 @@
-# Scan flip-flop helpers
+# Scan flip-flop procedures
 
 # Name the scan twin of a flip-flop master, or nothing
 # Every edge flip-flop of sky130_fd_sc_hd has a twin of the same name with an s in front (dfrtp_1 and sdfrtp_1).

@@ -1,0 +1,88 @@
+# Lauderet scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Define the clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name apb_clk -period 40.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.27 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Hold scan on
+# Shift mode holds the scan enable high, so every flip-flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode high takes every register's reset straight from the reset pins.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Drive the inputs and load the outputs
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.005 [get_ports {hit_tvalid hit_tlast hit_tdata[*]}]
+set_load 0.020 [get_ports {cand_tvalid cand_tlast cand_tready cand_tdata[*]}]
+set_load 0.010 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}]
+set_load 0.010 [get_ports {scan_en scan_mode scan_in[*] scan_out[*]}]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs further
+# Their timing view is typical only, so their delays are derated by 10% each way.
+set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Limit the slew
+# The SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets at the slow corner. They are held to
+# this design limit instead, and each has a buffer of its own beside it that keeps it near 0.07 ns.
+set_max_transition 0.75 [current_design]
+
+# Count the port budgets from the mean clock arrival
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# Budget the scan chain ends
+set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_out[%d]} $chain }]]
+set_input_delay {*}$core -max 16.0 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 16.0 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$apb -max 16.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
+
+# Budget the functional ports
+# They still reach registers while the chains shift, so they get the same 40% share.
+set core_inputs [get_ports {hit_tvalid hit_tlast hit_tdata[*] cand_tready}]
+set_input_delay {*}$core -max 16.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set core_outputs [get_ports {cand_tvalid cand_tlast cand_tdata[*]}]
+set_output_delay {*}$core -max 16.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -max 16.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 16.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# Bound the resets
+# Both resets assert asynchronously. In this mode they reach every register directly, and the path from each pin is
+# bounded to 9.0 ns.
+set_max_delay 9.0 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# An asynchronous assertion has no hold check to meet.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# Bound the clock domain crossings
+# The APB bridge and the register block meet only through two-flop synchronizers and through fields that are held
+# stable while the handshake moves. Each crossing is bounded to 9.0 ns, as in functional mode.
+set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The same bound holds from the APB side to the core side.
+set_max_delay 9.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The synchronizers and held fields need no hold check across the crossing.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The same holds from the APB side to the core side.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -1,0 +1,96 @@
+# Top flow settings
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME = lauderet
+export DESIGN_NICKNAME = lauderet
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_ROOT)/build/lauderet/orfs
+HOOKS = $(PROJECT_ROOT)/flow/lauderet
+COMMON = $(PROJECT_ROOT)/flow/common
+
+# Synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lauderet/lauderet.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lauderet/flow.sdc
+
+# Macros
+# The SRAMs are read through the run-time views (no pin slew limit, gate areas on the inputs) and the partition
+# through its hand-off views, with a run-time LEF that gives every input a gate area.
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_RUN_VIEWS ?= $(PROJECT_ROOT)/build/views
+SRAM_LEF ?= $(SRAM_RUN_VIEWS)/$(SRAM).lef
+SRAM_LIB ?= $(SRAM_RUN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/match_partition/abstract
+PARTITION_LEF ?= $(SRAM_RUN_VIEWS)/match_partition.lef
+PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/match_partition_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/match_partition_fast.lib
+PARTITION_GDS ?= $(PARTITION_VIEWS)/6_final.gds
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
+export ADDITIONAL_GDS = $(SRAM_KIT_VIEWS)/gds/$(SRAM).gds $(PARTITION_GDS)
+
+# Corners
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB) $(PARTITION_FAST_LIB)
+
+# Floorplan
+# The core leaves two rows and a few sites of margin for the pins. The macro script places every macro and lays
+# its own keep-outs, so the macro placer's halo blockages are turned off.
+export DIE_AREA = 0 0 2750 1800
+export CORE_AREA = 5.06 5.44 2744.78 1792.48
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
+
+# Power grid, pins and SRAM pin buffers
+# The pins and buffers follow the grid, so that they keep off its straps.
+export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/post_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement and scan chains
+# A density of 0.45 keeps the spines' cell regions near a third full after repair, well under the 55% that the
+# late change needs.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/floorplan_report.tcl
+
+# Electrical repair
+# Repair keeps half the slew limit in hand. With less, a long net came out of extraction at 0.88 ns against the
+# limit of 0.75 ns.
+export SLEW_MARGIN = 50
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/tools/wire_estimates.tcl
+
+# Clock tree
+# The SRAM clock pins leave the tree builder and join the register tree afterwards. A delay trunk at the root
+# then brings the insertion through both levels to the chip's figure, and timing repair follows on the finished
+# tree with the constraints read again.
+export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
+export CLOCK_TREE_OPTIONS = $(PROJECT_ROOT)/tools/clock_tree.tcl
+export CLOCK_LEAF_SLEW = 0.16
+export CLOCK_MAX_SKEW = 0.3
+export CLOCK_INSERTION_TARGET = 6.0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/lauderet/flow.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing and antennas
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/post_global_route.tcl
+
+# Detailed routing
+# Limits and timing are repaired once more on the extracted wires of the slow corner.
+export POST_DETAIL_ROUTE_TCL = $(HOOKS)/post_detail_route.tcl
+export ROUTED_REPAIR = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export ROUTED_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

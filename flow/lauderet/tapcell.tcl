@@ -1,0 +1,40 @@
+# Top rows and well taps
+
+# Cut the rows around the macros and add the taps
+# Rows stop two rows short of each macro's long edges, where the pin wires leave, and 2 um short of its sides.
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x 2.0 -halo_width_y 5.44
+
+# Remove the rows between the partitions, with their taps
+# Repair buffers in a channel pinned the nets that cross the partition row there, and the global route overflowed.
+# Without rows, the crossing nets spread over the three channels and the ends of the row. The short rows in the
+# halo at each end of a channel go too, because their taps leave the ends of the row over 15 um from a tap.
+source [file join [file dirname [info script]] macro_lookup.tcl]
+set block [ord::get_db_block]
+set channels {}
+set mouth [expr {8 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+for {set index 0} {$index < 3} {incr index} {
+  set left [[unit_macro $block u_partition$index] getBBox]
+  set right [[unit_macro $block u_partition[expr {$index + 1}]] getBBox]
+  lappend channels [list [$left xMax] [expr {[$left yMin] - $mouth}] [$right xMin] [expr {[$left yMax] + $mouth}]]
+}
+proc inside {box area} {
+  lassign $area x0 y0 x1 y1
+  expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
+}
+set removed_rows 0
+set removed_taps 0
+foreach area $channels {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [inside [$inst getBBox] $area]} {
+      odb::dbInst_destroy $inst
+      incr removed_taps
+    }
+  }
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $area]} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+    }
+  }
+}
+puts "tapcell: removed $removed_rows rows and $removed_taps taps from the partition channels"

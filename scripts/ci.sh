@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Run the function checks of one level in the background
+function_checks() {
+  local level=$1
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    --out "build/signoff/ci_${level}_function" -j 3
+}
+
+# Check the vectors against their generator
+step vectors bash -c "make vectors && git diff --exit-code -- tests/cases"
+step model python3 -m unittest discover -s model
+
+# Start the function checks of both levels beside the flow
+function_checks lauderet > build/ci/function_lauderet.log 2>&1 &
+top_function=$!
+function_checks match_partition > build/ci/function_match_partition.log 2>&1 &
+partition_function=$!
+
+# Take the partition through the flow
+step partition_flow make final LEVEL=match_partition
+step partition_early make early LEVEL=match_partition
+step partition_placed_layout make check-layout LEVEL=match_partition
+step partition_final_layout make check-layout-final LEVEL=match_partition
+step partition_results make check-flow LEVEL=match_partition
+step partition_equivalence make equiv LEVEL=match_partition
+
+# Take the top through the flow
+step top_flow make final LEVEL=lauderet
+step top_early make early LEVEL=lauderet
+step top_placed_layout make check-layout LEVEL=lauderet
+step top_results make check-flow LEVEL=lauderet
+step top_equivalence make equiv LEVEL=lauderet
+
+# Run the companion checks that need no sign-off report
+step scan_chains make check-scan
+step reset_unknowns make check-reset
+step flat_timing make check-flat
+step final_layouts make check-final-layout
+
+# Collect the function checks
+for level in lauderet match_partition; do
+  if [ "$level" = lauderet ]; then
+    job=$top_function
+  else
+    job=$partition_function
+  fi
+  if wait "$job"; then
+    passed=$((passed + 1))
+    echo "ci: function_$level passed"
+  else
+    failed=$((failed + 1))
+    failures+=("function_$level")
+    echo "ci: function_$level FAILED"
+  fi
+  tail -20 "build/ci/function_$level.log" | sed 's/^/    /'
+done
+
+# Report
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
