@@ -50,7 +50,9 @@ module match_accumulator
   end
 
   // Take a match where none is held yet
-  assign take = any_lane & (~res_match | {POSITIONS{restart}});
+  // The valid token gates the load because the match bits have no reset: at the first edge of a reset they still
+  // hold the last word's result, which must not reach the held template and class.
+  assign take = {POSITIONS{match_valid}} & any_lane & (~res_match | {POSITIONS{restart}});
 
   // Load every position at a restart
   // A position that does not match the first template reads zero, so the results never carry an earlier frame's
