@@ -69,7 +69,7 @@ Every row below was checked against the specification, and each fix is now part 
    * - S1
      - The chip's tree reaches the receiver and the trigger at 6.5 ns, and the block's tree was aimed at 4 ns. The trigger launches ``cand_tready`` at 6.5 ns and it arrives at 11.5 ns, while the block captures at 3.75 + 9.09 = 12.84 ns. That leaves 1.3 ns where sign-off, timing against the block's own clock, allows 4.1 ns. Candidate outputs launch 2.75 ns before the trigger's capture edge, but hold is checked as if the clocks were aligned.
      - high
-     - The tree is built for an insertion of 5.9 to 6.5 ns, with the added delay in the trunk. The flat timing script also times the hit and candidate ports against neighbours clocked at 6.5 ns, for setup and hold. This is a rule of the specification (section Clock tree), and neither the tree nor the script is built yet.
+     - The tree is built for an insertion of 5.9 to 6.5 ns, with the added delay in the trunk. The flat timing script also times the hit and candidate ports against neighbours clocked at 6.5 ns, for setup and hold. The routed top reaches every register and SRAM clock pin at 5.90 to 6.41 ns at the slow corner, with a delay trunk of about 2.5 ns at the root, and the ports meet setup and hold against the neighbours at both corners (at the fast corner the neighbours' latency is scaled as the block's own tree scales).
      - flat timing script, sign-off timing (insertion and skew)
    * - S2
      - A frame is accepted at E0, the run enable is cleared at E20, and word 80 of the same page is then written. The page rules allowed it because the run enable was 0. The write reached port 0 at E82, the edge at which port 1 reads word 80.
@@ -80,7 +80,7 @@ Every row below was checked against the specification, and each fix is now part 
      - The asynchronous core reset cleared the port-1 address register at any moment, so its output could change inside the SRAM's setup and hold window. The macro's behaviour is then undefined, and templates that must survive the reset can be corrupted.
      - medium
      - ``reset_sync`` asserts and releases the domain reset on a clock edge, and recovery and removal are timed at every register.
-     - testbench run test=core_reset, with templates read back after resets during scans and writes, and sign-off timing (recovery and removal)
+     - testbench run test=core_reset, with frames checked against the model after resets during scans, and sign-off timing (recovery and removal)
    * - S4
      - The top's IR-drop budget of 2.0% was drawn up with no current from the partitions.
      - medium
