@@ -15,12 +15,20 @@ removed=()
 for port in $EQUIV_REMOVED_PORTS; do
   removed+=(--remove-port "$port")
 done
-gatesyn ref --top "$EQUIV_TOP" --lib "$EQUIV_LIB" "${removed[@]}" --findings "$folder/inputs/findings.txt" \
+libraries=()
+for library in $EQUIV_LIB; do
+  libraries+=(--lib "$library")
+done
+boxes=()
+for box in ${EQUIV_BLACKBOXES:-}; do
+  boxes+=(--blackbox "$box")
+done
+gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" "${boxes[@]}" "${removed[@]}" --findings "$folder/inputs/findings.txt" \
   -o "$folder/inputs/reference.v" $EQUIV_RTL > "$folder/reference.log" 2>&1 \
   || { tail -20 "$folder/reference.log"; exit 1; }
 
-# Copy the netlist without those ports
-tclsh "$EQUIV_SCRIPTS/drop_ports.tcl" "$EQUIV_NETLIST" "$folder/inputs/$name.v" $EQUIV_REMOVED_PORTS
+# Copy the netlist without those ports, and with the hardened blocks' scan inputs tied low as in the RTL
+tclsh "$EQUIV_SCRIPTS/drop_ports.tcl" "$EQUIV_NETLIST" "$folder/inputs/$name.v" $EQUIV_REMOVED_PORTS ${EQUIV_TIED_PINS:-}
 
 # Write the job
 quoted() {
@@ -38,7 +46,7 @@ input_paths:
   - ['inputs/$name.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
-liberty_files: $(quoted "$EQUIV_LIB")
+liberty_files: $(quoted $EQUIV_LIB)
 mode: replace
 golden_x: free
 coarse_cells: true

@@ -13,7 +13,8 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(SYNTH_THREA
 pnr_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Prove netlist $(2) equal to the RTL, under the name $(1)
-prove_equal = env EQUIV_DIR=$(EQUIV_DIR) EQUIV_NAME=$(1) EQUIV_NETLIST=$(2) EQUIV_TOP=$(LEVEL) EQUIV_LIB=$(SLOW_LIB) \
+prove_equal = env EQUIV_DIR=$(EQUIV_DIR) EQUIV_NAME=$(1) EQUIV_NETLIST=$(2) EQUIV_TOP=$(LEVEL) EQUIV_LIB="$(EQUIV_LIBS)" \
+  EQUIV_BLACKBOXES="$(EQUIV_BLACKBOXES)" EQUIV_TIED_PINS="$(EQUIV_TIED_PINS)" \
   EQUIV_RTL="$(EQUIV_RTL)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
   EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" EQUIV_HINTS=$(SYNTH_DIR)/stages EQUIV_SCRIPTS=scripts \
   EQUIV_WALL=1800 EQUIV_THREADS=$(NUM_CORES) tools/equivalence.sh
