@@ -66,9 +66,11 @@ SYNTH_BLACKBOXES := match_partition
 SYNTH_MACRO_LIBS := $(CURDIR)/$(SRAM_LIB) $(CURDIR)/$(PARTITION_LIB)
 LEVEL_SYNTH_INPUTS := $(SRAM_LIB) $(PARTITION_LIB) $(VIEWS_DIR)/match_partition.lef
 LEVEL_PREREQUISITES := $(VIEWS_DIR)/views.done partition-view $(VIEWS_DIR)/match_partition.lef
+LAYOUT_LEFS := $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS_DIR)/match_partition.lef
 else
 SYNTH_BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
+LAYOUT_LEFS :=
 endif
 export SYNTH_BLACKBOXES SYNTH_MACRO_LIBS
 
@@ -245,6 +247,9 @@ EQUIV_RTL = rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(DESIGN_FILES)
 EQUIV_CLOCKS = $(if $(filter lauderet,$(LEVEL)),core_clk apb_clk,core_clk)
 EQUIV_CONSTANTS = scan_en=0 $(if $(filter lauderet,$(LEVEL)),scan_mode=0)
 EQUIV_REMOVED_PORTS = scan_out
+EQUIV_LIBS = $(SLOW_LIB) $(if $(filter lauderet,$(LEVEL)),$(abspath $(SRAM_LIB)))
+EQUIV_BLACKBOXES = $(if $(filter lauderet,$(LEVEL)),match_partition)
+EQUIV_TIED_PINS = $(if $(filter lauderet,$(LEVEL)),$(foreach n,0 1 2 3,u_partition$(n).scan_in=4))
 .PHONY: equiv
 equiv: $(LEVEL_DIR)/final.done
 	@$(call timed,equiv-synth) $(call prove_equal,synth,$(NETLIST))
@@ -270,18 +275,18 @@ early: $(LEVEL_DIR)/place.done
 # Layout targets
 .PHONY: check-layout check-layout-bad
 check-layout: $(LEVEL_DIR)/place.done
-	@LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Hold the routed layout to the same targets
 .PHONY: check-layout-final
 check-layout-final: $(LEVEL_DIR)/final.done
-	@LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Show the check failing on flow settings that break the targets
 check-layout-bad: $(LEVEL_DIR)/place.done
-	@if LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=tests/cases/check_layout/bad_config.mk \
+	@if LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=tests/cases/check_layout/bad_config.mk \
 	  LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl; then \
 	  echo "check-layout-bad: the check passed a bad input"; exit 1; \

@@ -284,6 +284,9 @@ proc next_scan_flop {net} {
       if {$pin eq "SCD"} {
         return [list flop $inst]
       }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        return [list block $inst $index]
+      }
       if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -326,12 +329,17 @@ for {set chain 0} {$chain < [dict get $targets chains]} {incr chain} {
   }
   set net [$input getNet]
   set length 0
+  set blocks {}
   set end ""
-  while {$length <= $scan_flops} {
+  while {$length <= $scan_flops && [llength $blocks] <= 2 * [llength [dict get $targets block_chains]]} {
     set hop [next_scan_flop $net]
     if {[lindex $hop 0] eq "flop"} {
       incr length
       set net [[[lindex $hop 1] findITerm Q] getNet]
+    } elseif {[lindex $hop 0] eq "block"} {
+      lassign $hop kind inst index
+      lappend blocks "[$inst getName]/$index"
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
     } else {
       set end [lindex $hop 1]
       break
@@ -340,15 +348,25 @@ for {set chain 0} {$chain < [dict get $targets chains]} {incr chain} {
   if {$end ne "scan_out\[$chain\]"} {
     fail "chain $chain ends after $length flip-flops at [expr {$end eq "" ? "nothing" : $end}]"
   }
+
+  # Hold the chain's pass through hardened blocks to the plan
+  set wanted [expr {[dict exists [dict get $targets block_chains] $chain] ? [dict get [dict get $targets block_chains] $chain] : {}}]
+  if {$blocks ne $wanted} {
+    fail "chain $chain passes through block chains {$blocks}, the target is {$wanted}"
+  }
   lappend lengths $length
   incr chained $length
 }
+set balanced {}
+foreach chain [dict get $targets balanced_chains] {
+  lappend balanced [lindex $lengths $chain]
+}
 if {[llength $lengths] == [dict get $targets chains]} {
-  set spread [expr {double([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
+  set spread [expr {double([tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]) / [tcl::mathfunc::max {*}$balanced]}]
   if {$chained == $scan_flops && $spread <= [dict get $targets chain_spread]} {
     pass "[llength $lengths] chains of $lengths flip-flops cover all $scan_flops"
   } else {
-    fail "chains of $lengths flip-flops cover $chained of $scan_flops"
+    fail "chains of $lengths flip-flops cover $chained of $scan_flops, spread [format %.3f $spread]"
   }
 }
 

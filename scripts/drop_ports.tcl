@@ -1,8 +1,16 @@
 # Netlist without some output ports
 
-# Read the words: input netlist, output netlist, port names
+# Read the words: input netlist, output netlist, port names, then INSTANCE.PIN=WIDTH pins to tie low
 lassign $argv source target
-set ports [lrange $argv 2 end]
+set ports {}
+set ties {}
+foreach word [lrange $argv 2 end] {
+  if {[string match "*.*=*" $word]} {
+    lappend ties $word
+  } else {
+    lappend ports $word
+  }
+}
 set file [open $source]
 set text [read $file]
 close $file
@@ -25,6 +33,36 @@ foreach port $ports {
     error "drop-ports: $port is no output of $source"
   }
   set text [regsub $pattern $text "\n\\1wire\\2 $port;"]
+}
+
+# Tie instance pins low
+# The layout chains the hardened blocks' scan inputs, which the RTL ties low.
+foreach tie $ties {
+  regexp {^([^.]+)\.([^=]+)=(\d+)$} $tie -> instance pin width
+  set start [string first " $instance (" $text]
+  if {$start < 0} {
+    error "drop-ports: no instance $instance in $source"
+  }
+  set statement_end [string first ";" $text $start]
+  set connection [string first ".$pin\(" $text $start]
+  if {$connection < 0 || $connection > $statement_end} {
+    error "drop-ports: instance $instance has no pin $pin"
+  }
+  set open [expr {$connection + [string length ".$pin"]}]
+  set depth 0
+  for {set index $open} {$index < [string length $text]} {incr index} {
+    set character [string index $text $index]
+    if {$character eq "("} {
+      incr depth
+    } elseif {$character eq ")"} {
+      incr depth -1
+      if {$depth == 0} {
+        break
+      }
+    }
+  }
+  set text "[string range $text 0 $open]${width}'b0[string range $text $index end]"
+  puts "drop-ports: tied $instance/$pin low"
 }
 
 set file [open $target w]

@@ -58,3 +58,5 @@ dict set targets order {
 # Scan chains
 dict set targets chains 4
 dict set targets chain_spread 0.01
+dict set targets balanced_chains {0 1 2 3}
+dict set targets block_chains {}
