@@ -84,7 +84,7 @@ Every row below was checked against the specification, and each fix is now part 
    * - S4
      - The top's IR-drop budget of 2.0% was drawn up with no current from the partitions.
      - medium
-     - No change to the budget. The top's sign-off analysis loads each hardened partition with the power of its own sign-off run by default, and the project's summed IR script adds the two levels' drops and checks the sum against 3%.
+     - No change to the budget. The case held: the first sign-off runs of the top loaded each partition with no power, because its timing view carries none. The top's configuration now loads each partition with the power of its own sign-off run (9.61 mW), and the project's summed IR script adds the two levels' drops, checks the sum against 3%, and fails when the top's macro power lacks the partitions.
      - sign-off IR drop at both levels, summed IR script
 
 Each failing case of S1 to S4 holds when worked through the specification as it then stood.

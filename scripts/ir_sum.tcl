@@ -80,11 +80,39 @@ proc partition_drops {report net supply_volts instances} {
   return $found
 }
 
+# Read one figure of a sign-off report
+proc report_figure {path name} {
+  if {![file readable $path]} {
+    stop "cannot read $path"
+  }
+  set stream [open $path]
+  set report [json::json2dict [read $stream]]
+  close $stream
+  if {![dict exists $report figures $name]} {
+    stop "$path has no figure $name"
+  }
+  return [dict get $report figures $name]
+}
+
 # Add the levels rail by rail
 set limit $::env(IR_LIMIT_PCT)
 set instances $::env(IR_PARTITIONS)
 set top_report $::env(IR_TOP_REPORT)
 set partition_report $::env(IR_PARTITION_REPORT)
+
+# Make sure the top's analysis carries the partitions' current
+# A partition's timing view has no power, so the top's drop at the partition pins means nothing unless its
+# analysis loads each partition with the power of the partition's own run.
+set partition_mw [report_figure $partition_report power_mw]
+set macro_mw [report_figure $top_report macro_power_mw]
+set needed [expr {[llength $instances] * $partition_mw}]
+set text [format "the top's macro power %.2f mW holds the %d partitions at %.2f mW each (%.2f mW)" \
+  $macro_mw [llength $instances] $partition_mw $needed]
+if {$macro_mw >= 0.99 * $needed} {
+  pass $text
+} else {
+  fail "$text is missing from the top's analysis"
+}
 set top [rail_drops $top_report]
 set partition [rail_drops $partition_report]
 puts "ir: top rails [dict keys $top], partition rails [dict keys $partition]"

@@ -114,3 +114,10 @@ reason = "held request fields, stable while the request is high; the core copies
 scheme = "qualified"
 from = ["u_register_block.reply_data", "u_register_block.reply_error"]
 reason = "held reply fields, written before ack rises; the bridge takes them only after its sync_bit shows ack"
+
+# Partition power in the top's power and drop analysis
+# The partition's timing view carries no power, so each instance is loaded with the power of the partition's own
+# sign-off run on the testbench's workload (9.61 mW). The summed drop check fails when this figure falls below
+# that run's.
+[power]
+macro_mw.match_partition = 9.61
