@@ -378,3 +378,40 @@ signoff:
 	$(MAKE) final LEVEL=lauderet
 	signoff run signoff/lauderet.toml -j 8
 	$(MAKE) checks
+
+# Hand-off views of both levels for chip assembly
+# Each level gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its
+# pin order. The top's timing views are written like the partition's, with the SRAM and partition views loaded.
+HANDOFF_DIR = $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	@$(MAKE) --no-print-directory abstract LEVEL=match_partition
+	@$(MAKE) --no-print-directory final LEVEL=lauderet
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/match_partition $(HANDOFF_DIR)/lauderet
+	@cp $(BUILD)/match_partition/final/match_partition.gds $(BUILD)/match_partition/final/match_partition.v \
+	  $(BUILD)/match_partition/abstract/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_*.lib \
+	  $(HANDOFF_DIR)/match_partition/
+	@$(foreach corner,slow fast typical,cp $(BUILD)/match_partition/abstract/$(corner).spef \
+	  $(HANDOFF_DIR)/match_partition/match_partition_$(corner).spef;)
+	@cp constraints/match_partition/func.sdc constraints/match_partition/shift.sdc $(HANDOFF_DIR)/match_partition/
+	@cp $(BUILD)/lauderet/final/lauderet.gds $(BUILD)/lauderet/final/lauderet.v $(HANDOFF_DIR)/lauderet/
+	@cp constraints/lauderet/func.sdc constraints/lauderet/shift.sdc $(HANDOFF_DIR)/lauderet/
+	@grep -v "^set_driving_cell\|^set_timing_derate" $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base/6_final.sdc \
+	  > $(HANDOFF_DIR)/lauderet/views.sdc
+	@$(foreach corner,slow fast typical,\
+	  DESIGN=lauderet LAYOUT_ODB=$(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base/6_final.odb \
+	  LAYOUT_SDC=$(HANDOFF_DIR)/lauderet/views.sdc CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) CORNER_RULES=$(RC_$(corner)) \
+	  CORNER_MACRO_LIBS="$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(corner).lib" \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/lauderet \
+	  $(pnr_script) scripts/handoff_views.tcl > $(HANDOFF_DIR)/lauderet/$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/lauderet/$(corner).log; exit 1; }; \
+	  grep -h "^handoff:" $(HANDOFF_DIR)/lauderet/$(corner).log;)
+	@PIN_LEFS="" PIN_DEF=$(BUILD)/match_partition/final/match_partition.def \
+	  PIN_OUTPUT=$(HANDOFF_DIR)/match_partition/pin_order.txt $(pnr_script) scripts/pin_order.tcl \
+	  > $(HANDOFF_DIR)/match_partition/pin_order.log 2>&1 || { tail $(HANDOFF_DIR)/match_partition/pin_order.log; exit 1; }
+	@PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
+	  PIN_DEF=$(BUILD)/lauderet/final/lauderet.def PIN_OUTPUT=$(HANDOFF_DIR)/lauderet/pin_order.txt \
+	  $(pnr_script) scripts/pin_order.tcl > $(HANDOFF_DIR)/lauderet/pin_order.log 2>&1 \
+	  || { tail $(HANDOFF_DIR)/lauderet/pin_order.log; exit 1; }
+	@grep -h "^handoff:" $(HANDOFF_DIR)/match_partition/pin_order.log $(HANDOFF_DIR)/lauderet/pin_order.log
+	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
