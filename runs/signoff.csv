@@ -3,33 +3,33 @@ lauderet,bench_frame_cycles,128
 lauderet,bench_latency_cycles,142
 lauderet,bench_workload_end_ns,307006
 lauderet,bench_workload_start_ns,232431
-lauderet,cell_area_um2,439776
+lauderet,cell_area_um2,468083
 lauderet,core_area_um2,4.89524e+06
 lauderet,die_area_um2,4.95e+06
 lauderet,die_aspect,1.52778
 lauderet,excepted_endpoints,1308
 lauderet,exceptions,16
-lauderet,hold_slack_ns,0.08997
+lauderet,hold_slack_ns,0.103853
 lauderet,max_delays_ns,9
 lauderet,period_ns,9.09
-lauderet,power_mw,89.6532
-lauderet,setup_slack_ns,0.398256
-lauderet,synth_cells,18818
+lauderet,power_mw,128.355
+lauderet,setup_slack_ns,0.372619
+lauderet,synth_cells,18848
 lauderet,timed_endpoints,45426
-lauderet,wire_length_um,3.21802e+06
+lauderet,wire_length_um,3.2708e+06
 match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006
 match_partition,bench_workload_start_ns,232431
-match_partition,cell_area_um2,165311
+match_partition,cell_area_um2,165261
 match_partition,core_area_um2,243171
 match_partition,die_area_um2,253688
 match_partition,excepted_endpoints,0
 match_partition,exceptions,2
-match_partition,hold_slack_ns,0.082754
+match_partition,hold_slack_ns,0.087023
 match_partition,period_ns,9.09
-match_partition,power_mw,9.68727
-match_partition,setup_slack_ns,0.69563
-match_partition,synth_cells,13796
+match_partition,power_mw,9.60926
+match_partition,setup_slack_ns,0.776367
+match_partition,synth_cells,13745
 match_partition,timed_endpoints,13066
-match_partition,wire_length_um,973442
+match_partition,wire_length_um,974672

@@ -23,3 +23,5 @@ soft channel keep-outs,lauderet,18831,global route failed (GRT-0116),0.286 after
 no rows in channels,lauderet,18831,GDS,0.122,0.000,0.070 fast,559 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
 middle channel 39.56 um,lauderet,18831,GDS,0.645,0.000,0.086 fast,168 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
 antenna and slew repair,lauderet,18831,GDS and sign-off (OPEN: lvs and levels),0.398,0.000,0.090 fast,12 tracks at global route,0 router and 0 deck markers,439776,top_clock_tree_and_routing.rst
+RTL freeze,match_partition,13745,signed off (SIGNOFF PASS),0.776,0.000,0.087,46 gcell edges at global route,0,165261,rtl_freeze_signoff.rst
+RTL freeze,lauderet,18848,signed off (SIGNOFF PASS),0.373,0.000,0.104,12 gcell edges over derated capacity at global route,0,468083,rtl_freeze_signoff.rst
