@@ -83,10 +83,17 @@ max = 128
 figure = "bench_latency_cycles"
 max = 150
 
-# Outline: a rectangle of about 1.5:1 within 7 mm2
+# Outline: a rectangle of about 1.5:1 within 7 mm2, fixed at RTL freeze at 2,750 x 1,800 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 4949000
+max = 4951000
+
+[[goal]]
+figure = "die_width"
+value = "die_width_um"
+min = 2749.99
+max = 2750.01
 
 [[goal]]
 figure = "die_aspect"

@@ -25,3 +25,15 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.27]
+
+# Outline at RTL freeze: 539.12 x 470.56 um, from the 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 253600
+max = 253780
+
+[[goal]]
+figure = "die_width"
+value = "die_width_um"
+min = 539.11
+max = 539.13
