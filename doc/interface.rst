@@ -340,11 +340,31 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
      - none
      -
      - PSLVERR
-   * - 0x0040 to 0x007C
-     - reserved
+   * - 0x0040
+     - DEAD_SECTOR0
+     - RW
+     - 0x0000_0000
+     - ECO database only: [15:0] superlayer 0, [31:16] superlayer 1, bit k masks bins 8k to 8k+7
+   * - 0x0044
+     - DEAD_SECTOR1
+     - RW
+     - 0x0000_0000
+     - ECO database only: [15:0] superlayer 2, [31:16] superlayer 3
+   * - 0x0048
+     - DEAD_SECTOR2
+     - RW
+     - 0x0000_0000
+     - ECO database only: [15:0] superlayer 4, [31:16] superlayer 5
+   * - 0x004C
+     - DEAD_SECTOR3
+     - RW
+     - 0x0000_0000
+     - ECO database only: [15:0] superlayer 6, [31:16] superlayer 7
+   * - 0x0050 to 0x007C
+     - none
      - none
      -
-     - PSLVERR, kept free for the dead-sector mask
+     - PSLVERR
    * - 0x4000 to 0x7FFF
      - TEMPLATE
      - RW
@@ -360,6 +380,11 @@ STATUS bit 2 reads the run enable of CONTROL.
 STATUS bits 11:8 equal FRAMES_ACCEPTED bits 3:0, which is the frame number that the next accepted frame will carry.
 The latched page keeps its value while the run enable is 0.
 RUNS_DROPPED counts the runs of every frame that reaches the merge, whether or not the frame is admitted to the FIFO.
+
+The four DEAD_SECTOR registers exist only in the ECO database.
+In the frozen database 0x0040 to 0x004C answer PSLVERR like the rest of 0x0028 to 0x007C, and IDENT is the same in both, so software tells them apart by an access to 0x0040.
+A mask bit makes its eight bins count as hit in every frame that uses the mask, as if ``hit_tdata`` had carried ones there.
+Which frame uses which mask is given in the Lauderet-TF specification, section Dead-sector mask (ECO), and summarized below.
 
 Template memory
 ===============
@@ -400,6 +425,7 @@ At the ports you see the following.
 
 * ``cand_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls, and held candidates are lost.
 * After ``core_rst_n`` the run enable is 0, so frames are dropped and counted as disabled until software sets it, and every counter and the frame number start again from 0.
+* In the ECO database ``core_rst_n`` also clears the dead-sector mask.
 * ``apb_pready`` and ``apb_pslverr`` are low from the second ``apb_clk`` edge after ``apb_rst_n`` falls until the bridge leaves reset at the 4th or 5th edge after ``apb_rst_n`` rises.
 * ``apb_rst_n`` has no effect on the hit and candidate streams, the registers or the counters.
 
@@ -475,6 +501,18 @@ Requests that meet
      - served one after the other, since the bridge takes the next only after the previous handshake has closed
    * - a reset and an APB transfer
      - see section Resets
+   * - DEAD_SECTOR write and beat 0 of a frame (ECO database)
+     - a write that the core performs at or before the edge that samples beat 0 applies to the whole frame, a later one from the next frame on; seen from APB, a frame whose beat 0 comes after the write completes uses the new mask, one whose beat 0 comes before the setup phase uses the old, and one in between uses either, never a mix
+   * - DEAD_SECTOR write during a frame, between its beats, with idle gaps or while the run enable changes (ECO database)
+     - the frame keeps the mask that it took at beat 0, and the next frame takes the new one
+   * - DEAD_SECTOR write and beats held in the skid (ECO database)
+     - the skid holds beats that are already masked, so the skid's order never changes which mask a beat gets
+   * - DEAD_SECTOR write and a template write or page switch (ECO database)
+     - served one after the other like any two APB transfers, and neither changes the other's state
+   * - ``core_rst_n`` and a DEAD_SECTOR write (ECO database)
+     - as for a CONTROL write in section Resets: the reset clears the mask, so a write in progress is undone, and a write that completes after the reset ends is kept
+   * - ``apb_rst_n`` and a DEAD_SECTOR write (ECO database)
+     - as for any register write in section Resets: performed in full if the core caught the request, else not performed, and the mask is never cleared by ``apb_rst_n``
 
 Partition ports
 ===============
