@@ -27,11 +27,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the SRAMs further
-# Their timing view is typical only, so their delays are derated by 10% each way.
+# Derate the SRAMs from the kit's own cells
+# The SRAM has a typical view only. Its delays and checks take the worst ratio of the kit's flip-flop, buffer and
+# setup arcs between the typical and the slow or fast corner (scripts/sram_derates.py): 3.35 late, 0.59 early.
+# Both apply at every corner, which is pessimistic for the other corner's check.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.59 -cell_delay $sram_cells
+set_timing_derate -late 3.35 -cell_delay $sram_cells
+set_timing_derate -early 0.59 -cell_check $sram_cells
+set_timing_derate -late 3.35 -cell_check $sram_cells
 
 # Limit the slew
 # The SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets at the slow corner. They are held to
