@@ -347,7 +347,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/match_partition $(BUILD)/lauderet
 
 -include scripts/checks.mk
--include eco/eco.mk
+-include $(sort $(wildcard eco/*.mk))
 
 # Hold the routed layout to the flow's pass criteria
 # Negative slack and router rule violations pass only where signoff/pending lists them.

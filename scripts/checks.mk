@@ -1,6 +1,8 @@
 # Companion checks of sign-off
 
-CHECKS_DIR := $(BUILD)/checks
+# Top database that the checks read: the frozen one, or the ECO's with CHECK_TOP=eco
+CHECK_TOP ?= frozen
+CHECKS_DIR := $(BUILD)/checks$(if $(filter eco,$(CHECK_TOP)),_eco)
 CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
 CHECK_CELLS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog
 CHECK_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -15,14 +17,30 @@ PARTITION_NETLIST := $(PARTITION_BUILD)/final/match_partition.v
 PARTITION_DEF := $(PARTITION_BUILD)/final/match_partition.def
 PARTITION_CHAINS := $(PARTITION_BUILD)/orfs/reports/sky130hd/match_partition/base/scan_chains.txt
 PARTITION_LEF := $(PARTITION_BUILD)/abstract/match_partition.lef
+PARTITION_ODB := $(PARTITION_BUILD)/orfs/results/sky130hd/match_partition/base/6_final.odb
+ifeq ($(CHECK_TOP),eco)
+TOP_BUILD := $(BUILD)/lauderet_eco
+TOP_CHAINS := $(TOP_BUILD)/scan_chains.txt
+CHECK_TOP_NAME := lauderet_eco
+CHECK_TOP_REPORT := $(BUILD)/signoff/lauderet-eco/report.json
+CHECK_TOP_ODB := $(TOP_BUILD)/final/lauderet.odb
+CHECK_TOP_RTL_DIR := $(BUILD)/eco/sources/rtl
+CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet_eco/lauderet.v
+else
 TOP_BUILD := $(BUILD)/lauderet
+TOP_CHAINS := $(TOP_BUILD)/orfs/reports/sky130hd/lauderet/base/scan_chains.txt
+CHECK_TOP_NAME := lauderet
+CHECK_TOP_REPORT := $(BUILD)/signoff/lauderet/report.json
+CHECK_TOP_ODB := $(TOP_BUILD)/orfs/results/sky130hd/lauderet/base/6_final.odb
+CHECK_TOP_RTL_DIR := rtl
+CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet/lauderet.v
+endif
 TOP_NETLIST := $(TOP_BUILD)/final/lauderet.v
 TOP_DEF := $(TOP_BUILD)/final/lauderet.def
-TOP_CHAINS := $(TOP_BUILD)/orfs/reports/sky130hd/lauderet/base/scan_chains.txt
 
 .PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
   check-flat-partition check-ir check-final-layout check-final-layout-partition check-final-layout-top
-checks: check-scan check-reset check-flat check-ir check-final-layout
+checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout
 
 # Run what the partition alone can show
 checks-partition: check-scan-partition check-reset check-flat-partition check-final-layout-partition
@@ -70,11 +88,12 @@ reset_unknowns = echo "reset: $(1)"; \
   grep -q "^reset: PASS" $(CHECKS_DIR)/reset/$(1)/run.log && exit $$status; \
   echo "reset: $(1) failed, see $(CHECKS_DIR)/reset/$(1)/run.log"; exit 1
 
-CHECK_RTL := rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL = $(CHECK_TOP_RTL_DIR)/lauderet_pkg.sv \
+  $(filter-out $(CHECK_TOP_RTL_DIR)/lauderet_pkg.sv,$(sort $(wildcard $(CHECK_TOP_RTL_DIR)/*.sv)))
 
 check-reset: $(CHECK_SRAM_MODEL)
 	@$(call reset_unknowns,rtl,$(CHECK_RTL))
-	@$(call reset_unknowns,synth,$(BUILD)/synth/match_partition/match_partition.v $(BUILD)/synth/lauderet/lauderet.v)
+	@$(call reset_unknowns,synth,$(BUILD)/synth/match_partition/match_partition.v $(CHECK_TOP_SYNTH))
 
 # Flat timing, clock tree and neighbour ports
 # Words: the mode, the corner, the level, its SDC folder, and the clock and neighbour limits as environment words.
@@ -122,12 +141,61 @@ check-flat-partition:
 	$(call flat_session,shift,fast,match_partition,constraints/match_partition,) \
 	exit $$status
 
-# Static IR drop of both levels added at each partition
-ir_sum = IR_LIMIT_PCT=3.0 IR_PARTITIONS="$(CHECK_PARTITIONS)" IR_TOP_REPORT=$(1) IR_PARTITION_REPORT=$(2) \
-  tclsh scripts/ir_sum.tcl
+# Static IR drop of both levels added at each partition, and supply current against the technology's limits
+# The drop limit of 3% a rail is shared as 2.0% for the top and 1.0% for the partition.
+ir_sum = IR_LIMIT_PCT=3.0 IR_TOP_SHARE_PCT=2.0 IR_PARTITION_SHARE_PCT=1.0 IR_PARTITIONS="$(CHECK_PARTITIONS)" \
+  IR_TOP_REPORT=$(1) IR_PARTITION_REPORT=$(2) tclsh scripts/ir_sum.tcl
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ir_current = LAYOUT_ODB=$(1) TECH_LEF=$(3) CURRENT_FILES="$(wildcard $(dir $(2))ir/*.current.csv)" \
+  $(pnr_script) scripts/ir_current.tcl > $(CHECKS_DIR)/ir/$(4).log 2>&1 || status=1; \
+  grep -h "^current:" $(CHECKS_DIR)/ir/$(4).log || tail -5 $(CHECKS_DIR)/ir/$(4).log
+
+# Pin order of the top database against the committed one
+# The ECO keeps every pin, so both top databases must give the pin order that the integration notes hand over.
+.PHONY: check-pin-order checks-eco
+check-pin-order:
+	@mkdir -p $(CHECKS_DIR)/pins
+	@PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
+	  PIN_DEF=$(TOP_DEF) PIN_OUTPUT=$(CHECKS_DIR)/pins/lauderet_pin_order.txt \
+	  $(pnr_script) scripts/pin_order.tcl > $(CHECKS_DIR)/pins/pin_order.log 2>&1 \
+	  || { tail $(CHECKS_DIR)/pins/pin_order.log; exit 1; }
+	@cmp -s $(CHECKS_DIR)/pins/lauderet_pin_order.txt doc/lauderet_pin_order.txt \
+	  || { diff $(CHECKS_DIR)/pins/lauderet_pin_order.txt doc/lauderet_pin_order.txt | head; \
+	       echo "pins: FAIL the pin order of $(TOP_DEF) differs from doc/lauderet_pin_order.txt"; exit 1; }
+	@echo "pins: the pin order of $(TOP_DEF) equals doc/lauderet_pin_order.txt"
+
+# Run every top-level check on the ECO database
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECK_TOP=eco
+
+# Feed points of both levels, from the top's final grid
+# The sign-off configurations include the written files, so a grid that moves its strap ends or via points
+# fails here until they are written again.
+power_sources = LAYOUT_ODB=$(1) FEED_PARTITION=match_partition TOP_SOURCES=$(2)/lauderet.power.toml \
+  PARTITION_SOURCES=$(2)/match_partition.power.toml $(pnr_script) scripts/power_sources.tcl
+
+.PHONY: power-sources check-power-sources
+power-sources:
+	@$(call power_sources,$(TOP_BUILD)/orfs/results/sky130hd/lauderet/base/6_final.odb,signoff) | grep "^sources:"
+
+check-power-sources:
+	@mkdir -p $(CHECKS_DIR)/sources
+	@$(call power_sources,$(CHECK_TOP_ODB),$(CHECKS_DIR)/sources) > $(CHECKS_DIR)/sources/sources.log 2>&1 \
+	  || { grep "^sources:" $(CHECKS_DIR)/sources/sources.log; tail -3 $(CHECKS_DIR)/sources/sources.log; exit 1; }
+	@grep "^sources:" $(CHECKS_DIR)/sources/sources.log
+	@for file in lauderet.power.toml match_partition.power.toml; do \
+	  cmp -s $(CHECKS_DIR)/sources/$$file signoff/$$file \
+	    || { echo "sources: FAIL signoff/$$file differs from the grid of $(CHECK_TOP_ODB); run make power-sources"; exit 1; }; \
+	done
+	@echo "sources: both levels' feed points match the grid"
 
 check-ir:
-	@$(call ir_sum,$(BUILD)/signoff/lauderet/report.json,$(BUILD)/signoff/match_partition/report.json)
+	@mkdir -p $(CHECKS_DIR)/ir
+	@status=0; \
+	$(call ir_sum,$(CHECK_TOP_REPORT),$(BUILD)/signoff/match_partition/report.json) || status=1; \
+	$(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECK_TECH_LEF),$(CHECK_TOP_NAME)_current); \
+	$(call ir_current,$(PARTITION_ODB),$(BUILD)/signoff/match_partition/report.json,$(CHECK_TECH_LEF),match_partition_current); \
+	exit $$status
 
 # Utilization, channels, pins and layers of the final layouts
 final_layout = status=0; LAYOUT_DEF=$(1) LAYOUT_TARGETS=$(2) LAYOUT_LEFS="$(3)" \
@@ -171,7 +239,10 @@ check-flat-bad:
 	  $(call flat_session,func,slow,match_partition,$(CASES)/flat_timing,$(CHECK_CLOCK_LIMITS)) exit $$status,check-flat-bad)
 
 check-ir-bad:
+	@mkdir -p $(CHECKS_DIR)/bad $(CHECKS_DIR)/ir
 	@$(call expect_failure,$(call ir_sum,$(CASES)/ir_sum/top/report.json,$(CASES)/ir_sum/partition/report.json),check-ir-bad)
+	@sed -f $(CASES)/ir_current/low_limits.sed $(CHECK_TECH_LEF) > $(CHECKS_DIR)/bad/low_limits.tlef
+	@$(call expect_failure,status=0; $(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECKS_DIR)/bad/low_limits.tlef,bad_current); exit $$$$status,check-ir-bad)
 
 check-final-layout-bad:
 	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad

@@ -95,7 +95,10 @@ proc report_figure {path name} {
 }
 
 # Add the levels rail by rail
+# Each level keeps to its own share of the limit, and their sum to the whole.
 set limit $::env(IR_LIMIT_PCT)
+set top_share_limit $::env(IR_TOP_SHARE_PCT)
+set partition_share_limit $::env(IR_PARTITION_SHARE_PCT)
 set instances $::env(IR_PARTITIONS)
 set top_report $::env(IR_TOP_REPORT)
 set partition_report $::env(IR_PARTITION_REPORT)
@@ -130,6 +133,26 @@ dict for {net entry} $partition {
   if {$top_share <= 0} {
     stop "the top's drop on $net is $top_share%, from which no supply can be found"
   }
+  foreach {level share share_limit} [list top $top_share $top_share_limit partition $partition_share $partition_share_limit] {
+    set text [format "%s, the %s's worst drop %.3f%%, share %.1f%%" $net $level $share $share_limit]
+    if {$share <= $share_limit} {
+      pass $text
+    } else {
+      fail $text
+    }
+  }
+
+  # Bound the top's drop at every feed point of the partitions
+  # In a grid of resistors fed at fixed sources, the lowest voltage lies at a load, so no via point on a
+  # partition's pins drops more than the top's worst load.
+  set bound [expr {$top_share + $partition_share}]
+  set text [format "%s, the top's worst drop bounds every feed point: %.3f%% plus %.3f%% inside is %.3f%%, limit %.1f%%" \
+    $net $top_share $partition_share $bound $limit]
+  if {$bound <= $limit} {
+    pass $text
+  } else {
+    fail $text
+  }
 
   # Take the top's drop at each partition, or its worst drop where no voltage file is kept
   # The ground rail sits at 0 V, the power rail at the supply that the worst item implies.
@@ -146,7 +169,7 @@ dict for {net entry} $partition {
     set top_at [expr {100 * $volts / $supply}]
     set sum [expr {$top_at + $partition_share}]
     puts [format "ir: figure ir_sum_%s_%s %.3f %%" $net $instance $sum]
-    set text [format "%s at %s, %.3f%% at the top's pins plus %.3f%% inside is %.3f%%, limit %.1f%%" \
+    set text [format "%s at %s, %.3f%% at the node that joins its feed points plus %.3f%% inside is %.3f%%, limit %.1f%%" \
       $net $instance $top_at $partition_share $sum $limit]
     if {$sum <= $limit} {
       pass $text

@@ -1,5 +1,5 @@
 # Match partition sign-off configuration
-include = "signoff/match_partition.limits.toml"
+include = ["signoff/match_partition.limits.toml", "signoff/match_partition.power.toml"]
 design = "designs/match_partition.json"
 
 [files]

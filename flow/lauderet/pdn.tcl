@@ -75,11 +75,14 @@ foreach inst [$block getInsts] {
 set pin_ends [lsort -real -unique $pin_ends]
 
 # Lay met5 straps on the met5 track grid, clear of those pin ends
-# A pitch of 12 tracks with one strap of each supply leaves 10 tracks in 12 to the horizontal buses of the spines.
+# The chip feeds the grid only at the strap ends on the east, north and south edges, so every via4 carries the
+# current of a whole row of loads. Straps of 3.2 um take two cuts on each 1.6 um met4 strap or pin, which keeps
+# the via4 next to the SRAM and partition pins within the technology's 2.49 mA a cut. With one strap of each
+# supply every 12 tracks, 8 tracks in 12 remain to the horizontal buses of the spines.
 # A strap across the end of a macro's supply pin gets no via there, so the offset whose straps cross the fewest
 # ends is taken.
 set met5_pitch 40.8
-set met5_width 1.6
+set met5_width 3.2
 set met5_track [expr {double([[[ord::get_db_tech] findLayer met5] getPitch]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
