@@ -24,6 +24,7 @@ match_partition,bench_workload_start_ns,232431
 match_partition,cell_area_um2,165261
 match_partition,core_area_um2,243171
 match_partition,die_area_um2,253688
+match_partition,die_width,539.12
 match_partition,excepted_endpoints,0
 match_partition,exceptions,2
 match_partition,hold_slack_ns,0.087023
