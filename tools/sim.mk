@@ -54,7 +54,7 @@ sim-random-start: $(SIM_FILES)
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 # Partition testbench runs in Poppy
-SIM_PARTITION_RUNS ?= rule results reset reset_keep
+SIM_PARTITION_RUNS ?= rule results reset reset_keep held_tokens late_start
 SIM_PARTITION_RTL := rtl/lauderet_pkg.sv rtl/clock_gate.sv rtl/template_input.sv rtl/window_shifter.sv \
   rtl/match_array.sv rtl/match_accumulator.sv rtl/match_partition.sv
 SIM_PARTITION_BENCH := tb/match_partition_tb.sv
