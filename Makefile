@@ -347,6 +347,7 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(BUILD)/match_partition $(BUILD)/lauderet
 
 -include scripts/checks.mk
+-include formal/formal.mk
 -include $(sort $(wildcard eco/*.mk))
 
 # Hold the routed layout to the flow's pass criteria

@@ -92,3 +92,95 @@ S1 also applies to the hit inputs, which lose the same 2.75 ns of setup (2.7 ns 
 The hold risk of S1 is reduced but not removed by the new target, because a tree at 5.9 ns still launches the candidates up to 0.6 ns early, and the flat timing script is where that shows.
 
 The readings found the following sound: the cycle budget with frames exactly 128 cycles apart, the template and candidate widths, the SRAM read path (about 3.4 ns left after the falling-edge read, an estimate from the typical view with a 10% derate), the broadcast of up to 2.6 mm (about 2 to 3.6 ns against 5.45 ns at the slow corner), the partition area and edge pins, the clock insertion estimate (3.1 to 3.5 ns), the SRAM power (about 4.2 mW against 4 mW, an estimate) and the cell counts against what sign-off can run.
+
+Surviving mutants
+=================
+
+The mutant check at RTL freeze left seven survivors, each only reasoned to change no output.
+Each is now killed by a partition testbench run or proved equal to the original design at every output, from a power-up state shared by both designs, under the specification's input rules.
+The kills were confirmed by the sign-off mutant check itself, in runs mutants_partition (``signoff run signoff/match_partition.toml --only mutants``) and mutants_top (the same for ``signoff/lauderet.toml``), both on the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - draw, number
+     - change
+     - outcome
+     - covering run or proof
+   * - partition 16 (all)
+     - ``any_lane[5]`` stuck at 1 as the select of position 5's template number
+     - killed
+     - partition testbench run test=late_start, in run mutants_partition. Frames begin at a later word, so a position without a match must still read template 0.
+   * - partition 96 (control)
+     - ``port_valid`` in ``template_input`` never reset
+     - killed
+     - partition testbench run test=held_tokens, in run mutants_partition. The tokens and a catch-all template are held high through each reset and dropped at its release, and nothing may be folded.
+   * - partition 95 (control)
+     - ``port_first`` stuck at 1 in the entry window's load
+     - proved
+     - proof entry_load. The mutant reloads the entry window with every template of a frame, and ``win_hits`` is stable for the whole frame, so each reload writes the value already held.
+   * - partition 107, top 91 (control)
+     - ``template_valid`` in ``template_input`` never reset
+     - proved
+     - proof template_valid, with every input free but the reset. Only the match bits differ, in the second cycle of a reset, and no output takes them then. A testbench cannot kill it within the rules, because it needs a reset of a single clock edge.
+   * - top 105 (control)
+     - ``match_valid`` in ``u_partition1`` stuck at 1
+     - proved at the partition
+     - proof match_valid. At the first edge of a reset the mutant loads the held template and class from the last match bits, and the next frame's first template loads every position again before ``res_done``. A simulator run of the partition testbench on this mutant fails test=reset_keep and test=held_tokens, where the change shows at the partition's own ports.
+   * - top 99 (control)
+     - the OR of quadrant 2 in ``frame_has_runs`` stuck at 1
+     - proved at the seam join
+     - proof frame_has_runs. A frame without a run then asks for admission with no candidates, which only sets the admission flag, and the next frame with a run sets it again before any of its candidates arrive.
+
+``make proofs`` runs the four proofs from the include ``formal/formal.mk``.
+Each proof builds the mutant from the RTL at run time, places the original and the mutant side by side, starts both from one unknown state and compares their outputs in every cycle.
+Every register pair that the mutant cannot split is also asserted equal, so that k-induction (smtbmc with z3, 6 cycles) closes the proof.
+The seam join proof runs on abc pdr instead, because the 128-cycle frame spacing lies beyond any practical induction depth.
+Every reset is held for its minimum of 35 ``core_clk`` cycles, starting at power-up.
+The other rules are taken from the Lauderet-TF interface, section Partition ports, and from the frame timing of the specification, as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - proof
+     - compared
+     - input rules besides the reset
+   * - template_valid
+     - ``match_partition``, every output
+     - none
+   * - entry_load
+     - ``window_shifter``, fed by one ``template_input``
+     - templates come in frames from ``tpl_first`` to ``tpl_last``, and ``win_hits`` is stable from the first template's port register to the last one's
+   * - match_valid
+     - ``match_partition``, ``res_done`` and ``res_match`` in every cycle, ``res_template`` and ``res_class`` when ``res_done`` is high
+     - frames as above, with ``tpl_first`` and ``tpl_last`` only beside ``tpl_valid``, as the sequencer drives them
+   * - frame_has_runs
+     - ``seam_join`` and ``candidate_output``, every output
+     - the merge slices' capture of ``res_match`` on ``res_done`` is modelled, the slices' best-template inputs are free, and ``res_done`` pulses are at least 128 cycles apart
+
+The two top survivors are proved on a part of the top, not on the top itself.
+The step to the top rests on its connections: the merge slices take a partition's results only through capture registers enabled by ``res_done``, and ``seam_join`` sees a new frame at most once every 128 cycles, because accepted frames are at least 128 cycles apart and all take the same time to reach it.
+``make proofs-bad`` runs each proof's harness on a mutant that does change an output, comparing the outputs alone over 45 cycles from power-up, and passes only when an output comparison fails.
+The sign-off check still lists the proved mutants as survivors, since its own proof cannot use these input rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - mutants caught, all
+     - mutants caught, control
+   * - partition, at RTL freeze
+     - 96.7%
+     - 85%
+   * - partition, run mutants_partition
+     - 100.0%
+     - 90.0%
+   * - top, at RTL freeze
+     - 100%
+     - 85%
+   * - top, run mutants_top
+     - 100.0%
+     - 85.0%

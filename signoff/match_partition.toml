@@ -84,4 +84,4 @@ reason = "the match rule reads window bins 4 to 57 of each superlayer; the outer
 [[extra_bench]]
 top = "match_partition_tb"
 files = ["rtl/lauderet_pkg.sv", "rtl/clock_gate.sv", "rtl/template_input.sv", "rtl/window_shifter.sv", "rtl/match_array.sv", "rtl/match_accumulator.sv", "rtl/match_partition.sv", "tb/match_partition_tb.sv"]
-plusargs = ["+test=rule", "+test=results", "+test=reset", "+test=reset_keep"]
+plusargs = ["+test=rule", "+test=results", "+test=reset", "+test=reset_keep", "+test=held_tokens", "+test=late_start"]

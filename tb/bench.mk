@@ -53,7 +53,7 @@ vectors:
 	python3 model/generate_vectors.py
 
 # Partition testbench runs
-PARTITION_BENCH_RUNS ?= rule results reset reset_keep
+PARTITION_BENCH_RUNS ?= rule results reset reset_keep held_tokens late_start
 PARTITION_BENCH_RTL := rtl/lauderet_pkg.sv rtl/clock_gate.sv rtl/template_input.sv rtl/window_shifter.sv \
   rtl/match_array.sv rtl/match_accumulator.sv rtl/match_partition.sv
 PARTITION_BENCH_SOURCES := tb/match_partition_tb.sv

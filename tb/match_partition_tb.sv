@@ -137,6 +137,7 @@ module match_partition_tb;
   bit [3:0] frame_offset [WORDS][LANES];
   bit [7:0] frame_class [WORDS][LANES];
   bit frame_enable [WORDS][LANES];
+  int frame_start_word = 0;
   string frame_name;
 
   function automatic void set_template(input int word, input int lane, input bit [63:0] entry,
@@ -256,7 +257,7 @@ module match_partition_tb;
     result.match = '0;
     result.template_number = '0;
     result.class_value = '0;
-    for (int word = 0; word < WORDS && !(&result.match); word++) begin
+    for (int word = frame_start_word; word < WORDS && !(&result.match); word++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int position = 0; position < POSITIONS; position++) begin
           if (!result.match[position] && template_matches(word, lane, position)) begin
@@ -393,7 +394,7 @@ module match_partition_tb;
       enable_vector[lane] = frame_enable[word][lane];
     end
     tpl_valid <= 1'b1;
-    tpl_first <= word == 0;
+    tpl_first <= word == frame_start_word;
     tpl_last <= word == WORDS - 1;
     tpl_address <= 7'(word);
     tpl_entry_mask <= entry_vector;
@@ -412,14 +413,15 @@ module match_partition_tb;
     matched = $countones(expected.match);
     $display("frame %0d (%s): %0d positions match", sent, frame_name, matched);
     sent++;
-    for (int word = 0; word < words; word++) begin
+    for (int word = frame_start_word; word < words; word++) begin
       next_edge(edge_number);
-      if (word == 0) begin
+      if (word == frame_start_word) begin
         first_fold = edge_number + FOLD_DELAY;
-        expected.done_cycle = edge_number + DONE_DELAY;
+        expected.done_cycle = edge_number + DONE_DELAY - frame_start_word;
         pending.push_back(expected);
       end
-      if (word == 1) begin
+      // A one-word frame takes its window with its only word, so the run leaves a gap before it
+      if (word == frame_start_word + 1 || frame_start_word == WORDS - 1) begin
         win_hits <= frame_window;
       end
       drive_word(word);
@@ -443,10 +445,37 @@ module match_partition_tb;
     release_edge = edge_number;
   endtask
 
+  // Hold the tokens high through the reset with a catch-all template, and drop them as it ends
+  // Nothing may reach the accumulators, because no port register takes a token while the reset is asserted.
+  task automatic reset_with_tokens(input bit first_and_last);
+    longint edge_number;
+    next_edge(edge_number);
+    core_rst_n <= 1'b0;
+    tpl_valid <= 1'b1;
+    tpl_first <= first_and_last;
+    tpl_last <= first_and_last;
+    tpl_address <= 7'(1 + pick(WORDS - 1));
+    tpl_entry_mask <= '0;
+    tpl_return_mask <= '0;
+    tpl_class <= (8*LANES)'({next_random(), next_random()});
+    tpl_enable <= '1;
+    reset_edge = edge_number;
+    repeat (RESET_CYCLES - 1) begin
+      next_edge(edge_number);
+    end
+    next_edge(edge_number);
+    core_rst_n <= 1'b1;
+    tpl_valid <= 1'b0;
+    tpl_first <= 1'b0;
+    tpl_last <= 1'b0;
+    release_edge = edge_number;
+  endtask
+
   // Frame builders
 
   function automatic void clear_frame(input string name);
     frame_name = name;
+    frame_start_word = 0;
     frame_window = '0;
     for (int word = 0; word < WORDS; word++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -678,6 +707,47 @@ module match_partition_tb;
     idle(WORDS + 40);
   endtask
 
+  // Reset with the tokens held high, after full, cut and no frames
+  task automatic run_held_tokens();
+    int cuts [6] = '{0, 3, 64, 128, 130, 131};
+    build_spread(20);
+    send_frame();
+    for (int index = 0; index < 2 * $size(cuts); index++) begin
+      int cut = cuts[index % $size(cuts)];
+      idle(FOLD_DELAY + index % 3);
+      build_random($sformatf("cut after %0d words", cut), 50, 40, 10, 10);
+      if (cut > 0 && cut < WORDS) begin
+        send_frame(cut);
+      end else if (cut >= WORDS) begin
+        send_frame();
+        idle(cut - WORDS);
+      end
+      reset_with_tokens(index >= $size(cuts));
+      idle(index % 4);
+      build_spread(25);
+      send_frame();
+    end
+    idle(WORDS + 40);
+  endtask
+
+  // Frames that begin at a later word, so that positions without a match must still read template 0
+  task automatic run_late_start();
+    int starts [6] = '{1, 5, 64, 100, 126, 127};
+    for (int index = 0; index < 24; index++) begin
+      int start = index < $size(starts) ? starts[index] : 1 + pick(WORDS - 1);
+      case (index % 3)
+        0: build_single_bits(index);
+        1: build_spread(30);
+        default: build_random("late random", 50, 25, 10, 10);
+      endcase
+      frame_start_word = start;
+      frame_name = $sformatf("%s, from word %0d", frame_name, start);
+      idle(2);
+      send_frame();
+    end
+    idle(WORDS + 40);
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test));
@@ -691,6 +761,8 @@ module match_partition_tb;
       "results": run_results();
       "reset": run_reset(1'b0);
       "reset_keep": run_reset(1'b1);
+      "held_tokens": run_held_tokens();
+      "late_start": run_late_start();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (pending.size() != 0) begin
