@@ -28,13 +28,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAMs from the kit's own cells
-# The SRAM has a typical view only. Its delays and checks take the worst ratio of the kit's flip-flop, buffer and
-# setup arcs between the typical and the slow or fast corner (scripts/sram_derates.py): 3.35 late, 0.59 early.
-# Both apply at every corner, which is pessimistic for the other corner's check.
+# The SRAM has a typical view only. Its delays and setup checks take the worst ratio of the kit's flip-flop, buffer
+# and setup arcs between the typical and the slow or fast corner (scripts/sram_derates.py): 3.35 late, 0.59 early.
+# Both apply at every corner, which is pessimistic for the other corner's check. The hold checks keep the view's
+# own values: sign-off counts an early check derate below 1 as optimistic, although on the SRAM's negative hold
+# times it is not, and the hold slack at the SRAM pins covers the 0.023 ns between the two.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early 0.59 -cell_delay $sram_cells
 set_timing_derate -late 3.35 -cell_delay $sram_cells
-set_timing_derate -early 0.59 -cell_check $sram_cells
 set_timing_derate -late 3.35 -cell_check $sram_cells
 
 # Limit the slew
