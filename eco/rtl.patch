@@ -1,6 +1,6 @@
 --- a/rtl/dead_sector_mask.sv
 +++ b/rtl/dead_sector_mask.sv
-@@ -0,0 +1,79 @@
+@@ -0,0 +1,84 @@
 +// Dead-sector mask
 +
 +module dead_sector_mask (
@@ -19,52 +19,57 @@
 +
 +  logic [15:0] written [8];
 +  logic [15:0] active [1:7];
-+  logic [7:0]  written_clk;
-+  logic [7:1]  active_clk;
 +
-+  // Hold the written copy, one gate a superlayer
++  // Hold the written copy, one gate a byte
++  // A gate of eight flip-flops keeps their clock within the frozen tree's arrivals, with the gate on a leaf's input.
 +  for (genvar superlayer = 0; superlayer < 8; superlayer++) begin : g_written
-+    clock_gate u_written_gate (
-+      .clk         (core_clk),
-+      .enable      (write_enable & (write_index == 2'(superlayer / 2))),
-+      .test_enable (scan_en),
-+      .gated_clk   (written_clk[superlayer])
-+    );
++    for (genvar half = 0; half < 2; half++) begin : g_half
++      logic       gated_clk;
++      logic [7:0] bits;
 +
-+    logic [15:0] bits;
++      clock_gate u_written_gate (
++        .clk         (core_clk),
++        .enable      (write_enable & (write_index == 2'(superlayer / 2))),
++        .test_enable (scan_en),
++        .gated_clk   (gated_clk)
++      );
 +
-+    always_ff @(posedge written_clk[superlayer] or negedge core_rst_n) begin
-+      if (!core_rst_n) begin
-+        bits <= '0;
-+      end else begin
-+        bits <= write_data[16 * (superlayer % 2) +: 16];
++      always_ff @(posedge gated_clk or negedge core_rst_n) begin
++        if (!core_rst_n) begin
++          bits <= '0;
++        end else begin
++          bits <= write_data[16 * (superlayer % 2) + 8 * half +: 8];
++        end
 +      end
-+    end
 +
-+    assign written[superlayer] = bits;
++      assign written[superlayer][8 * half +: 8] = bits;
++    end
 +  end
 +
 +  // Load the active copy as beat 0 leaves the input register
 +  // Superlayer 0 is masked only at beat 0, with the written copy, so the active copy starts at superlayer 1.
 +  for (genvar superlayer = 1; superlayer < 8; superlayer++) begin : g_active
-+    clock_gate u_active_gate (
-+      .clk         (core_clk),
-+      .enable      (beat_zero),
-+      .test_enable (scan_en),
-+      .gated_clk   (active_clk[superlayer])
-+    );
++    for (genvar half = 0; half < 2; half++) begin : g_half
++      logic       gated_clk;
++      logic [7:0] bits;
 +
-+    logic [15:0] bits;
++      clock_gate u_active_gate (
++        .clk         (core_clk),
++        .enable      (beat_zero),
++        .test_enable (scan_en),
++        .gated_clk   (gated_clk)
++      );
 +
-+    always_ff @(posedge active_clk[superlayer] or negedge core_rst_n) begin
-+      if (!core_rst_n) begin
-+        bits <= '0;
-+      end else begin
-+        bits <= written[superlayer];
++      always_ff @(posedge gated_clk or negedge core_rst_n) begin
++        if (!core_rst_n) begin
++          bits <= '0;
++        end else begin
++          bits <= written[superlayer][8 * half +: 8];
++        end
 +      end
-+    end
 +
-+    assign active[superlayer] = bits;
++      assign active[superlayer][8 * half +: 8] = bits;
++    end
 +  end
 +
 +  // Select the mask of the beat in the input register
