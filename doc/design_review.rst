@@ -93,6 +93,63 @@ The hold risk of S1 is reduced but not removed by the new target, because a tree
 
 The readings found the following sound: the cycle budget with frames exactly 128 cycles apart, the template and candidate widths, the SRAM read path (about 3.4 ns left after the falling-edge read, an estimate from the typical view with a 10% derate), the broadcast of up to 2.6 mm (about 2 to 3.6 ns against 5.45 ns at the slow corner), the partition area and edge pins, the clock insertion estimate (3.1 to 3.5 ns), the SRAM power (about 4.2 mW against 4 mW, an estimate) and the cell counts against what sign-off can run.
 
+Dead-sector mask and power feed
+===============================
+
+The plan of the dead-sector mask ECO, with the changed paragraphs on the power feed and the clock tree, was read again against the frozen design as built.
+Rows E1 to E4 come from that reading, and nothing was run for it.
+Rows C1 to C4 come from reading the constraints, grid script and run records of the frozen sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - E1
+     - Frozen leaves arrive at 5.90 to 6.42 ns at the slow corner. A clock gate hung on a leaf buffer's output with 32 flip-flops and their wire adds 0.62 to 0.70 ns, so the mask flip-flops would arrive at 6.62 to 6.70 ns, past the 6.5 ns limit, with a skew of up to 0.80 ns.
+     - high
+     - Each new gate takes its clock from the input net of a north-west leaf buffer, in parallel with that buffer, and drives at most 16 flip-flops. The ECO script picks each tap from the extracted arrivals and fails if a new flip-flop lands outside the frozen range.
+     - ECO script, clock step (arrival check); flat timing and clock tree check on the ECO database
+   * - E2
+     - Frame N is accepted at E0, and frame N + 1's beats 0 and 1 wait in the skid (sampled at E1 and E2) while rows 2 to 6 load at E4 to E8. A mask change that acts on loads from E7 gives rows 2 to 4 the old mask and rows 5, 6, 0, 1 and 7 the new one, which no rule by superlayer predicts.
+     - medium
+     - The mask is ORed at the input register's output, ahead of the skid and the bus select, with the superlayer taken from the beat count, so the skid holds beats that are already masked.
+     - ECO testbench run test=mask_timing (writes in each cycle around an accepted last beat with skid beats)
+   * - E3
+     - With the run enable 0 and mask M0, beat 0 of frame F is sampled at cycle 100, the mask is written to M1 at 110, the run enable is set at 130 and beats 1 to 7 come at 140 to 146. F is accepted with superlayer 0 under M0 and the rest under M1.
+     - medium
+     - An active copy of the mask is loaded as beat 0 leaves the input register, and beat 0 is masked with the written copy, so every frame uses one mask and writes may come at any time.
+     - ECO testbench run test=mask_timing (writes in each cycle of frames with idle gaps, the run enable changed between beats)
+   * - E4
+     - The hit receiver abuts the west edge, so no ring can join the met5 strap ends there. Fed from the east ends alone, met5 drops about 2.2% at 71 mA a rail, and feeding both ends would understate the drop about twice.
+     - low
+     - The top's drop analysis feeds only the met5 strap ends on the east edge and the met4 strap ends on the north and south edges, found by query from the final grid, and the integration notes state that feed.
+     - top sign-off drop analysis with those sources; summed drop check
+   * - C1
+     - The top's grid made every met5 strap a block pin, so the drop analysis fed each strap along its whole length and gave 0.054%, which says nothing about the grid.
+     - medium
+     - Fed only at the strap ends (E4), the frozen grid of 1.6 um met5 straps dropped 0.88% and overloaded a via4 beside an SRAM pin (2.49 mA on one cut). The met5 straps are now 3.2 um wide and take two cuts on every met4 strap or pin. The partition is fed at the via points of the top's straps on its pins, and the summed check also holds every strap, rail and via to the technology's current limits.
+     - sign-off drop analysis at both levels; summed drop and current check (record Closure of the frozen design)
+   * - C2
+     - The SRAM's typical-only view was derated by 10% each way, while the kit's own cells slow down by a factor of 2 to 3.3 from the typical to the slow corner.
+     - medium
+     - Derates of 3.35 late and 0.59 early, from the kit's own flip-flop, buffer and setup arcs, on every SRAM delay and setup check at every corner (specification, section SRAM derates).
+     - sign-off timing at both corners, flat timing
+   * - C3
+     - Seven mutants survived, each only reasoned to be harmless.
+     - medium
+     - Two are killed by new partition runs and five are proved equal under the input rules (section Surviving mutants).
+     - runs mutants_partition and mutants_top, make proofs
+   * - C4
+     - The specification and the README gave different cell totals for the frozen design, and the size row did not give the corrected plan.
+     - low
+     - Each total is given once with the run that made it and what it counts, and the planned size is corrected to about 74,000 cells.
+     - specification, section Size
+
 Surviving mutants
 =================
 

@@ -3,20 +3,21 @@ lauderet,bench_frame_cycles,128
 lauderet,bench_latency_cycles,142
 lauderet,bench_workload_end_ns,307006
 lauderet,bench_workload_start_ns,232431
-lauderet,cell_area_um2,468083
+lauderet,cell_area_um2,452156
 lauderet,core_area_um2,4.89524e+06
 lauderet,die_area_um2,4.95e+06
 lauderet,die_aspect,1.52778
+lauderet,die_width,2750
 lauderet,excepted_endpoints,1308
 lauderet,exceptions,16
-lauderet,hold_slack_ns,0.103853
+lauderet,hold_slack_ns,0.105867
 lauderet,max_delays_ns,9
 lauderet,period_ns,9.09
-lauderet,power_mw,128.355
-lauderet,setup_slack_ns,0.372619
-lauderet,synth_cells,18848
+lauderet,power_mw,127.698
+lauderet,setup_slack_ns,0.374619
+lauderet,synth_cells,18855
 lauderet,timed_endpoints,45426
-lauderet,wire_length_um,3.2708e+06
+lauderet,wire_length_um,3.28565e+06
 match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006
