@@ -164,6 +164,16 @@ check-pin-order:
 	       echo "pins: FAIL the pin order of $(TOP_DEF) differs from doc/lauderet_pin_order.txt"; exit 1; }
 	@echo "pins: the pin order of $(TOP_DEF) equals doc/lauderet_pin_order.txt"
 
+# Read margin of the SRAMs' port 1 at the slow corner, under the SRAM derates
+.PHONY: sram-margin
+sram-margin:
+	@mkdir -p $(CHECKS_DIR)/margin
+	@MARGIN_LIBS="$(LIB_slow) $(SRAM_LIB) $(PARTITION_BUILD)/abstract/match_partition_slow.lib" LAYOUT_ODB=$(CHECK_TOP_ODB) \
+	  LAYOUT_SDC=constraints/lauderet/func.sdc LAYOUT_SPEF=$(TOP_BUILD)/final_slow.spef \
+	  $(pnr_script) scripts/sram_read_margin.tcl > $(CHECKS_DIR)/margin/margin.log 2>&1 \
+	  || { tail $(CHECKS_DIR)/margin/margin.log; exit 1; }
+	@grep -h "^margin:" $(CHECKS_DIR)/margin/margin.log
+
 # Run every top-level check on the ECO database
 checks-eco:
 	@$(MAKE) --no-print-directory checks CHECK_TOP=eco
