@@ -142,8 +142,9 @@ check-flat-partition:
 	exit $$status
 
 # Static IR drop of both levels added at each partition, and supply current against the technology's limits
-# The drop limit of 3% a rail is shared as 2.0% for the top and 1.0% for the partition.
-ir_sum = IR_LIMIT_PCT=3.0 IR_TOP_SHARE_PCT=2.0 IR_PARTITION_SHARE_PCT=1.0 IR_PARTITIONS="$(CHECK_PARTITIONS)" \
+# The drop limit of 3% a rail is shared as 2.0% for the top and 1.0% for the partition. Sign-off analyses the drop
+# at the typical corner, whose supply is 1.80 V.
+ir_sum = IR_LIMIT_PCT=3.0 IR_TOP_SHARE_PCT=2.0 IR_PARTITION_SHARE_PCT=1.0 IR_SUPPLY_VOLTS=1.80 IR_PARTITIONS="$(CHECK_PARTITIONS)" \
   IR_TOP_REPORT=$(1) IR_PARTITION_REPORT=$(2) tclsh scripts/ir_sum.tcl
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ir_current = LAYOUT_ODB=$(1) TECH_LEF=$(3) CURRENT_FILES="$(wildcard $(dir $(2))ir/*.current.csv)" \
@@ -252,7 +253,7 @@ check-ir-bad:
 	@mkdir -p $(CHECKS_DIR)/bad $(CHECKS_DIR)/ir
 	@$(call expect_failure,$(call ir_sum,$(CASES)/ir_sum/top/report.json,$(CASES)/ir_sum/partition/report.json),check-ir-bad)
 	@sed -f $(CASES)/ir_current/low_limits.sed $(CHECK_TECH_LEF) > $(CHECKS_DIR)/bad/low_limits.tlef
-	@$(call expect_failure,status=0; $(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECKS_DIR)/bad/low_limits.tlef,bad_current); exit $$$$status,check-ir-bad)
+	@$(call expect_failure,status=0; $(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECKS_DIR)/bad/low_limits.tlef,bad_current); exit $$status,check-ir-bad)
 
 check-final-layout-bad:
 	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad

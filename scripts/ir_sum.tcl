@@ -155,8 +155,8 @@ dict for {net entry} $partition {
   }
 
   # Take the top's drop at each partition, or its worst drop where no voltage file is kept
-  # The ground rail sits at 0 V, the power rail at the supply that the worst item implies.
-  set supply [expr {$top_millivolts / $top_share * 100 / 1000.0}]
+  # The ground rail sits at 0 V and the power rail at the analysis corner's supply.
+  set supply $::env(IR_SUPPLY_VOLTS)
   set rail_volts [expr {[regexp -nocase {^(VSS|VGND|GND)} $net] ? 0.0 : $supply}]
   set at [partition_drops $top_report $net $rail_volts $instances]
   if {[dict size $at] == 0} {
