@@ -25,3 +25,8 @@ middle channel 39.56 um,lauderet,18831,GDS,0.645,0.000,0.086 fast,168 tracks at 
 antenna and slew repair,lauderet,18831,GDS and sign-off (OPEN: lvs and levels),0.398,0.000,0.090 fast,12 tracks at global route,0 router and 0 deck markers,439776,top_clock_tree_and_routing.rst
 RTL freeze,match_partition,13745,signed off (SIGNOFF PASS),0.776,0.000,0.087,46 gcell edges at global route,0,165261,rtl_freeze_signoff.rst
 RTL freeze,lauderet,18848,signed off (SIGNOFF PASS),0.373,0.000,0.104,12 gcell edges over derated capacity at global route,0,468083,rtl_freeze_signoff.rst
+closure: edge feed and SRAM derates,match_partition,13745,signed off (SIGNOFF PASS),0.776,0.000,0.087,,0,165261,closure_signoff.rst
+closure: met5 1.6 um fed at the ends,lauderet,18848,power and drop only (via4 at 100%),,,,,,,closure_signoff.rst
+closure: met5 3.2 um and derates,lauderet,18855,sign-off FAIL (SRAM hold check derate),0.317,0.000,0.104,,0,458400,closure_signoff.rst
+closure: six repair rounds,lauderet,18855,sign-off FAIL (slew 1.05 ns after a detour),,,,,0,,closure_signoff.rst
+closure: detoured nets routed again,lauderet,18855,signed off (SIGNOFF PASS),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,closure_signoff.rst
