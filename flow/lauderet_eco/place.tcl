@@ -1,0 +1,358 @@
+# ECO placement beside the hit input and the register block
+
+source [file join [file dirname [info script]] eco_lookup.tcl]
+
+load_design $::env(ECO_INPUT_ODB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set north [eco_region $block]
+set south [register_block_region $block]
+set added [added_cells $block]
+foreach name {north south} {
+  set use_before($name) [region_use $block [set $name]]
+}
+
+# Give each added cell its region
+set home [dict create]
+foreach inst $added {
+  dict set home $inst [expr {[beside_register_block $inst] ? $south : $north}]
+}
+puts [format "eco: place: %d cells beside the hit input, %d beside the register block" \
+  [llength [lsearch -all [dict values $home] $north]] [llength [lsearch -all [dict values $home] $south]]]
+
+# Pull pins across the partition row from its west end
+# Long nets go round the west end of the row, not straight across it.
+set partition [[unit_macro $block u_partition0] getBBox]
+set core [$block getCoreArea]
+set west_x [expr {([$core xMin] + [$partition xMin]) / 2}]
+proc pull_point {x y home} {
+  global partition west_x north
+  if {$home eq $north && $y < [$partition yMax]} {
+    return [list $west_x [$partition yMax]]
+  }
+  if {$home ne $north && $y > [$partition yMin]} {
+    return [list $west_x [$partition yMin]]
+  }
+  list $x $y
+}
+
+# Start each added cell at the middle of its pins
+# Nets of more than 64 pins (reset, scan enable) pull nothing, and a gated clock pulls eight times to keep each
+# gate's registers close.
+set position [dict create]
+foreach inst $added {
+  lassign [dict get $home $inst] x0 y0 x1 y1
+  dict set position $inst [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    dict set nets $net 1
+  }
+}
+set pulls {}
+foreach net [dict keys $nets] {
+  set weight 1
+  set fixed {}
+  set movable {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "GCLK"} {
+      set weight 8
+    }
+    if {[is_added [$iterm getInst]]} {
+      lappend movable [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend fixed [list $x $y]
+    }
+  }
+  lappend pulls [list $fixed $movable $weight]
+}
+for {set round 0} {$round < 40} {incr round} {
+  set sums [dict create]
+  foreach pull $pulls {
+    lassign $pull fixed movable weight
+    if {[llength $fixed] + [llength $movable] < 2} {
+      continue
+    }
+    foreach inst $movable {
+      set own_home [dict get $home $inst]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach point $fixed {
+        lassign [pull_point {*}$point $own_home] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach other $movable {
+        if {$other eq $inst} {
+          continue
+        }
+        lassign [dict get $position $other] x y
+        if {[dict get $home $other] ne $own_home} {
+          lassign [pull_point $x $y $own_home] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      set pull_x [expr {$weight * $sum_x / $count}]
+      set pull_y [expr {$weight * $sum_y / $count}]
+      if {[dict exists $sums $inst]} {
+        lassign [dict get $sums $inst] total_x total_y total_weight
+        dict set sums $inst [list [expr {$total_x + $pull_x}] [expr {$total_y + $pull_y}] [expr {$total_weight + $weight}]]
+      } else {
+        dict set sums $inst [list $pull_x $pull_y $weight]
+      }
+    }
+  }
+  dict for {inst sum} $sums {
+    lassign $sum sum_x sum_y total_weight
+    lassign [dict get $home $inst] x0 y0 x1 y1
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($sum_x / $total_weight, $x0 + $width), $x1 - 2 * $width)}]
+    set y [expr {min(max($sum_y / $total_weight, $y0 + $row_height), $y1 - 2 * $row_height)}]
+    dict set position $inst [list $x $y]
+  }
+}
+
+# Clear the fill in both regions
+set removed [expr {[remove_fill $block $north] + [remove_fill $block $south]}]
+puts "eco: place: $removed fill cells removed in the regions"
+
+# Find the free stretches of each row in the regions
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stretches [dict create]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach region [list $north $south] {
+    lassign $region x0 y0 x1 y1
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
+      continue
+    }
+    set low [expr {max([$row_box xMin], $x0)}]
+    set high [expr {min([$row_box xMax], $x1)}]
+    if {$high > $low} {
+      dict lappend stretches [$row_box yMin] [list $low $high]
+    }
+  }
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[is_added $inst] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict for {y row} $stretches {
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+dict for {y row} $stretches {
+  set free {}
+  foreach stretch $row {
+    lassign $stretch low high
+    set start $low
+    if {[dict exists $taken $y]} {
+      foreach span [lsort -integer -index 0 [dict get $taken $y]] {
+        lassign $span span_low span_high
+        if {$span_high <= $start || $span_low >= $high} {
+          continue
+        }
+        if {$span_low > $start} {
+          lappend free [list $start $span_low]
+        }
+        set start [expr {max($start, $span_high)}]
+      }
+    }
+    if {$high > $start} {
+      lappend free [list $start $high]
+    }
+  }
+  dict set stretches $y $free
+}
+
+# Put a cell into the nearest free stretch of its region
+proc take_room {inst x y region} {
+  global stretches site_width
+  lassign $region region_x0 region_y0 region_x1 region_y1
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  dict for {row_y free} $stretches {
+    set row_distance [expr {abs($row_y - $y)}]
+    if {$row_y < $region_y0 || $row_y >= $region_y1 || ($best ne "" && $row_distance >= [lindex $best 0])} {
+      continue
+    }
+    set index 0
+    foreach stretch $free {
+      lassign $stretch low high
+      set low [expr {$region_x0 + (($low - $region_x0 + $site_width - 1) / $site_width) * $site_width}]
+      if {$low >= $region_x0 && $high <= $region_x1 && $high - $low >= $width} {
+        set left [expr {min(max($x - $width / 2, $low), $high - $width)}]
+        set left [expr {max($region_x0 + (($left - $region_x0) / $site_width) * $site_width, $low)}]
+        set cost [expr {$row_distance + abs($left + $width / 2 - $x)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $row_y $index $left]
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    error "eco: place: no room left in its region for [plain_name [$inst getName]]"
+  }
+  lassign $best cost row_y index left
+  lassign [lindex [dict get $stretches $row_y] $index] low high
+  set pieces {}
+  if {$left > $low} {
+    lappend pieces [list $low $left]
+  }
+  if {$high > $left + $width} {
+    lappend pieces [list [expr {$left + $width}] $high]
+  }
+  dict set stretches $row_y [lreplace [dict get $stretches $row_y] $index $index {*}$pieces]
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus PLACED
+}
+
+# Place each clock gate beside a leaf buffer and its registers round the gate
+# The gate takes its clock from the leaf's input net. The taps share the gates evenly, at most two a leaf, and a
+# later tap costs 2 um of distance a picosecond, a leaf's second gate 100 um. A leaf needs free room within 30 um
+# for its groups and half again, because the frozen registers crowd many leaves. The other cells follow, those
+# deep inside their region first, so that the cells piled on its edge spread inwards.
+proc free_room {x y reach} {
+  global stretches row_height
+  set room 0
+  dict for {row_y free} $stretches {
+    if {abs($row_y - $y) > $reach} {
+      continue
+    }
+    foreach stretch $free {
+      lassign $stretch low high
+      set overlap [expr {min($high, $x + $reach) - max($low, $x - $reach)}]
+      if {$overlap > 0} {
+        incr room $overlap
+      }
+    }
+  }
+  expr {$room * $row_height}
+}
+set reach [expr {30 * $dbu}]
+set leaves [region_leaves $block $north]
+set taps [lsort -unique [lmap leaf $leaves { pin_net [lindex $leaf 0] A }]]
+set gates [lmap inst $added { expr {[$inst findITerm GCLK] ne "NULL" ? $inst : [continue]} }]
+set tap_quota [expr {([llength $gates] + [llength $taps] - 1) / [llength $taps]}]
+set earliest_tap [tcl::mathfunc::min {*}[lmap leaf $leaves { [odb::dbDoubleProperty_find [lindex $leaf 0] eco_tap_arrival] getValue }]]
+puts "eco: place: [llength $gates] clock gates on [llength $taps] taps, at most $tap_quota a tap"
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+}
+set tap_gates [dict create]
+set leaf_gates [dict create]
+set groups {}
+set grouped [dict create]
+foreach inst $gates {
+  set members [list $inst]
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load getInst] ne $inst} {
+      lappend members [$load getInst]
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set area 0
+  foreach member $members {
+    lassign [dict get $position $member] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set area [expr {$area + [[$member getMaster] getWidth] * [[$member getMaster] getHeight]}]
+    dict set grouped $member 1
+  }
+  set middle_x [expr {$sum_x / [llength $members]}]
+  set middle_y [expr {$sum_y / [llength $members]}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst x y
+    set tap [pin_net $leaf_inst A]
+    set on_leaf [expr {[dict exists $leaf_gates $leaf_inst] ? [dict get $leaf_gates $leaf_inst] : 0}]
+    if {([dict exists $tap_gates $tap] && [dict get $tap_gates $tap] >= $tap_quota) || $on_leaf >= 2
+        || [free_room $x $y $reach] < 1.5 * ($on_leaf + 1) * $area} {
+      continue
+    }
+    set late [expr {[[odb::dbDoubleProperty_find $leaf_inst eco_tap_arrival] getValue] - $earliest_tap}]
+    set cost [expr {abs($x - $middle_x) + abs($y - $middle_y) + (2000.0 * $late + 100.0 * $on_leaf) * $dbu}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $leaf $cost]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: place: no leaf buffer of the core clock tree in the region has room for [plain_name [$inst getName]]"
+  }
+  lassign [lindex $best 0] leaf_inst x y
+  dict incr tap_gates [pin_net $leaf_inst A]
+  dict incr leaf_gates $leaf_inst
+  odb::dbStringProperty_create $inst eco_leaf [$leaf_inst getName]
+  foreach member $members {
+    lappend groups [list $member [list $x $y]]
+  }
+}
+set others {}
+dict for {inst point} $position {
+  if {[dict exists $grouped $inst]} {
+    continue
+  }
+  lassign $point x y
+  lassign [dict get $home $inst] x0 y0 x1 y1
+  lappend others [list $inst $point [expr {min($x - $x0, $x1 - $x, $y - $y0, $y1 - $y)}]]
+}
+foreach entry $groups {
+  lassign $entry inst point
+  set gate [expr {[$inst findITerm GCLK] ne "NULL" ? $inst : [[lindex [lmap load [[pin_net $inst CLK] getITerms] {
+    expr {[[$load getMTerm] getName] eq "GCLK" ? $load : [continue]} }] 0] getInst]}]
+  if {$gate ne $inst} {
+    set box [$gate getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  take_room $inst {*}$point [dict get $home $inst]
+}
+foreach entry [lsort -real -decreasing -index 2 $others] {
+  lassign $entry inst point
+  take_room $inst {*}$point [dict get $home $inst]
+}
+
+# Legalize the added cells with every frozen cell locked
+lock_frozen $block
+detailed_placement
+unlock_frozen
+check_placement -verbose
+
+# Check that every added cell lies in its region
+set outside 0
+foreach inst $added {
+  lassign [dict get $home $inst] x0 y0 x1 y1
+  set box [$inst getBBox]
+  if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+    incr outside
+  }
+}
+if {$outside > 0} {
+  error "eco: place: $outside added cells fall outside their regions"
+}
+foreach name {north south} label {"beside the hit input" "beside the register block"} {
+  puts [format "eco: place: region %s %.1f %.1f to %.1f %.1f um, utilization %.1f%% before, %.1f%% after" $label \
+    {*}[lmap value [set $name] { um $value }] $use_before($name) [region_use $block [set $name]]]
+}
+
+load_parasitics $::env(ECO_DIR)
+step_summary $block place
+write_db $::env(ECO_OUTPUT_ODB)
