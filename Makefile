@@ -371,49 +371,65 @@ check-flow-bad: $(LEVEL_DIR)/final.done
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of every level
-# The partition goes first, because the top's levels check reads the partition's own run.
+# Sign-off of every level and of the ECO
+# The partition goes first, because the top's levels check reads the partition's own run. The ECO starts from the
+# frozen top's final database. Only SIGNOFF PASS counts: an open or failed run stops the target. A release run
+# adds SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
+  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(2).log || { echo "signoff: $(2) is not signed off"; exit 1; }
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final abstract LEVEL=match_partition
-	signoff run signoff/match_partition.toml -j 8
+	@$(call run_signoff,signoff/match_partition.toml,match_partition)
 	$(MAKE) final LEVEL=lauderet
-	signoff run signoff/lauderet.toml -j 8
+	@$(call run_signoff,signoff/lauderet.toml,lauderet)
 	$(MAKE) checks
+	$(MAKE) eco eco-equiv
+	@status=0; ( $(call run_signoff,signoff/lauderet_eco.toml,lauderet-eco) ) || status=1; \
+	$(MAKE) checks-eco || status=1; exit $$status
 
-# Hand-off views of both levels for chip assembly
-# Each level gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its
-# pin order. The top's timing views are written like the partition's, with the SRAM and partition views loaded.
+# Hand-off views of the partition and of both top databases for chip assembly
+# Each gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its pin
+# order. The top's timing views are written like the partition's, one corner a session, with the SRAM and
+# partition views loaded, from the final constraints less the driving cells and the overall derates. The SRAM
+# derates stay, since the view's arcs through the SRAMs rest on them.
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_FROZEN_RESULTS = $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base
+HANDOFF_ECO_ODB = $(BUILD)/lauderet_eco/final/lauderet.odb
+HANDOFF_ECO_SDC = $(BUILD)/lauderet_eco/final/lauderet.sdc
+handoff_top = mkdir -p $(HANDOFF_DIR)/$(1) && \
+  cp $(2)/lauderet.gds $(2)/lauderet.v constraints/lauderet/func.sdc constraints/lauderet/shift.sdc $(HANDOFF_DIR)/$(1)/ && \
+  grep -v "^set_driving_cell" $(4) | grep -v "^set_timing_derate[^[]*$$" > $(HANDOFF_DIR)/$(1)/views.sdc && \
+  $(foreach corner,slow fast typical,\
+  DESIGN=lauderet LAYOUT_ODB=$(3) LAYOUT_SDC=$(HANDOFF_DIR)/$(1)/views.sdc CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
+  CORNER_RULES=$(RC_$(corner)) CORNER_MACRO_LIBS="$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(corner).lib" \
+  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(pnr_script) scripts/handoff_views.tcl > $(HANDOFF_DIR)/$(1)/$(corner).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/$(1)/$(corner).log; exit 1; }; \
+  grep -h "^handoff:" $(HANDOFF_DIR)/$(1)/$(corner).log | sed "s|^handoff:|handoff: $(1),|";) \
+  PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
+  PIN_DEF=$(2)/lauderet.def PIN_OUTPUT=$(HANDOFF_DIR)/$(1)/pin_order.txt \
+  $(pnr_script) scripts/pin_order.tcl > $(HANDOFF_DIR)/$(1)/pin_order.log 2>&1 \
+  || { tail $(HANDOFF_DIR)/$(1)/pin_order.log; exit 1; }
+
 .PHONY: handoff
 handoff:
 	@$(MAKE) --no-print-directory abstract LEVEL=match_partition
 	@$(MAKE) --no-print-directory final LEVEL=lauderet
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/match_partition $(HANDOFF_DIR)/lauderet
+	@$(MAKE) --no-print-directory eco
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/match_partition
 	@cp $(BUILD)/match_partition/final/match_partition.gds $(BUILD)/match_partition/final/match_partition.v \
 	  $(BUILD)/match_partition/abstract/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_*.lib \
 	  $(HANDOFF_DIR)/match_partition/
 	@$(foreach corner,slow fast typical,cp $(BUILD)/match_partition/abstract/$(corner).spef \
 	  $(HANDOFF_DIR)/match_partition/match_partition_$(corner).spef;)
 	@cp constraints/match_partition/func.sdc constraints/match_partition/shift.sdc $(HANDOFF_DIR)/match_partition/
-	@cp $(BUILD)/lauderet/final/lauderet.gds $(BUILD)/lauderet/final/lauderet.v $(HANDOFF_DIR)/lauderet/
-	@cp constraints/lauderet/func.sdc constraints/lauderet/shift.sdc $(HANDOFF_DIR)/lauderet/
-	@grep -v "^set_driving_cell\|^set_timing_derate" $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base/6_final.sdc \
-	  > $(HANDOFF_DIR)/lauderet/views.sdc
-	@$(foreach corner,slow fast typical,\
-	  DESIGN=lauderet LAYOUT_ODB=$(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base/6_final.odb \
-	  LAYOUT_SDC=$(HANDOFF_DIR)/lauderet/views.sdc CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) CORNER_RULES=$(RC_$(corner)) \
-	  CORNER_MACRO_LIBS="$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(corner).lib" \
-	  HANDOFF_DIR=$(HANDOFF_DIR)/lauderet \
-	  $(pnr_script) scripts/handoff_views.tcl > $(HANDOFF_DIR)/lauderet/$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/lauderet/$(corner).log; exit 1; }; \
-	  grep -h "^handoff:" $(HANDOFF_DIR)/lauderet/$(corner).log;)
 	@PIN_LEFS="" PIN_DEF=$(BUILD)/match_partition/final/match_partition.def \
 	  PIN_OUTPUT=$(HANDOFF_DIR)/match_partition/pin_order.txt $(pnr_script) scripts/pin_order.tcl \
 	  > $(HANDOFF_DIR)/match_partition/pin_order.log 2>&1 || { tail $(HANDOFF_DIR)/match_partition/pin_order.log; exit 1; }
-	@PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
-	  PIN_DEF=$(BUILD)/lauderet/final/lauderet.def PIN_OUTPUT=$(HANDOFF_DIR)/lauderet/pin_order.txt \
-	  $(pnr_script) scripts/pin_order.tcl > $(HANDOFF_DIR)/lauderet/pin_order.log 2>&1 \
-	  || { tail $(HANDOFF_DIR)/lauderet/pin_order.log; exit 1; }
-	@grep -h "^handoff:" $(HANDOFF_DIR)/match_partition/pin_order.log $(HANDOFF_DIR)/lauderet/pin_order.log
-	@echo "handoff: views of both levels in $(HANDOFF_DIR)"
+	@$(call handoff_top,lauderet,$(BUILD)/lauderet/final,$(HANDOFF_FROZEN_RESULTS)/6_final.odb,$(HANDOFF_FROZEN_RESULTS)/6_final.sdc)
+	@$(call handoff_top,lauderet_eco,$(BUILD)/lauderet_eco/final,$(HANDOFF_ECO_ODB),$(HANDOFF_ECO_SDC))
+	@grep -h "^handoff:" $(HANDOFF_DIR)/*/pin_order.log
+	@echo "handoff: views of the partition, the frozen top and the ECO top in $(HANDOFF_DIR)"

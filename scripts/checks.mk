@@ -175,9 +175,10 @@ sram-margin:
 	  || { tail $(CHECKS_DIR)/margin/margin.log; exit 1; }
 	@grep -h "^margin:" $(CHECKS_DIR)/margin/margin.log
 
-# Run every top-level check on the ECO database
+# Run every top-level check on the ECO database, and its new sinks against the frozen clock range
 checks-eco:
-	@$(MAKE) --no-print-directory checks CHECK_TOP=eco
+	@status=0; $(MAKE) --no-print-directory checks CHECK_TOP=eco || status=1; \
+	$(MAKE) --no-print-directory eco-clock-range || status=1; exit $$status
 
 # Feed points of both levels, from the top's final grid
 # The sign-off configurations include the written files, so a grid that moves its strap ends or via points

@@ -1,0 +1,23 @@
+# Lauderet-TF top-level sign-off configuration, ECO database with the dead-sector mask
+include = ["signoff/lauderet.limits.toml", "signoff/lauderet.power.toml", "signoff/lauderet.common.toml"]
+name = "lauderet-eco"
+design = "designs/lauderet_eco.json"
+
+[files]
+synth = "build/synth/lauderet_eco/lauderet.v"
+def = "build/lauderet_eco/final/lauderet.def"
+gds = "build/lauderet_eco/final/lauderet.gds"
+
+# The frozen final database that the ECO starts from
+[frozen]
+start = "build/lauderet/final/lauderet.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "the ECO adds the dead-sector mask beside the SRAM bank, and the partitions, the outline, every pin and every frozen cell stay as they are; only filler cells are removed where the added cells go, and the gaps are filled again"
+
+# Cells that the ECO adds
+# The added logic synthesizes to 626 cells; the goal leaves room for the repair buffers on the changed nets.
+[[goal]]
+figure = "cells_added"
+min = 600
+max = 800
