@@ -215,7 +215,7 @@ foreach index {0 1 2 3} master {nor2_1 and2b_1 and2b_1 and2_1} pins {
   set net [odb::dbNet_create $block "eco_read_select_$index"]
   lappend read_selects $net
   set connections [string map [list a3 $address_high a2 $address_low] [lrange $pins 0 3]]
-  replace_cells $block {} [list [list sky130_fd_sc_hd__$master "eco_read_select_$index" \
+  replace_cells $block {} [list [list sky130_fd_sc_hd__$master "eco_read_select_gate_$index" \
     [concat $connections [list [lindex $pins 4] $net]]]]
 }
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -269,12 +269,12 @@ for {set bit 0} {$bit < 32} {incr bit} {
     lappend intermediate [pin_net $cell [expr {[$cell findITerm Y] ne "NULL" ? "Y" : "X"}]]
   }
   replace_cells $block $old [list \
-    [list sky130_fd_sc_hd__a22oi_1 "eco_read_back_low_$bit" [list A1 [lindex $read_selects 0] A2 [dict get $words 0] \
+    [list sky130_fd_sc_hd__a22oi_1 "eco_read_back_low_gate_$bit" [list A1 [lindex $read_selects 0] A2 [dict get $words 0] \
       B1 [lindex $read_selects 1] B2 [dict get $words 1] Y $low]] \
-    [list sky130_fd_sc_hd__a22oi_1 "eco_read_back_high_$bit" [list A1 [lindex $read_selects 2] A2 [dict get $words 2] \
+    [list sky130_fd_sc_hd__a22oi_1 "eco_read_back_high_gate_$bit" [list A1 [lindex $read_selects 2] A2 [dict get $words 2] \
       B1 [lindex $read_selects 3] B2 [dict get $words 3] Y $high]] \
-    [list sky130_fd_sc_hd__nand2_1 "eco_read_back_$bit" [list A $low B $high Y $read_back]] \
-    [list sky130_fd_sc_hd__mux2_1 "eco_reply_select_$bit" [list A0 $read_back A1 $reply S $reply_gate X $result]]]
+    [list sky130_fd_sc_hd__nand2_1 "eco_read_back_gate_$bit" [list A $low B $high Y $read_back]] \
+    [list sky130_fd_sc_hd__mux2_1 "eco_reply_select_gate_$bit" [list A0 $read_back A1 $reply S $reply_gate X $result]]]
   foreach net $intermediate {
     if {[llength [$net getITerms]] == 0} {
       forget_net $net
