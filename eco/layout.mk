@@ -134,3 +134,14 @@ eco-equiv: $(ECO_DIR)/final.done $(ECO_NETLIST)
 eco-clock-range: $(ECO_DIR)/6_route.odb
 	@grep -q "^PASS" $(ECO_DIR)/clock_range.txt || { sed "s/^/eco: clock range: /" $(ECO_DIR)/clock_range.txt; exit 1; }
 	@sed "s/^/eco: clock range: /" $(ECO_DIR)/clock_range.txt
+
+# Picture of the routed ECO top, as make picture-final draws the frozen one
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.done
+	@mkdir -p $(ECO_DIR)/picture
+	@LAYOUT_LEFS="$(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS_DIR)/match_partition.lef" \
+	  LAYOUT_DEF=$(ECO_FINAL_DIR)/lauderet.def LAYOUT_IMAGE=$(ECO_DIR)/picture/final.png LAYOUT_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture/picture.log 2>&1 \
+	  || { tail $(ECO_DIR)/picture/picture.log; exit 1; }
+	@convert $(ECO_DIR)/picture/final.png -resize 480x -colors 32 PNG8:$(ECO_DIR)/picture/final_small.png
+	@echo "picture: $(ECO_DIR)/picture/final.png and final_small.png"
