@@ -12,11 +12,10 @@ gds = "build/lauderet_eco/final/lauderet.gds"
 [frozen]
 start = "build/lauderet/final/lauderet.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO adds the dead-sector mask beside the SRAM bank, and the partitions, the outline, every pin and every frozen cell stay as they are; only filler cells are removed where the added cells go, and the gaps are filled again"
+reason = "the ECO adds the dead-sector mask beside the SRAM bank, and the partitions, the outline, every pin and every frozen cell stay as they are"
 
 # Cells that the ECO adds
-# The added logic synthesizes to 626 cells; the goal leaves room for the repair buffers on the changed nets.
+# The added logic synthesizes to 642 cells; the goal leaves room for the repair buffers on the changed nets.
 [[goal]]
 figure = "cells_added"
 min = 600
