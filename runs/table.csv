@@ -30,3 +30,6 @@ closure: met5 1.6 um fed at the ends,lauderet,18848,power and drop only (via4 at
 closure: met5 3.2 um and derates,lauderet,18855,sign-off FAIL (SRAM hold check derate),0.317,0.000,0.104,,0,458400,closure_signoff.rst
 closure: six repair rounds,lauderet,18855,sign-off FAIL (slew 1.05 ns after a detour),,,,,0,,closure_signoff.rst
 closure: detoured nets routed again,lauderet,18855,signed off (SIGNOFF PASS),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,closure_signoff.rst
+ECO gates of 16 on four taps,lauderet-eco,19527,routed (new sinks 6.50-6.76 ns),-1.072,,0.096 fast,,0,,eco_dead_sector_mask.rst
+ECO gates of 8 and trial-routed taps,lauderet-eco,19527,routed (new sinks 6.21-6.37 ns),-0.931,,0.066 fast,,0,,eco_dead_sector_mask.rst
+ECO hit input's reset copy,lauderet-eco,19527,sign-off FAIL (slack, slew, clock range, frozen, cells added),-1.160,-9.688,0.084,,0,472910,eco_dead_sector_mask.rst

@@ -177,7 +177,7 @@ sram-margin:
 
 # Run every top-level check on the ECO database, and its new sinks against the frozen clock range
 checks-eco:
-	@status=0; $(MAKE) --no-print-directory checks CHECK_TOP=eco || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k checks CHECK_TOP=eco || status=1; \
 	$(MAKE) --no-print-directory eco-clock-range || status=1; exit $$status
 
 # Feed points of both levels, from the top's final grid
