@@ -113,7 +113,7 @@ Rows C1 to C4 come from reading the constraints, grid script and run records of 
      - Frozen leaves arrive at 5.90 to 6.42 ns at the slow corner. A clock gate hung on a leaf buffer's output with 32 flip-flops and their wire adds 0.62 to 0.70 ns, so the mask flip-flops would arrive at 6.62 to 6.70 ns, past the 6.5 ns limit, with a skew of up to 0.80 ns.
      - high
      - Each new gate takes its clock from the input net of a north-west leaf buffer, in parallel with that buffer, and drives at most 16 flip-flops. The ECO script picks each tap from the extracted arrivals and fails if a new flip-flop lands outside the frozen range.
-     - ECO script, clock step (arrival check); flat timing and clock tree check on the ECO database
+     - ECO script, route step, and ``make eco-clock-range``; flat timing and the clock tree check on the ECO database
    * - E2
      - Frame N is accepted at E0, and frame N + 1's beats 0 and 1 wait in the skid (sampled at E1 and E2) while rows 2 to 6 load at E4 to E8. A mask change that acts on loads from E7 gives rows 2 to 4 the old mask and rows 5, 6, 0, 1 and 7 the new one, which no rule by superlayer predicts.
      - medium
@@ -149,6 +149,10 @@ Rows C1 to C4 come from reading the constraints, grid script and run records of 
      - low
      - Each total is given once with the run that made it and what it counts, and the planned size is corrected to about 74,000 cells.
      - specification, section Size
+
+E2 and E3 are covered and pass: the ECO testbench's runs test=mask_timing and test=dead_sectors pass on the patched RTL, and the ECO netlist is proved equal to it.
+E1's check fails on the current ECO database: 16 new flip-flops arrive at 6.350 and 6.371 ns against the frozen 6.335 ns, because the north-west has only four ungated leaf input nets to tap (record Dead-sector mask ECO).
+E4's feed passes at both databases (0.596% at the ECO top).
 
 Surviving mutants
 =================
