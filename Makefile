@@ -373,8 +373,8 @@ ci:
 
 # Sign-off of every level and of the ECO
 # The partition goes first, because the top's levels check reads the partition's own run. The ECO starts from the
-# frozen top's final database. Only SIGNOFF PASS counts: an open or failed run stops the target. A release run
-# adds SIGNOFF_FLAGS=--release.
+# frozen top's final database, and its bench reads the vectors that eco-sources writes with the patched model.
+# Only SIGNOFF PASS counts: an open or failed run fails the target. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
@@ -387,7 +387,7 @@ signoff:
 	$(MAKE) final LEVEL=lauderet
 	@$(call run_signoff,signoff/lauderet.toml,lauderet)
 	$(MAKE) checks
-	$(MAKE) eco eco-equiv
+	$(MAKE) eco eco-equiv eco-sources
 	@status=0; ( $(call run_signoff,signoff/lauderet_eco.toml,lauderet-eco) ) || status=1; \
 	$(MAKE) checks-eco || status=1; exit $$status
 
