@@ -29,7 +29,7 @@ top drop, VDD                 0.878%                0.594%
 top drop, VSS                 0.759%                0.550%
 worst via4, VDD               2.494 mA, 1 cut       3.974 mA, 2 cuts
 worst via4 load               100%                  80%
-worst met5 strap load         19%                  13%
+worst met5 strap load         19%                   13%
 ============================  ====================  ====================
 
 The wider straps took met5 tracks from the edge strips under the south SRAMs, and the router then led a few nets

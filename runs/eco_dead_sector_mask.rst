@@ -65,7 +65,7 @@ nets rerouted                       -                    3,962                si
 synthesized cells, top              18,855               19,527               sign-off of each
 all levels' cells                   73,798               74,475               sign-off of each
 power, workload                     127.7 mW             128.0 mW             sign-off of each
-top drop, worst rail                0.594%               0.596%             sign-off of each
+top drop, worst rail                0.594%               0.596%               sign-off of each
 testbench runs                      9 of 9               11 of 11             sign-off of each
 mutants caught, all and control     100%, 85%            100%, 85%            sign-off of each
 ==================================  ===================  ===================  ==============================
