@@ -57,25 +57,25 @@ Results
 top, on the layouts built from commit c478cb0 (the partition unchanged since 4e64e2b). ``make checks`` then passed on the same
 layouts.
 
-=================================  =============  =============  ==========================================
-figure                             at RTL freeze  now            run
-=================================  =============  =============  ==========================================
-partition setup, slow corner       +0.776 ns      +0.776 ns      partition sign-off
-partition hold, fast corner        +0.087 ns      +0.087 ns      partition sign-off
-top setup, slow corner             +0.373 ns      +0.375 ns      top sign-off
-top hold, fast corner              +0.104 ns      +0.106 ns      top sign-off
-flat setup and hold, func          +0.437, +0.108 +0.320, +0.108 make checks (flat timing)
-flat setup and hold, shift         +1.877, +0.108 +2.158, +0.108 make checks (flat timing)
-clock insertion, slow corner       5.90-6.42 ns   5.84-6.34 ns   make checks (flat timing)
-clock skew, slow corner            0.53 ns        0.49 ns        make checks (flat timing)
-port-1 read margin, slow corner    about 3.4 ns   1.86 ns        make sram-margin (10% derate at freeze)
-top drop, worst rail               0.054%         0.594%         top sign-off, fed at the strap ends
-partition drop, worst rail         0.007%         0.007%         partition sign-off, fed at the via points
-summed drop, worst                 0.013%         0.601%         make checks (summed drop)
-worst via4 load                    not checked    80%            make checks (current)
-top cells, synthesized             18,848         18,855         top sign-off
-top cell area, routed              468,083 um2    452,156 um2    top sign-off
-=================================  =============  =============  ==========================================
+=================================  ===============  ===============  ==========================================
+figure                             at RTL freeze    now              run
+=================================  ===============  ===============  ==========================================
+partition setup, slow corner       +0.776 ns        +0.776 ns        partition sign-off
+partition hold, fast corner        +0.087 ns        +0.087 ns        partition sign-off
+top setup, slow corner             +0.373 ns        +0.375 ns        top sign-off
+top hold, fast corner              +0.104 ns        +0.106 ns        top sign-off
+flat setup and hold, func          +0.437, +0.108   +0.320, +0.108   make checks (flat timing)
+flat setup and hold, shift         +1.877, +0.108   +2.158, +0.108   make checks (flat timing)
+clock insertion, slow corner       5.90-6.42 ns     5.84-6.34 ns     make checks (flat timing)
+clock skew, slow corner            0.53 ns          0.49 ns          make checks (flat timing)
+port-1 read margin, slow corner    about 3.4 ns     1.86 ns          make sram-margin (10% derate at freeze)
+top drop, worst rail               0.054%           0.594%           top sign-off, fed at the strap ends
+partition drop, worst rail         0.007%           0.007%           partition sign-off, fed at the via points
+summed drop, worst                 0.013%           0.601%           make checks (summed drop)
+worst via4 load                    not checked      80%              make checks (current)
+top cells, synthesized             18,848           18,855           top sign-off
+top cell area, routed              468,083 um2      452,156 um2      top sign-off
+=================================  ===============  ===============  ==========================================
 
 The top synthesizes to 7 more cells than at freeze because synthesis now reads the derated SRAM view. The latest
 clock arrival is 6.335 ns, 0.165 ns inside the 6.5 ns limit, which leaves room for the ECO's sinks.
