@@ -2,8 +2,9 @@
 
 # Repair setup on the changed nets
 # No cell moves and no placement again: only the added cells may go anywhere, and they stay beside their region.
+# No buffer is taken out, so the repeaters round the partition row stay.
 proc eco_repair_setup {} {
-  repair_timing -setup -skip_cell_moves -skip_placing_again
+  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_buffer_removal
 }
 
 # Repair hold on the changed nets, with or without moving the added cells
@@ -19,4 +20,14 @@ proc eco_repair_hold {margin moves} {
 # The router's extraction otherwise stops at a net without wires.
 proc eco_extract {rules} {
   extract_parasitics -allow_connection_faults -ext_model_file $rules
+}
+
+# Repair timing and limits on the routed layout, on extracted wires
+# Each round routes its changes and extracts again, and a round that loses is taken back. No cell moves, and no
+# buffer is taken out, as in the repair before routing.
+proc eco_routed_repair {rules hold_margin} {
+  repair_routed_timing -rounds 4 -extract_args [list -ext_model_file $rules -exact] -hold_margin $hold_margin \
+    -design_args [list -slew_margin 20 -cap_margin 20] \
+    -repair_args [list -skip_cell_moves -skip_placing_again -skip_buffer_removal] \
+    -hold_args [list -skip_cell_moves -skip_placing_again]
 }
