@@ -29,13 +29,38 @@ dict for {tap members} $taps {
 
 # Route the taps and gated clocks, and move a late gate to an earlier tap
 # The gates' pins are joined again inside the session, so that the router adds only branches to the frozen taps.
-# A late gate moves once, to the nearest leaf within 150 um on a tap at least 30 ps earlier, because a long
-# branch slows the whole tap.
+# A gate whose registers arrive within 10 ps of the frozen range's end on these trial wires is late. It moves once,
+# to the nearest leaf within 150 um on a tap at least 30 ps earlier, because a long branch slows the whole tap.
+# A wider margin moved eight gates onto the two earlier taps, which then became the latest.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 reserve_clock_layers $block
+# Keep data wires away from the taps, the nets that feed them, and the gated clocks
+# New data wires beside these nets added up to 30 fF to a tap's feeding net and slowed its taps by 90 ps. Double
+# spacing keeps them off; the nets are routed again under the rule.
+create_ndr -name eco_clock_spacing -spacing *2
+set spaced [dict create]
+dict for {tap members} $taps {
+  dict set spaced $tap 1
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set spaced [pin_net [$iterm getInst] A] 1
+    }
+  }
+  foreach gate $members {
+    dict set spaced [pin_net $gate GCLK] 1
+  }
+}
+foreach net [dict keys $spaced] {
+  assign_ndr -ndr eco_clock_spacing -net [$net getName]
+}
+puts "eco: clock: [dict size $spaced] clock nets kept at double spacing"
 set lengths [wire_lengths $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before $inst 1
+}
 set leaves [region_leaves $block [eco_region $block]]
 set moves [dict create]
 for {set round 1} {$round <= 2} {incr round} {
@@ -50,6 +75,11 @@ for {set round 1} {$round <= 2} {incr round} {
     $clock_pin connect $tap
     if {$round == 1} {
       reroute_net [pin_net $gate GCLK]
+    }
+  }
+  if {$round == 1} {
+    foreach net [dict keys $spaced] {
+      reroute_net $net
     }
   }
   global_route -end_incremental
@@ -127,13 +157,29 @@ foreach gate $gates {
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-# Drop the trial wires and report sinks outside the frozen range
-# The route step makes the binding check on the final wires.
+# Drop the trial wires and the router's antenna cells, and report sinks outside the frozen range
+# The router cures antennas on the trial wires with diodes and loads, which the route step makes anew on the final
+# wires, so they go with the trial wires; a net that held one is routed again there. The route step makes the
+# binding check on the final wires.
+set trial_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      reroute_net [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr trial_cells
+}
 foreach net [changed_wires $block $lengths] {
   if {![dict exists $lengths $net] && $net ni $gated} {
     reroute_net $net
   }
 }
+puts "eco: clock: $trial_cells antenna cells of the trial routing removed"
 set outside [clock_range_misses $block clock]
 set with_added [core_clock_sinks $partition_lib]
 print_core_clock $with_added "with the added registers, slow corner"

@@ -21,20 +21,14 @@ foreach inst $added {
 puts [format "eco: place: %d cells beside the hit input, %d beside the register block" \
   [llength [lsearch -all [dict values $home] $north]] [llength [lsearch -all [dict values $home] $south]]]
 
-# Pull pins across the partition row from its west end
-# Long nets go round the west end of the row, not straight across it.
+# Keep each cell to the pins on its own side of the partition row
+# The nets that cross the row get repeaters of their own round its west end in the repair step, so a pin on the
+# far side pulls nothing here.
 set partition [[unit_macro $block u_partition0] getBBox]
-set core [$block getCoreArea]
-set west_x [expr {([$core xMin] + [$partition xMin]) / 2}]
-proc pull_point {x y home} {
-  global partition west_x north
-  if {$home eq $north && $y < [$partition yMax]} {
-    return [list $west_x [$partition yMax]]
-  }
-  if {$home ne $north && $y > [$partition yMin]} {
-    return [list $west_x [$partition yMin]]
-  }
-  list $x $y
+set row_middle [expr {([$partition yMin] + [$partition yMax]) / 2}]
+proc same_side {y home} {
+  global north row_middle
+  expr {($home eq $north) == ($y > $row_middle)}
 }
 
 # Start each added cell at the middle of its pins
@@ -86,22 +80,25 @@ for {set round 0} {$round < 40} {incr round} {
       set sum_y 0.0
       set count 0
       foreach point $fixed {
-        lassign [pull_point {*}$point $own_home] x y
+        lassign $point x y
+        if {![same_side $y $own_home]} {
+          continue
+        }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
       }
       foreach other $movable {
-        if {$other eq $inst} {
+        if {$other eq $inst || [dict get $home $other] ne $own_home} {
           continue
         }
         lassign [dict get $position $other] x y
-        if {[dict get $home $other] ne $own_home} {
-          lassign [pull_point $x $y $own_home] x y
-        }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
+      }
+      if {$count == 0} {
+        continue
       }
       set pull_x [expr {$weight * $sum_x / $count}]
       set pull_y [expr {$weight * $sum_y / $count}]
@@ -230,7 +227,7 @@ proc take_room {inst x y region} {
 # later tap costs 2 um of distance a picosecond, a leaf's second gate 100 um. A leaf needs free room within 30 um
 # for its groups and half again, because the frozen registers crowd many leaves. The other cells follow, those
 # deep inside their region first, so that the cells piled on its edge spread inwards.
-proc free_room {x y reach} {
+proc free_room {x y reach {least 0}} {
   global stretches row_height
   set room 0
   dict for {row_y free} $stretches {
@@ -240,13 +237,52 @@ proc free_room {x y reach} {
     foreach stretch $free {
       lassign $stretch low high
       set overlap [expr {min($high, $x + $reach) - max($low, $x - $reach)}]
-      if {$overlap > 0} {
+      if {$overlap > 0 && $high - $low >= $least} {
         incr room $overlap
       }
     }
   }
   expr {$room * $row_height}
 }
+
+# Find room for a gate's registers close to the gate
+# A gated clock of eight registers within 12 um of a point near the gate keeps the gate's load near 30 fF, and so
+# its delay and slew within the frozen tree's. Room counts only in free stretches that hold a register. The nearest point within
+# 60 um of the leaf with that room wins, else the point with the most room.
+proc cluster_centre {x y area width} {
+  global dbu north
+  lassign $north x0 y0 x1 y1
+  set best ""
+  set roomiest ""
+  set window [expr {12 * $dbu}]
+  for {set dy -60} {$dy <= 60} {incr dy 4} {
+    for {set dx -60} {$dx <= 60} {incr dx 4} {
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set centre_x [expr {$x + $dx * $dbu}]
+      set centre_y [expr {$y + $dy * $dbu}]
+      if {$centre_x - $window < $x0 || $centre_x + $window > $x1 || $centre_y - $window < $y0 || $centre_y + $window > $y1} {
+        continue
+      }
+      set room [free_room $centre_x $centre_y $window $width]
+      if {$room >= 1.3 * $area} {
+        set best [list $distance $centre_x $centre_y]
+      } elseif {$roomiest eq "" || $room > [lindex $roomiest 0]} {
+        set roomiest [list $room $centre_x $centre_y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: place: no compact room within 60 um of the leaf at %.1f %.1f um, the roomiest point taken" [um $x] [um $y]]
+    return [lrange $roomiest 1 2]
+  }
+  lrange $best 1 2
+}
+set spans {}
+set branches {}
+
 set reach [expr {30 * $dbu}]
 set leaves [region_leaves $block $north]
 set taps [lsort -unique [lmap leaf $leaves { pin_net [lindex $leaf 0] A }]]
@@ -302,11 +338,29 @@ foreach inst $gates {
   dict incr tap_gates [pin_net $leaf_inst A]
   dict incr leaf_gates $leaf_inst
   odb::dbStringProperty_create $inst eco_leaf [$leaf_inst getName]
-  foreach member $members {
-    lappend groups [list $member [list $x $y]]
+  # The gate stands as close to the leaf's input pin as the rows allow, so that its branch of the tap stays short,
+  # and its registers take the nearest compact room.
+  take_room $inst $x $y $north
+  set box [$inst getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [tcl::mathfunc::max {*}[lmap member [lrange $members 1 end] { [$member getMaster] getWidth }]]
+  lassign [cluster_centre $gate_x $gate_y [expr {$area - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] $width] \
+    centre_x centre_y
+  foreach member [lrange $members 1 end] {
+    take_room $member $centre_x $centre_y $north
   }
+  set span 0
+  foreach member [lrange $members 1 end] {
+    set box [$member getBBox]
+    set span [expr {max($span, abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y))}]
+  }
+  lappend spans [um $span]
+  lappend branches [um [expr {abs($gate_x - $x) + abs($gate_y - $y)}]]
 }
 set others {}
+puts [format "eco: place: %d gates placed %.1f to %.1f um from their leaf's input pin, farthest register %.1f to %.1f um from its gate" \
+  [llength $gates] [tcl::mathfunc::min {*}$branches] [tcl::mathfunc::max {*}$branches] [tcl::mathfunc::min {*}$spans] [tcl::mathfunc::max {*}$spans]]
 dict for {inst point} $position {
   if {[dict exists $grouped $inst]} {
     continue
@@ -314,16 +368,6 @@ dict for {inst point} $position {
   lassign $point x y
   lassign [dict get $home $inst] x0 y0 x1 y1
   lappend others [list $inst $point [expr {min($x - $x0, $x1 - $x, $y - $y0, $y1 - $y)}]]
-}
-foreach entry $groups {
-  lassign $entry inst point
-  set gate [expr {[$inst findITerm GCLK] ne "NULL" ? $inst : [[lindex [lmap load [[pin_net $inst CLK] getITerms] {
-    expr {[[$load getMTerm] getName] eq "GCLK" ? $load : [continue]} }] 0] getInst]}]
-  if {$gate ne $inst} {
-    set box [$gate getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  take_room $inst {*}$point [dict get $home $inst]
 }
 foreach entry [lsort -real -decreasing -index 2 $others] {
   lassign $entry inst point

@@ -43,10 +43,11 @@ global_route -end_incremental
 set drc_report $::env(ECO_DIR)/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
-# Repair once more on the extracted wires
-# Placement estimates take the long nets straight across the partition row, not round its west end. Only the
-# changed nets and the added cells are open to this repair. It keeps no margin and buffers only for a real limit
-# violation, because every change here reroutes nets beside the clock taps.
+# Repair on the extracted wires
+# Placement estimates take the long nets straight across the partition row, not round its west end, so the legs round
+# its west end were left to this repair. Every frozen cell and every frozen net that kept its wires is held, and the
+# frozen cells stay locked while the repair legalizes its buffers. The fill goes first, since the legs run through
+# rows that hold nothing else, and comes back after routing. The repair routes its own changes and extracts again.
 set routed_names [lmap net $changed { $net getName }]
 load_parasitics $::env(ECO_DIR)
 puts [format "eco: route: before the routed repair, slow setup %.3f hold %.3f ns, fast setup %.3f hold %.3f ns" \
@@ -57,6 +58,9 @@ set open [dict create]
 foreach name $routed_names {
   dict set open $name 1
 }
+set core [$block getCoreArea]
+set removed [remove_fill $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+puts "eco: route: $removed fill cells removed for the routed repair"
 set held {}
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -67,21 +71,18 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $open [$net getName]] && ![$net isDoNotTouch]} {
+  if {![dict exists $open [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     $net setDoNotTouch 1
     lappend held $net
   }
 }
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
-  repair_design
-}
-eco_repair_setup
-eco_repair_hold $::env(HOLD_SLACK_MARGIN) 0
+set lengths [wire_lengths $block]
+lock_frozen $block
+eco_routed_repair $::env(ECO_RC_SLOW) $::env(HOLD_SLACK_MARGIN)
+unlock_frozen
 foreach object $held {
   $object setDoNotTouch 0
 }
-
-# Legalize the new and resized cells and route their nets again
 set touched {}
 foreach inst [$block getInsts] {
   if {![dict exists $before $inst]} {
@@ -91,42 +92,10 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
-set reach [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-foreach inst $touched {
-  set box [$inst getBBox]
-  remove_fill $block [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
-    [expr {[$box yMax] + $reach}]]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $touched} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -start_incremental
 set again [dict create]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set again $net 1
-    }
-  }
+foreach net [changed_wires $block $lengths] {
+  dict set again $net 1
 }
-foreach net [dict keys $again] {
-  reroute_net $net
-}
-foreach net [unrouted_nets $block] {
-  reroute_net $net
-}
-global_route -end_incremental
-detailed_route -output_drc $drc_report -verbose 1
 puts "eco: route: the routed repair changed [llength $touched] cells and [dict size $again] nets"
 set antennas [check_antennas -report_file $::env(ECO_DIR)/route_antennas.rpt]
 puts "eco: route: $antennas antenna violations after detailed routing"
