@@ -36,9 +36,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 reserve_clock_layers $block
-# Keep data wires away from the taps, the nets that feed them, and the gated clocks
+# Keep data wires away from the taps and the nets that feed them
 # New data wires beside these nets added up to 30 fF to a tap's feeding net and slowed its taps by 90 ps. Double
-# spacing keeps them off; the nets are routed again under the rule.
+# spacing keeps them off; the nets are routed again under the rule. The short gated clocks keep the default rule,
+# under which the router takes them straighter.
 create_ndr -name eco_clock_spacing -spacing *2
 set spaced [dict create]
 dict for {tap members} $taps {
@@ -47,9 +48,6 @@ dict for {tap members} $taps {
     if {[$iterm isOutputSignal]} {
       dict set spaced [pin_net [$iterm getInst] A] 1
     }
-  }
-  foreach gate $members {
-    dict set spaced [pin_net $gate GCLK] 1
   }
 }
 foreach net [dict keys $spaced] {

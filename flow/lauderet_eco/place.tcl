@@ -245,18 +245,18 @@ proc free_room {x y reach {least 0}} {
   expr {$room * $row_height}
 }
 
-# Find room for a gate's registers close to the gate
-# A gated clock of eight registers within 12 um of a point near the gate keeps the gate's load near 30 fF, and so
-# its delay and slew within the frozen tree's. Room counts only in free stretches that hold a register. The nearest point within
-# 60 um of the leaf with that room wins, else the point with the most room.
-proc cluster_centre {x y area width} {
+# Find compact room for a gate and its registers near a point
+# A gated clock of eight registers within 12 um of a point keeps the gate's load near 30 fF, and so its delay and
+# slew within the frozen tree's. Room counts only in free stretches that hold a register. The nearest point within
+# the radius with that room is given with 1, else the point with the most room with 0.
+proc cluster_centre {x y area width radius} {
   global dbu north
   lassign $north x0 y0 x1 y1
   set best ""
   set roomiest ""
   set window [expr {12 * $dbu}]
-  for {set dy -60} {$dy <= 60} {incr dy 4} {
-    for {set dx -60} {$dx <= 60} {incr dx 4} {
+  for {set dy -$radius} {$dy <= $radius} {incr dy 3} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx 3} {
       set distance [expr {abs($dx) + abs($dy)}]
       if {$best ne "" && $distance >= [lindex $best 0]} {
         continue
@@ -275,13 +275,13 @@ proc cluster_centre {x y area width} {
     }
   }
   if {$best eq ""} {
-    puts [format "eco: place: no compact room within 60 um of the leaf at %.1f %.1f um, the roomiest point taken" [um $x] [um $y]]
-    return [lrange $roomiest 1 2]
+    return [concat [lrange $roomiest 1 2] 0]
   }
-  lrange $best 1 2
+  concat [lrange $best 1 2] 1
 }
 set spans {}
 set branches {}
+set crowded 0
 
 set reach [expr {30 * $dbu}]
 set leaves [region_leaves $block $north]
@@ -316,19 +316,26 @@ foreach inst $gates {
   }
   set middle_x [expr {$sum_x / [llength $members]}]
   set middle_y [expr {$sum_y / [llength $members]}]
+  set width [tcl::mathfunc::max {*}[lmap member [lrange $members 1 end] { [$member getMaster] getWidth }]]
+  # Room counts first only in stretches that hold a register, then, if no leaf has that, in any stretch.
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf leaf_inst x y
-    set tap [pin_net $leaf_inst A]
-    set on_leaf [expr {[dict exists $leaf_gates $leaf_inst] ? [dict get $leaf_gates $leaf_inst] : 0}]
-    if {([dict exists $tap_gates $tap] && [dict get $tap_gates $tap] >= $tap_quota) || $on_leaf >= 2
-        || [free_room $x $y $reach] < 1.5 * ($on_leaf + 1) * $area} {
-      continue
+  foreach least [list $width 0] {
+    foreach leaf $leaves {
+      lassign $leaf leaf_inst x y
+      set tap [pin_net $leaf_inst A]
+      set on_leaf [expr {[dict exists $leaf_gates $leaf_inst] ? [dict get $leaf_gates $leaf_inst] : 0}]
+      if {([dict exists $tap_gates $tap] && [dict get $tap_gates $tap] >= $tap_quota) || $on_leaf >= 2
+          || [free_room $x $y $reach $least] < 1.5 * ($on_leaf + 1) * $area} {
+        continue
+      }
+      set late [expr {[[odb::dbDoubleProperty_find $leaf_inst eco_tap_arrival] getValue] - $earliest_tap}]
+      set cost [expr {abs($x - $middle_x) + abs($y - $middle_y) + (2000.0 * $late + 100.0 * $on_leaf) * $dbu}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $leaf $cost]
+      }
     }
-    set late [expr {[[odb::dbDoubleProperty_find $leaf_inst eco_tap_arrival] getValue] - $earliest_tap}]
-    set cost [expr {abs($x - $middle_x) + abs($y - $middle_y) + (2000.0 * $late + 100.0 * $on_leaf) * $dbu}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $leaf $cost]
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
@@ -338,18 +345,26 @@ foreach inst $gates {
   dict incr tap_gates [pin_net $leaf_inst A]
   dict incr leaf_gates $leaf_inst
   odb::dbStringProperty_create $inst eco_leaf [$leaf_inst getName]
-  # The gate stands as close to the leaf's input pin as the rows allow, so that its branch of the tap stays short,
-  # and its registers take the nearest compact room.
-  take_room $inst $x $y $north
+  # The registers take compact room within 24 um of the leaf's input pin, and the gate stands among them, so that
+  # both its branch of the tap and its gated clock stay short. A gate beside the pin with its registers wherever
+  # room was left gave up to 53 fF of gated clock; a gate with its registers up to 120 um off slowed its tap so much
+  # that ten gates had to move to other taps.
+  lassign [cluster_centre $x $y $area $width 24] centre_x centre_y near
+  if {!$near} {
+    incr crowded
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member [lrange $members 1 end] {
+    take_room $member $centre_x $centre_y $north
+    set box [$member getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  take_room $inst [expr {$sum_x / ([llength $members] - 1)}] [expr {$sum_y / ([llength $members] - 1)}] $north
   set box [$inst getBBox]
   set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set width [tcl::mathfunc::max {*}[lmap member [lrange $members 1 end] { [$member getMaster] getWidth }]]
-  lassign [cluster_centre $gate_x $gate_y [expr {$area - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}] $width] \
-    centre_x centre_y
-  foreach member [lrange $members 1 end] {
-    take_room $member $centre_x $centre_y $north
-  }
   set span 0
   foreach member [lrange $members 1 end] {
     set box [$member getBBox]
@@ -359,8 +374,8 @@ foreach inst $gates {
   lappend branches [um [expr {abs($gate_x - $x) + abs($gate_y - $y)}]]
 }
 set others {}
-puts [format "eco: place: %d gates placed %.1f to %.1f um from their leaf's input pin, farthest register %.1f to %.1f um from its gate" \
-  [llength $gates] [tcl::mathfunc::min {*}$branches] [tcl::mathfunc::max {*}$branches] [tcl::mathfunc::min {*}$spans] [tcl::mathfunc::max {*}$spans]]
+puts [format "eco: place: %d gates placed, %d of them without compact room for their registers, %.1f to %.1f um from their leaf's input pin, farthest register %.1f to %.1f um from its gate" \
+  [llength $gates] $crowded [tcl::mathfunc::min {*}$branches] [tcl::mathfunc::max {*}$branches] [tcl::mathfunc::min {*}$spans] [tcl::mathfunc::max {*}$spans]]
 dict for {inst point} $position {
   if {[dict exists $grouped $inst]} {
     continue
@@ -372,6 +387,102 @@ dict for {inst point} $position {
 foreach entry [lsort -real -decreasing -index 2 $others] {
   lassign $entry inst point
   take_room $inst {*}$point [dict get $home $inst]
+}
+
+# Give each gate's registers the nearest copy of the core reset and of the scan enable
+# The insert step joined every new register to the copies at the hit input's register nearest the region, which
+# would need a new tree of buffers for 240 loads. The frozen trees already reach every part of the region, so each
+# cluster takes the nearest frozen copy of the same net, behind a buffer of at least the fourth size that has room
+# for sixteen more loads.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+      return [list $net $driver]
+    }
+    set net [pin_net $driver A]
+  }
+  error "eco: place: no root found behind [plain_name [$net getName]]"
+}
+proc frozen_copies {block pin root region} {
+  lassign $region x0 y0 x1 y1
+  set copies {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_added $inst] || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [is_added [$driver getInst]] || ![regexp {_(4|6|8|12|16)$} [[[$driver getInst] getMaster] getName]]
+        || [llength [$net getITerms]] > 40 || [tree_root $net] ne $root} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {$x < $x0 - 100000 || $x > $x1 + 100000 || $y < $y0 - 100000 || $y > $y1 + 100000} {
+      continue
+    }
+    lappend copies [list $net $x $y]
+  }
+  return $copies
+}
+set retied [dict create]
+foreach pin {RESET_B SCE} {
+  set sample [lindex [lmap inst $added { expr {[is_scan_flop $inst] ? $inst : [continue]} }] 0]
+  set root [tree_root [pin_net $sample $pin]]
+  set copies [frozen_copies $block $pin $root $north]
+  set taken [dict create]
+  foreach gate $gates {
+    set members [lmap load [[pin_net $gate GCLK] getITerms] { expr {[$load getInst] ne $gate ? [$load getInst] : [continue]} }]
+    if {$pin eq "SCE"} {
+      lappend members $gate
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [[$member findITerm $pin] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set middle_x [expr {$sum_x / [llength $members]}]
+    set middle_y [expr {$sum_y / [llength $members]}]
+    set best ""
+    foreach copy $copies {
+      lassign $copy net x y
+      set count [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}]
+      set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+      if {$count + [llength $members] <= 16 && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set net [lindex $best 0]
+    dict incr taken $net [llength $members]
+    reroute_net $net
+    foreach member $members {
+      set iterm [$member findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict incr retied $pin [llength $members]
+  }
+  puts "eco: place: [expr {[dict exists $retied $pin] ? [dict get $retied $pin] : 0}] $pin pins moved to [dict size $taken] frozen copies near their registers"
 }
 
 # Legalize the added cells with every frozen cell locked

@@ -129,6 +129,7 @@ puts "eco: repair: $isolated other frozen drivers given a buffer for their added
 # The registers sit by their clock gates, and the select and read-back gates between them, so some of their nets
 # reach across the north-west region. A stronger driver there costs no cell, where repair would add a buffer.
 set sized 0
+set sized_cells {}
 foreach inst [added_cells $block] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(sky130_fd_sc_hd__(?:sdfrtp|a22oi|a221oi|a22o|nand2|nor2|or2|and2))_1$} $master -> base]} {
@@ -148,16 +149,18 @@ foreach inst [added_cells $block] {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  # The and-or gates are weak, and the read-back gates drive the strong NAND of the leg round the row, so they take
-  # the second size however short their nets.
+  # The and-or gates are weak at the slow corner, and the read-back gates drive the strong NAND of the leg round
+  # the row, so they take the fourth size however short their nets: at the second, the repair on extracted wires
+  # still buffered 26 of them.
   set weak [regexp {__a22?[12]oi$} $base]
   if {$span < 120 && !$weak} {
     continue
   }
-  set size [expr {$span < 300 ? 2 : 4}]
+  set size [expr {$span < 300 && !$weak ? 2 : 4}]
   set stronger [[ord::get_db] findMaster ${base}_$size]
   if {$stronger ne "NULL"} {
     $inst swapMaster $stronger
+    lappend sized_cells $inst
     incr sized
   }
 }
@@ -176,6 +179,8 @@ foreach inst [concat $strong_drivers [lmap inst [$block getInsts] { expr {[strin
     }
   }
 }
+# The sized drivers keep their sizes too: repair otherwise took some back down and buffered them.
+lappend long_held {*}$sized_cells
 foreach object $long_held {
   $object setDoNotTouch 1
 }
