@@ -151,7 +151,7 @@ Rows C1 to C4 come from reading the constraints, grid script and run records of 
      - specification, section Size
 
 E2 and E3 are covered and pass: the ECO testbench's runs test=mask_timing and test=dead_sectors pass on the patched RTL, and the ECO netlist is proved equal to it.
-E1's check fails on the current ECO database: 16 new flip-flops arrive at 6.350 and 6.371 ns against the frozen 6.335 ns, because the north-west has only four ungated leaf input nets to tap (record Dead-sector mask ECO).
+E1's check passes on the ECO database of the fourth layout attempt: the 240 new flip-flops arrive at 6.217 to 6.328 ns against the frozen 5.841 to 6.335 ns, with each gate's registers packed beside its leaf and the taps routed at double spacing; the north-west has only four ungated leaf input nets, so the 30 gates share them. Insertion through both levels is 6.364 ns at most and skew 0.514 ns, within 6.5 and 0.8 ns (record Dead-sector mask ECO).
 E4's feed passes at both databases (0.596% at the ECO top).
 
 Surviving mutants

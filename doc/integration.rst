@@ -5,7 +5,7 @@ Lauderet-TF integration notes
 Lauderet-TF is delivered as one hardened block, ``lauderet``, 2,750 x 1,800 um, with the four partitions and the nine SRAMs merged into its GDS.
 It comes as two databases with the same outline, pins, partitions and grid.
 The frozen database is the design as signed off at RTL freeze.
-The ECO database adds the dead-sector mask beside the SRAM bank. It is not signed off yet: its setup, slew and clock range miss (see the README's status), so take the frozen database until it is.
+The ECO database adds the dead-sector mask beside the SRAM bank. It meets every timing, electrical and layout target of the specification, but it is not signed off: it adds 867 cells against the goal of at most 800 that its sign-off configuration sets (see the README's status). Take the ECO database where the mask is needed, knowing that it carries that open item.
 This page tells you what the block needs from the chip and what you get to place it.
 The ports and registers are in the Lauderet-TF interface, and the design itself in the Lauderet-TF specification.
 
@@ -54,7 +54,7 @@ What the ECO changed
    * - function
      - masked bins count as hit in every frame; with the mask at 0 (its value after ``core_rst_n``) both databases behave alike
    * - cells
-     - 642 cells of added logic (240 flip-flops behind 30 clock gates, the 128-bit OR, the select, decode and read-back) and 1,232 repair and isolation buffers, 1,874 in all, in the north spine's west end and beside the register block
+     - 654 cells of added logic (240 flip-flops behind 30 clock gates, the 128-bit OR, the select, decode and read-back, and 12 repeaters split between masked and raw loads), 108 drivers and repeaters of the 70 nets that run round the west end of the partition row, and 105 repair, hold and antenna cells: 867 in all, in the north spine's west end, beside the register block and at the south-west corner of the partition row
    * - scan
      - the 240 new flip-flops are at the end of chain 0, which grows from 2,639 to 2,879 flip-flops; the other chains are unchanged
    * - unchanged
@@ -86,7 +86,7 @@ Clocks and resets
 
 ``core_clk`` runs at 110 MHz and ``apb_clk`` at 50 MHz, asynchronous to each other.
 The block's tree puts every ``core_clk`` register and SRAM clock pin of the frozen database 5.84 to 6.34 ns after the pin at the slow corner (2.1 to 2.3 ns at the fast corner), with a mean of 5.97 ns.
-In the ECO database the range is 5.85 to 6.38 ns with a mean of 5.99 ns; the new flip-flops arrive at 6.21 to 6.36 ns.
+In the ECO database the range is 5.85 to 6.36 ns with a mean of 5.99 ns; the new flip-flops arrive at 6.22 to 6.33 ns.
 Balance the block's clock pin so that its mean arrival lands with the registers of the hit receiver and the global trigger, which the chip's tree balances to 6.5 ns.
 ``apb_clk`` reaches its 89 registers at about 1.0 ns.
 

@@ -4,11 +4,14 @@ Dead-sector mask ECO
 The dead-sector mask was added as an ECO on the frozen top's final database of commit c478cb0, with every frozen
 cell locked. The RTL, model and testbench changes are patches in ``eco/``; the added logic is synthesized alone
 (642 cells, 240 flip-flops behind 30 clock gates of 8) and joined to frozen nets by the script in
-``flow/lauderet_eco``. Each layout run used four threads and started from a clean ECO build folder.
+``flow/lauderet_eco``. Each layout run used four threads. The first three attempts started from a clean ECO build
+folder; the fourth attempt's runs restarted at the first step whose inputs had changed.
 
-The ECO database is not signed off. Its function is right: the patched testbench's 11 runs pass on the patched
-RTL and on the ECO netlist, the ECO netlist is proved equal to the patched RTL, and LVS, DRC, antennas, routing,
-the grid and the drop pass. Its timing, slew, clock range, frozen placement and cell count miss, as below.
+Three attempts of the previous work left the database failing on setup, slew, the frozen clock range, frozen
+placement and the cell count. The fourth attempt, at commit 26e2467, meets every target of the specification but
+the project's own goal on the cell count: its sign-off run fails only ``cells_added`` (867 against at most 800),
+which stands in ``signoff/pending``. The patched testbench's 11 runs pass on the patched RTL and on the ECO
+netlist, the ECO netlist is proved equal to the patched RTL, and every companion check passes on it.
 
 Attempts
 --------
@@ -22,7 +25,12 @@ gates of 8, read-back select in the       6.21-6.37 ns  -0.931 ns     1,620     
 north-west, clock judged on a trial
 route, reset copy by arrival
 reset from the hit input's own copy       6.21-6.36 ns  -1.147 ns     1,826        176 (sign-off)  0 (sign-off)
+fourth: repeaters round the row, gates    6.22-6.32 ns  +0.203 ns     867          0 (sign-off)    0 (sign-off)
+by their leaves, routed repair
 ========================================  ============  ============  ===========  ==============  ============
+
+The first three rows are the flow's figures but where marked; the fourth row's are sign-off's, except the new
+sinks, which the ECO's route step measures (``make eco-clock-range``).
 
 The frozen range is 5.841 to 6.335 ns through both levels at the slow corner. In the first run each tap net took
 four gates of 16 flip-flops and extracted at 160 to 200 fF against about 100 fF frozen, which cost 0.3 ns; the
@@ -43,8 +51,99 @@ The next step would buffer the long nets at placement against routed-like wire v
 off the north-west clock nets, and legalize with the frozen neighbours held, which would also remove the 56
 one-site moves.
 
+Fourth attempt
+--------------
+
+What the third attempt's figures pointed to, and what changed:
+
+* **Long nets.** Placement estimates took the read-back and write nets straight across the partition row, while
+  the router leads them round its west end, so the repair before routing buffered them for the wrong wire and the
+  routed repair made the miss worse (-0.54 to -1.15 ns). Each of the 70 nets that cross the row now gets a strong
+  driver (the read-back NAND at the eighth size) or a 16x buffer beside its driver, and a 16x repeater at the
+  row's south-west corner, where the rows are empty. Placement pulls each cell only by pins on its own side of
+  the row, so the reply select stays beside the reply registers. The legs are held through the repair before
+  routing and repaired after routing on extracted wires, in rounds that route and extract again.
+* **Clock range and clock slew.** Each gate's eight registers take compact room within 24 um of their leaf's
+  input pin, counting only free stretches that hold a register, and the gate stands among them. Gated clocks fell
+  from up to 58 fF to at most 48 fF, and the clock-pin slew at the typical corner from 160 ps to 135 ps. The taps
+  and the nets that feed them are routed at double spacing: new data wires beside the net that feeds two of the
+  taps had added up to 30 fF and 90 ps.
+* **Frozen placement.** The 56 one-site moves came from the routed repair legalizing its buffers with the frozen
+  cells unlocked; every repair now runs with them locked.
+* **Cells.** Weak and far drivers are sized up before repair and kept at their size, which removed about 100
+  buffers; each cluster takes the nearest frozen copy of the scan enable. The antenna cells of the clock step's
+  trial routing are removed with its wires.
+
+Iterations of the fourth attempt that were dropped, each judged on the routed database of the flow:
+
+* Repair on placement estimates with the legs open: 746 cells added by that repair, and a detailed route that did
+  not converge (stopped).
+* Moving every gate whose trial arrival came within 30 ps of the range's end: eight gates moved onto the two early
+  taps, which then became the latest (new sinks to 6.35 ns).
+* A gate placed beside its leaf's pin with its registers wherever room was left: clock-pin slew 158.6 ps at the
+  typical corner on 16 pins in a sign-off run of that database.
+* A gate placed with its registers up to 120 um from the leaf: 88 registers past the range.
+* Double spacing on the gated clocks too: a gated clock of 54 fF.
+* The read-back repeater 200 um further north: the routed repair added 352 buffers to a -0.68 ns miss.
+
 Sign-off of the ECO database
 ----------------------------
+
+``signoff run signoff/lauderet_eco.toml --record`` on the fourth attempt's database (commit 26e2467), before
+``signoff/pending`` dropped the rows of the items that now pass::
+
+  SIGNOFF FAIL lauderet-eco (not signed off): 26 passed; failed: frozen, slack, clocks, electrical, goals
+
+Frozen, slack, clocks and electrical failed only on "nothing fails under the pending row: remove the row", and
+those rows were removed; goals fails on ``cells_added/max`` (867, at most 800), which ``signoff/pending`` lists.
+``make eco-equiv``: EQUIVALENT.
+
+==================================  ===================  ===================  ==============================
+figure                              frozen top           ECO top              run
+==================================  ===================  ===================  ==============================
+setup, func, slow corner            +0.375 ns            +0.203 ns            sign-off of each
+setup, shift, slow corner           +2.314 ns            +0.827 ns            sign-off of each
+hold, func, fast corner             +0.106 ns            +0.067 ns            sign-off of each
+clock arrival, mean, slow corner    6.011 ns             6.046 ns             sign-off of each
+clock-pin slew, typical corner      99 ps                135 ps               sign-off of each
+clock skew, sign-off's figure       0.533 ns             0.539 ns             sign-off of each
+slew and capacitance misses         0                    0                    sign-off of each
+cells added                         -                    867                  sign-off, frozen check
+cells moved, resized, removed       -                    0, 0, 0              sign-off, frozen check
+nets rerouted                       -                    3,077                sign-off, frozen check
+synthesized cells, top              18,855               19,527               sign-off of each
+all levels' cells                   73,798               74,475               sign-off of each
+power, workload                     127.7 mW             128.0 mW             sign-off of each
+top drop, worst rail                0.594%               0.596%               sign-off of each
+testbench runs                      9 of 9               11 of 11             sign-off of each
+mutants caught, all and control     100%, 85%            100%, 85%            sign-off of each
+==================================  ===================  ===================  ==============================
+
+The companion checks on the ECO database all pass. ``make checks-eco`` ran beside the sign-off run, and its summed
+drop check failed then only because the sign-off report was not yet written; ``make check-ir CHECK_TOP=eco`` after
+the sign-off run passed:
+
+* the feed points and the pin order equal the frozen database's;
+* all nine chains shift intact, chain 0 now 2,879 flip-flops long with the 240 new ones at its end;
+* no control output is unknown after reset, on the patched RTL and its synthesized netlist;
+* flat timing meets setup and hold in both modes at both corners (func: +0.017 ns setup and +0.450 ns hold at the
+  slow corner, +0.052 ns hold at the fast corner; shift: +0.708 ns setup at the slow corner), and the neighbour
+  ports; insertion 5.850 to 6.364 ns and skew 0.514 ns at the slow corner, within 6.5 and 0.8 ns;
+* the summed drop is 0.603% at worst (0.596% at the top plus 0.007% inside u_partition0), and every strap, rail
+  and via is within its current limit;
+* the final layout targets are met;
+* the new flip-flops arrive at 6.217 to 6.328 ns at the slow corner, inside the frozen range of 5.841 to
+  6.335 ns (``make eco-clock-range``).
+
+Flat timing's latest clock pin is now the clock of ``u_mask_sram4`` at 6.364 ns (6.335 ns frozen), and its skew
+0.514 ns is 14 ps over the specification's aim of 0.5 ns, within the 0.8 ns limit. The flat setup figure
+(+0.017 ns) is smaller than sign-off's (+0.203 ns) because flat timing reads the partition's netlist, not its
+timing view; its worst path is the frozen ``frames_early`` counter behind the hit input's beat count, which the
+mask's select now also loads.
+
+The third attempt's record
+--------------------------
+
 
 ``signoff run signoff/lauderet_eco.toml --record`` on the third run's database::
 
