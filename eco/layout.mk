@@ -145,3 +145,17 @@ eco-picture: $(ECO_DIR)/final.done
 	  || { tail $(ECO_DIR)/picture/picture.log; exit 1; }
 	@convert $(ECO_DIR)/picture/final.png -resize 480x -colors 32 PNG8:$(ECO_DIR)/picture/final_small.png
 	@echo "picture: $(ECO_DIR)/picture/final.png and final_small.png"
+
+# Nets that the ECO rerouted, against the frozen database
+# The report splits them into new nets, frozen nets changed on purpose and frozen nets that the router moved, and
+# names the step that first moved each. Sign-off's count is set beside the total where its report exists.
+ECO_STAGE_ODBS = $(addprefix $(ECO_DIR)/,1_insert.odb 2_place.odb 3_clock.odb 4_scan.odb 5_repair.odb 6_route.odb) \
+  $(ECO_FINAL_DIR)/lauderet.odb
+.PHONY: eco-rerouted
+eco-rerouted: $(ECO_DIR)/final.done
+	@echo "eco: rerouted nets"
+	@ECO_FROZEN_ODB=$(ECO_START_ODB) ECO_STAGE_ODBS="$(ECO_STAGE_ODBS)" ECO_REROUTED_REPORT=$(ECO_DIR)/rerouted_nets.txt \
+	  ECO_SIGNOFF_REPORT=$(wildcard $(BUILD)/signoff/lauderet-eco/report.json) \
+	  $(pnr_script) scripts/eco_rerouted_nets.tcl > $(ECO_DIR)/rerouted_nets.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/rerouted_nets.log; exit 1; }
+	@grep -h "^eco-rerouted:" $(ECO_DIR)/rerouted_nets.log
