@@ -159,3 +159,9 @@ eco-rerouted: $(ECO_DIR)/final.done
 	  $(pnr_script) scripts/eco_rerouted_nets.tcl > $(ECO_DIR)/rerouted_nets.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/rerouted_nets.log; exit 1; }
 	@grep -h "^eco-rerouted:" $(ECO_DIR)/rerouted_nets.log
+
+# Cells that the ECO added, by group
+.PHONY: eco-cells
+eco-cells: $(ECO_DIR)/final.done
+	@python3 scripts/eco_added_cells.py $(BUILD)/lauderet/final/lauderet.def $(ECO_FINAL_DIR)/lauderet.def \
+	  | tee $(ECO_DIR)/added_cells.txt

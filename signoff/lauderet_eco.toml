@@ -15,8 +15,9 @@ keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the ECO adds the dead-sector mask beside the SRAM bank, and the partitions, the outline, every pin and every frozen cell stay as they are"
 
 # Cells that the ECO adds
-# The added logic synthesizes to 642 cells; the goal leaves room for the repair buffers on the changed nets.
+# The goal was 600 to 800 until release 1.1, from a first plan that counted only the logic, while the nets round the
+# partition row, the reset tree, hold and the routed repair add about 220 more (specification, section Cells and place).
 [[goal]]
 figure = "cells_added"
-min = 600
-max = 800
+min = 642
+max = 1000
