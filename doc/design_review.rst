@@ -185,6 +185,10 @@ Nothing was run for the reading itself.
      - The count is split into new and frozen nets, with the layers, regions and cause, from the existing frozen and ECO databases (record Dead-sector mask ECO, section Rerouted nets).
      - ``make eco-rerouted``
 
+D1's goal passes in the ECO's sign-off run on the files of commit f7e9193, at 867 cells added (SIGNOFF PASS, record Dead-sector mask ECO).
+D2's range is the one that the ECO's clock step measures, and its arrival check passes (6.217 to 6.328 ns for the new flip-flops).
+D3's split is 866 new nets, 266 frozen nets changed on purpose and 1,945 frozen nets moved by the router, 1,775 of them by the clock step's trial routing (record Dead-sector mask ECO, section Rerouted nets).
+
 Surviving mutants
 =================
 

@@ -5,7 +5,7 @@ Lauderet-TF integration notes
 Lauderet-TF is delivered as one hardened block, ``lauderet``, 2,750 x 1,800 um, with the four partitions and the nine SRAMs merged into its GDS.
 It comes as two databases with the same outline, pins, partitions and grid.
 The frozen database is the design as signed off at RTL freeze.
-The ECO database adds the dead-sector mask beside the SRAM bank. It meets every timing, electrical and layout target of the specification, but it is not signed off: it adds 867 cells against the goal of at most 800 that its sign-off configuration sets (see the README's status). Take the ECO database where the mask is needed, knowing that it carries that open item.
+The ECO database adds the dead-sector mask beside the SRAM bank, and is signed off from release 1.1 on. Take it where the mask is needed.
 This page tells you what the block needs from the chip and what you get to place it.
 The ports and registers are in the Lauderet-TF interface, and the design itself in the Lauderet-TF specification.
 

@@ -11,7 +11,9 @@ its own::
 
 It rebuilt the partition, the frozen top and the ECO database from the committed files, with four threads for
 every layout step, ran the sign-off command with the release bars on each configuration, and ran every companion
-check on both top databases. It took 49 minutes 44 seconds and ended with exit 1, from the ECO's verdict.
+check on both top databases. It took 49 minutes 44 seconds. Its last recipe failed on the ECO's verdict, so make
+printed ``make: *** [Makefile:391: signoff] Error 1`` and ended with exit status 2, make's own status for a failed
+target. This record first gave the exit as 1, which is the failed recipe's status, not make's.
 
 Verdicts::
 
