@@ -35,3 +35,6 @@ ECO gates of 8 and trial-routed taps,lauderet-eco,19527,routed (new sinks 6.21-6
 ECO hit input's reset copy,lauderet-eco,19527,sign-off FAIL (slack, slew, clock range, frozen, cells added),-1.160,-9.688,0.084,,0,472910,eco_dead_sector_mask.rst
 ECO fourth attempt: repeaters round the row, gates by their leaves,lauderet-eco,19527,sign-off FAIL on cells added alone (867 against 800),0.203,0.000,0.067,,0,469020,eco_dead_sector_mask.rst
 ECO fourth attempt with the goal on cells added corrected,lauderet-eco,19527,signed off (SIGNOFF PASS),0.203,0.000,0.067,,0,469020,eco_dead_sector_mask.rst
+release 1.1 run of 714d239,match_partition,13745,signed off (SIGNOFF PASS with the release bars),0.776,0.000,0.087,,0,165261,release_1_1.rst
+release 1.1 run of 714d239,lauderet,18855,signed off (SIGNOFF PASS with the release bars),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,release_1_1.rst
+release 1.1 run of 714d239,lauderet-eco,19527,signed off (SIGNOFF PASS with the release bars),0.203,0.000,0.067,,0,469020,release_1_1.rst
