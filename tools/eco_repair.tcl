@@ -2,9 +2,11 @@
 
 # Repair setup on the changed nets
 # No cell moves and no placement again: only the added cells may go anywhere, and they stay beside their region.
-# No buffer is taken out, so the repeaters round the partition row stay.
+# No buffer is taken out, so the repeaters round the partition row stay. The margin covers the routes round the
+# partition row, which placement estimates take straight: the mask select into the hit input lost 0.28 ns from
+# the estimate to the routed wires, and the routed repair then spent 220 buffers on it.
 proc eco_repair_setup {} {
-  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.3 -skip_cell_moves -skip_placing_again -skip_buffer_removal
 }
 
 # Repair hold on the changed nets, with or without moving the added cells
