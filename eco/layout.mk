@@ -165,3 +165,13 @@ eco-rerouted: $(ECO_DIR)/final.done
 eco-cells: $(ECO_DIR)/final.done
 	@python3 scripts/eco_added_cells.py $(BUILD)/lauderet/final/lauderet.def $(ECO_FINAL_DIR)/lauderet.def \
 	  | tee $(ECO_DIR)/added_cells.txt
+
+# Clock shift of every frozen sink through both levels at the slow corner
+# Flat timing gives each clock pin's arrival on both top databases. The target fails where the skew through both
+# levels exceeds the specification's aim of 0.5 ns.
+.PHONY: eco-clock-shift
+eco-clock-shift: $(ECO_DIR)/final.done
+	@$(MAKE) --no-print-directory clock-arrivals CHECK_TOP=frozen
+	@$(MAKE) --no-print-directory clock-arrivals CHECK_TOP=eco
+	@python3 scripts/clock_shift.py $(BUILD)/checks/flat/clock_arrivals_slow.txt $(BUILD)/checks_eco/flat/clock_arrivals_slow.txt \
+	  --aim 0.5 --report $(ECO_DIR)/clock_shift.txt

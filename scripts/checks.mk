@@ -120,15 +120,25 @@ CHECK_CLOCK_LIMITS := CLOCK_INSERTION_NS=6.5 CLOCK_SKEW_NS=0.8
 CHECK_CLOCK_MEAN := $(CHECKS_DIR)/flat/clock_mean_slow.txt
 CHECK_NEIGHBOUR_slow := NEIGHBOUR_LATENCY_NS=6.5 CLOCK_MEAN_FILE=$(CHECK_CLOCK_MEAN)
 CHECK_NEIGHBOUR_fast := NEIGHBOUR_LATENCY_NS=6.5 NEIGHBOUR_SLOW_MEAN_FILE=$(CHECK_CLOCK_MEAN)
+CHECK_CLOCK_ARRIVALS := $(CHECKS_DIR)/flat/clock_arrivals_slow.txt
 
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
 	@rm -f $(CHECK_CLOCK_MEAN)
 	@status=0; \
-	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_slow)) \
+	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_slow) \
+	  CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
 	$(call flat_session,func,fast,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_fast)) \
 	$(call flat_session,shift,slow,lauderet,constraints/lauderet,) \
 	$(call flat_session,shift,fast,lauderet,constraints/lauderet,) \
+	exit $$status
+
+# Clock arrival at every pin through both levels, slow corner
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(CHECKS_DIR)/flat
+	@status=0; \
+	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
 	exit $$status
 
 # Time the partition alone with the same script
@@ -175,10 +185,11 @@ sram-margin:
 	  || { tail $(CHECKS_DIR)/margin/margin.log; exit 1; }
 	@grep -h "^margin:" $(CHECKS_DIR)/margin/margin.log
 
-# Run every top-level check on the ECO database, and its new sinks against the frozen clock range
+# Run every top-level check on the ECO database, its new sinks against the frozen clock range and its moved nets
 checks-eco:
 	@status=0; $(MAKE) --no-print-directory -k checks CHECK_TOP=eco || status=1; \
-	$(MAKE) --no-print-directory eco-clock-range || status=1; exit $$status
+	$(MAKE) --no-print-directory eco-clock-range || status=1; \
+	$(MAKE) --no-print-directory eco-rerouted || status=1; exit $$status
 
 # Feed points of both levels, from the top's final grid
 # The sign-off configurations include the written files, so a grid that moves its strap ends or via points

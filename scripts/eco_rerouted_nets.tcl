@@ -283,11 +283,11 @@ foreach inst [$block getInsts] {
 set spaced {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "eco_clock_spacing"} {
+  if {$rule ne "NULL" && [$rule getName] in {eco_clock_spacing eco_spacing}} {
     lappend spaced [$net getName]
   }
 }
-puts "eco-rerouted: [llength $added_boxes] cells added, [llength $spaced] nets on eco_clock_spacing"
+puts "eco-rerouted: [llength $added_boxes] cells added, [llength $spaced] nets at double spacing"
 
 # Sort the nets into new, removed and changed frozen nets
 # A net counts as rerouted where its set of wire segments and vias differs between the frozen and final databases,
@@ -682,5 +682,26 @@ foreach name [lsort $disturbed_nets] {
     [dict get $net_region $name] [expr {$distance eq "" ? "farther" : [format "%.1f" $distance]}] \
     {*}[lmap value [dict get $net_box $name] { expr {double($value) / $dbu} }]]
 }
+
+# Judge the disturbed nets against the 50 um target
+# A frozen net whose pins are unchanged may move only near the change: within 50 um of an added cell or a new
+# net's wire.
+set far {}
+foreach name [lsort $disturbed_nets] {
+  if {[dict get $final_distance $name] eq ""} {
+    lappend far [plain_name $name]
+  }
+}
+puts $report ""
+if {[llength $far] > 0} {
+  set verdict "FAIL [llength $far] frozen nets with unchanged pins moved farther than 50 um from any added cell or new net's wire, such as [lindex $far 0]"
+} else {
+  set verdict "PASS every frozen net with unchanged pins that moved lies within 50 um of an added cell or a new net's wire"
+}
+puts $report $verdict
 close $report
 puts "eco-rerouted: wrote $report_path"
+puts "eco-rerouted: $verdict"
+if {[llength $far] > 0} {
+  exit 1
+}

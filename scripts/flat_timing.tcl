@@ -148,6 +148,14 @@ if {[info exists ::env(CLOCK_INSERTION_NS)] && $::env(CLOCK_INSERTION_NS) ne ""}
     }
     lappend arrivals [list [expr {($early + $late) / 2}] [get_full_name $pin] $late]
   }
+  if {[info exists ::env(CLOCK_ARRIVALS_FILE)] && $::env(CLOCK_ARRIVALS_FILE) ne ""} {
+    set handle [open $::env(CLOCK_ARRIVALS_FILE) w]
+    foreach entry $arrivals {
+      puts $handle [format "%s %.4f %.4f" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+    }
+    close $handle
+    puts "flat: wrote the arrival of each clock pin to $::env(CLOCK_ARRIVALS_FILE)"
+  }
   if {$missing > 0 || [llength $arrivals] == 0} {
     fail "$missing of [llength $sinks] clock pins have no core_clk arrival"
   } else {

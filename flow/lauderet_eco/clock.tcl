@@ -10,180 +10,157 @@ set earliest [[odb::dbDoubleProperty_find $block eco_clock_earliest] getValue]
 set latest [[odb::dbDoubleProperty_find $block eco_clock_latest] getValue]
 puts [format "eco: clock: frozen range %.3f to %.3f ns at the slow corner, from the frozen database" $earliest $latest]
 
-# Hang each gate on the input net of the leaf buffer that placement put it beside
+# Group the gates by the leaf that placement put each beside
 set gates {}
-set taps [dict create]
+set groups [dict create]
 foreach inst [added_cells $block] {
   if {[$inst findITerm GCLK] eq "NULL"} {
     continue
   }
   lappend gates $inst
   set leaf [$block findInst [[odb::dbStringProperty_find $inst eco_leaf] getValue]]
-  set tap [pin_net $leaf A]
-  [$inst findITerm CLK] connect $tap
-  dict lappend taps $tap $inst
-}
-dict for {tap members} $taps {
-  puts "eco: clock: [llength $members] gates on [plain_name [$tap getName]]"
+  dict lappend groups [pin_net $leaf A] $inst
 }
 
-# Route the taps and gated clocks, and move a late gate to an earlier tap
-# The gates' pins are joined again inside the session, so that the router adds only branches to the frozen taps.
-# A gate whose registers arrive within 10 ps of the frozen range's end on these trial wires is late. It moves once,
-# to the nearest leaf within 150 um on a tap at least 30 ps earlier, because a long branch slows the whole tap.
-# A wider margin moved eight gates onto the two earlier taps, which then became the latest.
+# Drive each group from a new buffer in parallel with its leaves' driver
+# Gates hung on the leaves' input net itself added up to 97 fF to that net and delayed the frozen registers behind
+# it by up to 0.26 ns. The new buffer's input, beside the frozen driver on the driver's own input net, adds about
+# 7 fF there, and its output gives the gates about the arrival that the frozen leaves have. The input net keeps its
+# wires, and the router adds the branch to the buffer.
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set buffers {}
+set index 0
+dict for {leaf_net members} $groups {
+  set drivers {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![is_repeater [lindex $drivers 0]]} {
+    error "eco: clock: [plain_name [$leaf_net getName]] has no single buffer as its driver"
+  }
+  set driver [lindex $drivers 0]
+  set parent [pin_net $driver A]
+  set name eco_clock_tap_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  mark_added $buffer
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach gate $members {
+    [$gate findITerm CLK] connect $net
+  }
+  set box [$driver getBBox]
+  remove_fill $block [list [expr {[$box xMin] - 20 * $dbu}] [expr {[$box yMin] - 20 * $dbu}] \
+    [expr {[$box xMax] + 20 * $dbu}] [expr {[$box yMax] + 20 * $dbu}]]
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend buffers [list $buffer $driver $parent $leaf_net]
+  incr index
+}
+global_connect
+
+# Legalize the buffers with every frozen cell locked
+lock_frozen $block
+detailed_placement
+unlock_frozen
+foreach entry $buffers {
+  lassign $entry buffer driver parent leaf_net
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  lassign [[$driver findITerm A] getAvgXY] found driver_x driver_y
+  puts [format "eco: clock: %s on %s beside %s (%.1f um), %d gates, in place of %s" [$buffer getName] \
+    [plain_name [$parent getName]] [plain_name [$driver getName]] \
+    [um [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]] \
+    [llength [dict get $groups $leaf_net]] [plain_name [$leaf_net getName]]]
+}
+step_summary $block clock
+
+# Record the frozen clock nets' loads, wires and arrivals
+load_parasitics $::env(ECO_DIR)
+set frozen_loads [dict create]
+set frozen_lengths [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+    set sta_net [get_nets -quiet [escaped_name [$net getName]]]
+    if {$sta_net ne "" && [$net getWire] ne "NULL"} {
+      dict set frozen_loads [$net getName] [get_property $sta_net capacitance]
+      dict set frozen_lengths [$net getName] [[$net getWire] getLength]
+    }
+  }
+}
+set frozen_arrivals [clock_pin_arrivals $block]
+
+# Keep the database as it stands, without wires for the changed nets
+# The route step routes every changed net once. The trial below writes nothing back, because its wires for the
+# data nets would differ from the final ones, and the router moves frozen wires round them as it goes.
+set trial_odb $::env(ECO_OUTPUT_ODB).trial
+write_db $trial_odb
+
+# Measure the new registers' arrivals on trial wires
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 reserve_clock_layers $block
-# Keep data wires away from the taps and the nets that feed them
-# New data wires beside these nets added up to 30 fF to a tap's feeding net and slowed its taps by 90 ps. Double
-# spacing keeps them off; the nets are routed again under the rule. The short gated clocks keep the default rule,
-# under which the router takes them straighter.
-create_ndr -name eco_clock_spacing -spacing *2
-set spaced [dict create]
-dict for {tap members} $taps {
-  dict set spaced $tap 1
-  foreach iterm [$tap getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set spaced [pin_net [$iterm getInst] A] 1
+set frozen_wires [wire_lengths $block]
+global_route -start_incremental
+join_clock_taps $block
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/clock_drc.rpt -verbose 1
+set moved 0
+set moved_clock 0
+foreach net [changed_wires $block $frozen_wires] {
+  if {[dict exists $frozen_wires $net]} {
+    incr moved
+    if {[$net getSigType] eq "CLOCK"} {
+      incr moved_clock
     }
   }
 }
-foreach net [dict keys $spaced] {
-  assign_ndr -ndr eco_clock_spacing -net [$net getName]
+puts "eco: clock: the trial moved the wires of $moved routed nets, $moved_clock of them clock nets"
+foreach entry $buffers {
+  lassign $entry buffer driver parent leaf_net
+  puts [format "eco: clock: trial %s, wire %.1f um, %.1f um frozen" [plain_name [$parent getName]] \
+    [um [[$parent getWire] getLength]] [um [dict get $frozen_wires $parent]]]
 }
-puts "eco: clock: [dict size $spaced] clock nets kept at double spacing"
-set lengths [wire_lengths $block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before $inst 1
-}
-set leaves [region_leaves $block [eco_region $block]]
-set moves [dict create]
-for {set round 1} {$round <= 2} {incr round} {
-  global_route -start_incremental
-  foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    set tap [$clock_pin getNet]
-    $clock_pin disconnect
-    if {[dict exists $moves $gate]} {
-      set tap [dict get $moves $gate]
-    }
-    $clock_pin connect $tap
-    if {$round == 1} {
-      reroute_net [pin_net $gate GCLK]
-    }
-  }
-  if {$round == 1} {
-    foreach net [dict keys $spaced] {
-      reroute_net $net
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_DIR)/clock_drc.rpt -verbose 1
-  load_parasitics $::env(ECO_DIR)
-  set tap_arrival [dict create]
-  foreach leaf $leaves {
-    set name [escaped_name [[lindex $leaf 0] getName]]
-    dict set tap_arrival [pin_net [lindex $leaf 0] A] [expr {[get_property [get_pins $name/A] arrival_max_rise] / 1.05}]
-  }
-  set moves [dict create]
-  if {$round == 2} {
-    break
-  }
-  foreach gate $gates {
-    set arrivals [net_sinks [pin_net $gate GCLK]]
-    set current [pin_net $gate CLK]
-    if {[lindex $arrivals end] <= $latest - 0.01} {
-      continue
-    }
-    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf leaf_inst x y
-      set tap [pin_net $leaf_inst A]
-      set arrival [dict get $tap_arrival $tap]
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$tap ne $current && $distance < 150 * $dbu && $arrival < [dict get $tap_arrival $current] - 0.03
-          && ($best eq "" || $distance < [lindex $best 1])} {
-        set best [list $leaf_inst $distance]
-      }
-    }
-    if {$best ne ""} {
-      set tap [pin_net [lindex $best 0] A]
-      dict set moves $gate $tap
-      puts [format "eco: clock: %s late at %.3f ns, moved to %s beside %s" [plain_name [$gate getName]] \
-        [lindex $arrivals end] [plain_name [$tap getName]] [plain_name [[lindex $best 0] getName]]]
-    }
-  }
-  if {[dict size $moves] == 0} {
-    break
+load_parasitics $::env(ECO_DIR)
+set growth {}
+dict for {name load} $frozen_loads {
+  set sta_net [get_nets -quiet [escaped_name $name]]
+  if {$sta_net ne ""} {
+    lappend growth [list [expr {1000 * ([get_property $sta_net capacitance] - $load)}] [plain_name $name] [expr {1000 * $load}] \
+      [dict get $frozen_lengths $name] [[[$block findNet $name] getWire] getLength]]
   }
 }
-
-# Count the changed wires
-# The router takes up the unrouted data nets too. Their wires stay for the measurement, because they couple onto
-# the taps, and are dropped before repair changes those nets.
-set gated [lmap gate $gates { pin_net $gate GCLK }]
-set ::rerouted 0
-set trial 0
-foreach net [changed_wires $block $lengths] {
-  if {![dict exists $lengths $net] && $net ni $gated} {
-    incr trial
-  } else {
-    incr ::rerouted
-  }
+foreach entry [lrange [lsort -real -decreasing -index 0 $growth] 0 9] {
+  lassign $entry delta name load frozen_length length
+  puts [format "eco: clock: trial load of %s %+.1f fF on %.1f fF, wire %.1f um, %.1f um frozen" $name $delta $load \
+    [um $length] [um $frozen_length]]
 }
-puts "eco: clock: $::rerouted routed nets changed, $trial data nets routed for the measurement"
-
-# Print each gate's tap and arrivals
+foreach entry $buffers {
+  lassign $entry buffer driver parent leaf_net
+  set name [escaped_name [$buffer getName]]
+  puts [format "eco: clock: trial %s, input %.3f ns, output net %.1f fF, input net %.1f fF" [$buffer getName] \
+    [expr {[get_property [get_pins $name/A] arrival_max_rise] / 1.05}] \
+    [expr {1000 * [get_property [get_nets -of_objects [get_pins $name/X]] capacitance]}] \
+    [expr {1000 * [get_property [get_nets -of_objects [get_pins $name/A]] capacitance]}]]
+}
 foreach gate $gates {
   set name [escaped_name [$gate getName]]
-  set arrivals {}
-  foreach load [[pin_net $gate GCLK] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
-      lappend arrivals [expr {[get_property [get_pins [escaped_name [[$load getInst] getName]]/CLK] arrival_max_rise] / 1.05}]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  puts [format "eco: clock: %s on %s at %.3f ns, tap %.1f fF, gated clock %.1f fF, registers %.3f to %.3f ns" \
-    [plain_name [$gate getName]] [plain_name [[pin_net $gate CLK] getName]] \
-    [expr {[get_property [get_pins $name/CLK] arrival_max_rise] / 1.05}] \
-    [expr {1000 * [get_property [get_nets -of_objects [get_pins $name/CLK]] capacitance]}] \
+  set arrivals [net_sinks [pin_net $gate GCLK]]
+  puts [format "eco: clock: trial %s at %.3f ns, gated clock %.1f fF, registers %.3f to %.3f ns" \
+    [plain_name [$gate getName]] [expr {[get_property [get_pins $name/CLK] arrival_max_rise] / 1.05}] \
     [expr {1000 * [get_property [get_nets -of_objects [get_pins $name/GCLK]] capacitance]}] \
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
-
-# Drop the trial wires and the router's antenna cells, and report sinks outside the frozen range
-# The router cures antennas on the trial wires with diodes and loads, which the route step makes anew on the final
-# wires, so they go with the trial wires; a net that held one is routed again there. The route step makes the
-# binding check on the final wires.
-set trial_cells 0
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      reroute_net [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  incr trial_cells
-}
-foreach net [changed_wires $block $lengths] {
-  if {![dict exists $lengths $net] && $net ni $gated} {
-    reroute_net $net
-  }
-}
-puts "eco: clock: $trial_cells antenna cells of the trial routing removed"
+print_core_clock [core_clock_sinks $partition_lib] "trial wires, slow corner"
+report_clock_shifts $block $frozen_arrivals $frozen_loads "trial"
 set outside [clock_range_misses $block clock]
-set with_added [core_clock_sinks $partition_lib]
-print_core_clock $with_added "with the added registers, slow corner"
 if {$outside > 0} {
-  puts "eco: clock: warning, $outside sinks on the taps fall outside the frozen range on the trial routing"
+  file delete $trial_odb
+  error "eco: clock: $outside registers fall outside the frozen range on the trial wires"
 }
-
-step_summary $block clock
-write_db $::env(ECO_OUTPUT_ODB)
+file rename -force $trial_odb $::env(ECO_OUTPUT_ODB)
+puts "eco: clock: every added register within the frozen range on the trial wires, none of the trial's wires kept"

@@ -54,6 +54,13 @@ proc is_added {inst} {
   expr {[odb::dbBoolProperty_find $inst eco_added] ne "NULL"}
 }
 
+# Tell the added clock cells: the gates and the buffers that drive them
+proc is_clock_cell {inst} {
+  set output [$inst findITerm X]
+  expr {[$inst findITerm GCLK] ne "NULL" || ($output ne "NULL" && [$output getNet] ne "NULL"
+    && [[$output getNet] getSigType] eq "CLOCK")}
+}
+
 # Tell fill cells by their masters
 proc is_fill {inst} {
   expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}
@@ -388,7 +395,8 @@ proc net_sinks {net} {
   lsort -real $arrivals
 }
 
-# Count the added registers, and the frozen registers behind the taps, that fall outside the frozen range
+# Count the added registers, and the frozen registers behind the tapped nets, that fall outside the frozen range
+# A tapped net feeds a new clock buffer, and the frozen registers behind it sit one or two buffers down.
 proc clock_range_misses {block step} {
   set earliest [[odb::dbDoubleProperty_find $block eco_clock_earliest] getValue]
   set latest [[odb::dbDoubleProperty_find $block eco_clock_latest] getValue]
@@ -402,12 +410,19 @@ proc clock_range_misses {block step} {
   }
   set taps {}
   foreach inst [added_cells $block] {
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      lappend taps [pin_net $inst CLK]
+    if {[$inst findITerm X] ne "NULL" && [[pin_net $inst X] getSigType] eq "CLOCK"} {
+      lappend taps [pin_net $inst A]
     }
   }
   foreach leaf [region_leaves $block [eco_region $block]] {
-    if {[pin_net [lindex $leaf 0] A] ni $taps} {
+    set feeding [pin_net [lindex $leaf 0] A]
+    set upstream ""
+    foreach iterm [$feeding getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set upstream [pin_net [$iterm getInst] A]
+      }
+    }
+    if {$feeding ni $taps && $upstream ni $taps} {
       continue
     }
     foreach arrival [net_sinks [pin_net [lindex $leaf 0] X]] {
@@ -419,6 +434,97 @@ proc clock_range_misses {block step} {
     }
   }
   return $misses
+}
+
+# Join the new clock buffers to their input nets again inside an incremental routing session
+# Those nets keep their frozen wires, and the router adds only the branch to each buffer.
+proc join_clock_taps {block} {
+  set joined 0
+  foreach inst [added_cells $block] {
+    if {[$inst findITerm GCLK] eq "NULL" && [is_clock_cell $inst]} {
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      $input disconnect
+      $input connect $net
+      incr joined
+    }
+  }
+  return $joined
+}
+
+# Give the nominal slow arrival at every input pin on a core_clk net, frozen cells only
+proc clock_pin_arrivals {block} {
+  set arrivals [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [is_added [$iterm getInst]]} {
+        continue
+      }
+      set name "[escaped_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        dict set arrivals $name [expr {$arrival / 1.05}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Print how far the frozen clock pins moved, and the stages behind the latest ones
+# Register, SRAM and partition clock pins count as sinks. Each latest sink's path is walked back to the root,
+# with each stage's shift and its net's change of load.
+proc report_clock_shifts {block before loads label} {
+  set after [clock_pin_arrivals $block]
+  set sinks {}
+  dict for {name arrival} $after {
+    if {![dict exists $before $name] || ![regexp {/(CLK|clk0|clk1|core_clk)$} $name]} {
+      continue
+    }
+    set inst [$block findInst [lindex [split $name /] 0]]
+    if {$inst ne "NULL" && [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    lappend sinks [list [expr {$arrival - [dict get $before $name]}] $name [dict get $before $name] $arrival]
+  }
+  set shifts [lsort -real -index 0 $sinks]
+  lassign [lindex $shifts end] most name
+  lassign [lindex $shifts 0] least
+  puts [format "eco: clock: %s, %d frozen sinks moved %+.3f to %+.3f ns, most at %s" $label [llength $sinks] \
+    $least $most [plain_name $name]]
+  foreach entry [lrange [lsort -real -decreasing -index 3 $sinks] 0 2] {
+    lassign $entry shift name frozen arrival
+    puts [format "eco: clock: %s, late sink %s at %.3f ns, %.3f frozen, %+.3f ns" $label [plain_name $name] $arrival \
+      $frozen $shift]
+    foreach net_name [clock_path_nets $name] {
+      set load_change ""
+      if {[dict exists $loads $net_name]} {
+        set load_change [format ", load %+.1f fF" [expr {1000 * ([get_property [get_nets $net_name] capacitance] \
+          - [dict get $loads $net_name])}]]
+      }
+      puts "eco: clock: $label,   $net_name$load_change"
+    }
+  }
+}
+
+# Give the clock nets from the root down to a pin, through buffers, inverters and clock gates
+proc clock_path_nets {pin_name} {
+  set nets {}
+  set pin [get_pins $pin_name]
+  while {$pin ne ""} {
+    set net [get_nets -of_objects $pin]
+    lappend nets [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    set pin [get_pins -quiet [list $cell/A $cell/CLK]]
+    set pin [lindex $pin 0]
+  }
+  return $nets
 }
 
 # Reserve most of met3 and met4 in the north-west region for the clock wires

@@ -185,7 +185,7 @@ foreach object $long_held {
   $object setDoNotTouch 1
 }
 
-# Hold every frozen cell, routed net and clock gate
+# Hold every frozen cell, routed net and added clock cell
 set held_cells {}
 set frozen [dict create]
 foreach inst [$block getInsts] {
@@ -195,7 +195,7 @@ foreach inst [$block getInsts] {
   if {![is_added $inst]} {
     dict set frozen $inst [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  if {(![is_added $inst] || [$inst findITerm GCLK] ne "NULL") && ![$inst isDoNotTouch]} {
+  if {(![is_added $inst] || [is_clock_cell $inst]) && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_cells $inst
   }

@@ -37,11 +37,31 @@ global_route -start_incremental
 foreach net $changed {
   reroute_net $net
 }
+puts "eco: route: [join_clock_taps $block] clock buffers joined to their frozen input nets"
 global_route -end_incremental
 
-# Route in detail
+# Route in detail with the frozen nets held
+# The router otherwise cures antenna faults that its own check finds on frozen nets into the partitions, and
+# routes them again far from the change. The frozen nets into the new clock buffers stay free for their branches.
+set taps [dict create]
+foreach inst [added_cells $block] {
+  if {[$inst findITerm GCLK] eq "NULL" && [is_clock_cell $inst]} {
+    dict set taps [pin_net $inst A] 1
+  }
+}
+set route_held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![dict exists $taps $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend route_held $net
+  }
+}
+puts "eco: route: [llength $route_held] frozen nets held"
 set drc_report $::env(ECO_DIR)/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+foreach net $route_held {
+  $net setDoNotTouch 0
+}
 
 # Repair on the extracted wires
 # Placement estimates take the long nets straight across the partition row, not round its west end, so the legs round
@@ -65,7 +85,7 @@ set held {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
-  if {(![is_added $inst] || [$inst findITerm GCLK] ne "NULL") && ![is_fill $inst] && ![$inst isDoNotTouch]} {
+  if {(![is_added $inst] || [is_clock_cell $inst]) && ![is_fill $inst] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
