@@ -160,7 +160,7 @@ floorplan: $(LEVEL_DIR)/floorplan.done
 place: $(LEVEL_DIR)/place.done
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
-	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk   $(wildcard tools/*.tcl),$(NUM_CORES))
+	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk $(filter-out tools/eco_repair.tcl,$(wildcard tools/*.tcl)),$(NUM_CORES))
 
 $(LEVEL_DIR)/floorplan.done: $(KEYS)/floorplan.key
 	@echo "floorplan: $(LEVEL)"
