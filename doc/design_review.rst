@@ -189,11 +189,43 @@ D1's goal passes in the ECO's sign-off run on the files of commit f7e9193, at 86
 D2's range is the one that the ECO's clock step measures, and its arrival check passes (6.217 to 6.328 ns for the new flip-flops).
 D3's split is 866 new nets, 266 frozen nets changed on purpose and 1,945 frozen nets moved by the router, 1,775 of them by the clock step's trial routing (record Dead-sector mask ECO, section Rerouted nets).
 
+ECO disturbance, frozen clock pins and mutants at the release bars
+==================================================================
+
+Rows F1 and F2 come from the rerouted-net split and the flat clock arrivals of release 1.1's ECO database, and row F3 from the sign-off mutant check at the release bars.
+The fixes of F1 and F2 rebuilt the ECO database from the same frozen final database and the same added logic, and each row is covered by the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - F1
+     - The clock step routed every changed net in detail to measure the taps, dropped the trial wires of the data nets and kept the frozen wires that the router had moved round them. 1,775 frozen nets with unchanged pins were moved so, 1,441 reached the final database, and 805 moved frozen nets ended more than 50 um from any added cell or new wire.
+     - medium
+     - The clock step writes its database before its trial routing, so nothing of the trial is kept. No net gets double spacing. The route step routes each changed net once with every frozen net held, which stops the router from curing antenna faults on frozen nets into the partitions far from the change.
+     - ``make eco-rerouted``, which fails on a frozen net with unchanged pins moved farther than 50 um, in ``make checks-eco``
+   * - F2
+     - The ECO moved frozen clock pins. The gates hung on the input nets of leaf buffers that also feed frozen registers, which added up to 97 fF to those nets and delayed the registers behind them by up to 0.26 ns, and the skew through both levels rose from 0.493 to 0.514 ns.
+     - medium
+     - The gates hang on four new clock buffers, each in parallel with the frozen driver of its leaves, and the frozen nets that feed them keep their wires. The skew aim of 0.5 ns is still missed by coupling onto the latest SRAM clock's path (record Dead-sector mask ECO, section Release 1.2 rebuild).
+     - ``make eco-clock-shift``, ECO clock step
+   * - F3
+     - At the release bars the partition's own testbench counts for neither coverage nor mutants, and three mutants of the partition's general draw survive there in ``match_accumulator`` (16, 26 and 31); only the partition testbench kills them.
+     - low
+     - No top-level run can kill them within the input rules, because none changes an output of ``lauderet``: draw 31 loads position 13 only in a reset or between frames, and draws 16 and 26 change the template number of a position without a match, which no run's range holds. A comparison of the original and each mutant top on random legal stimulus (400 frames on each of 3 seeds, outside the repository) found no difference at the top's ports. Each is now proved equal where the top takes the partition's results (section Surviving mutants). The sign-off check still lists them, so the release figures stay 90% and 85%.
+     - proofs take_valid, empty_address and address_select (``make proofs``)
+
 Surviving mutants
 =================
 
 The mutant check at RTL freeze left seven survivors, each only reasoned to change no output.
 Each is now killed by a partition testbench run or proved equal to the original design at every output, from a power-up state shared by both designs, under the specification's input rules.
+At the release bars the partition testbench does not count, and three mutants of the partition's draw survive there (16, 26 and 31). Each is also proved equal at the outputs that the top takes from the partition.
 The kills were confirmed by the sign-off mutant check itself, in runs mutants_partition (``signoff run signoff/match_partition.toml --only mutants``) and mutants_top (the same for ``signoff/lauderet.toml``), both on the default draw.
 
 .. list-table::
@@ -206,8 +238,16 @@ The kills were confirmed by the sign-off mutant check itself, in runs mutants_pa
      - covering run or proof
    * - partition 16 (all)
      - ``any_lane[5]`` stuck at 1 as the select of position 5's template number
-     - killed
-     - partition testbench run test=late_start, in run mutants_partition. Frames begin at a later word, so a position without a match must still read template 0.
+     - killed at the partition, proved where the top reads it
+     - partition testbench run test=late_start, in run mutants_partition. Frames begin at a later word, so a position without a match must still read template 0. At the release bars that run does not count, and proof address_select shows that only a position without a match differs, which the merge slices never read.
+   * - partition 26 (all)
+     - bit 3 of position 17's template number without a match inverted
+     - killed at the partition, proved where the top reads it
+     - partition testbench run test=late_start, in run mutants_partition; proof empty_address, for the same reason as draw 16.
+   * - partition 31 (all)
+     - bit 13 of the valid and lane term in ``take`` stuck at 1
+     - killed at the partition, proved at its ports
+     - partition testbench run test=held_tokens, in run mutants_partition; proof take_valid. The extra loads come only in a reset or between frames, and the next frame's first template loads every position again before ``res_done``.
    * - partition 96 (control)
      - ``port_valid`` in ``template_input`` never reset
      - killed
@@ -229,7 +269,7 @@ The kills were confirmed by the sign-off mutant check itself, in runs mutants_pa
      - proved at the seam join
      - proof frame_has_runs. A frame without a run then asks for admission with no candidates, which only sets the admission flag, and the next frame with a run sets it again before any of its candidates arrive.
 
-``make proofs`` runs the four proofs from the include ``formal/formal.mk``.
+``make proofs`` runs the seven proofs from the include ``formal/formal.mk``.
 Each proof builds the mutant from the RTL at run time, places the original and the mutant side by side, starts both from one unknown state and compares their outputs in every cycle.
 Every register pair that the mutant cannot split is also asserted equal, so that k-induction (smtbmc with z3, 6 cycles) closes the proof.
 The seam join proof runs on abc pdr instead, because the 128-cycle frame spacing lies beyond any practical induction depth.
@@ -255,8 +295,15 @@ The other rules are taken from the Lauderet-TF interface, section Partition port
    * - frame_has_runs
      - ``seam_join`` and ``candidate_output``, every output
      - the merge slices' capture of ``res_match`` on ``res_done`` is modelled, the slices' best-template inputs are free, and ``res_done`` pulses are at least 128 cycles apart
+   * - take_valid
+     - ``match_partition``, as for match_valid
+     - as for match_valid
+   * - empty_address, address_select
+     - ``match_partition``, ``res_done`` and ``res_match`` in every cycle, ``res_template`` and ``res_class`` at the positions whose ``res_match`` bit is set when ``res_done`` is high
+     - none
 
 The two top survivors are proved on a part of the top, not on the top itself.
+Proofs empty_address and address_select rest on the merge slices, which read a position's template and class only inside a run, and a run holds matched positions alone.
 The step to the top rests on its connections: the merge slices take a partition's results only through capture registers enabled by ``res_done``, and ``seam_join`` sees a new frame at most once every 128 cycles, because accepted frames are at least 128 cycles apart and all take the same time to reach it.
 ``make proofs-bad`` runs each proof's harness on a mutant that does change an output, comparing the outputs alone over 45 cycles from power-up, and passes only when an output comparison fails.
 The sign-off check still lists the proved mutants as survivors, since its own proof cannot use these input rules.

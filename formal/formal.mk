@@ -6,7 +6,7 @@ FORMAL_BAD_DEPTH ?= 45
 FORMAL_ENGINE ?= smtbmc z3
 
 # Proofs: harness, module compared, mutant, shared modules, pairs with an excuse, and the RTL files read
-PROOFS := template_valid entry_load match_valid frame_has_runs
+PROOFS := template_valid entry_load match_valid frame_has_runs take_valid empty_address address_select
 BAD_PROOFS := $(addsuffix _bad,$(PROOFS))
 
 PARTITION_FILES := rtl/lauderet_pkg.sv rtl/clock_gate.sv rtl/template_input.sv rtl/window_shifter.sv \
@@ -38,11 +38,33 @@ frame_has_runs_EXCUSE := '$$driver$$u_candidate_output.admitted=admission_free'
 # The 128-cycle frame spacing puts any induction far beyond reach, so this proof runs on property directed reachability
 frame_has_runs_ENGINE := abc pdr
 
+take_valid_HARNESS := partition_token_proof
+take_valid_MODULE := match_partition
+take_valid_MUTANT := take_valid_high
+take_valid_FILES := $(PARTITION_FILES)
+take_valid_EXCUSE := '$$driver$$u_match_accumulator.g_position*=results_stale'
+
+# A bracket in a register pattern opens a character class, so [[] stands for a literal bracket
+empty_address_HARNESS := partition_result_proof
+empty_address_MODULE := match_partition
+empty_address_MUTANT := empty_address_eight
+empty_address_FILES := $(PARTITION_FILES)
+empty_address_EXCUSE := '$$driver$$u_match_accumulator.g_position[[]17].address=g_position[17].unmatched'
+
+address_select_HARNESS := partition_result_proof
+address_select_MODULE := match_partition
+address_select_MUTANT := address_select_high
+address_select_FILES := $(PARTITION_FILES)
+address_select_EXCUSE := '$$driver$$u_match_accumulator.g_position[[]5].address=g_position[5].unmatched'
+
 # Each bad proof runs its harness on a mutant that changes an output, in a bounded check of the outputs alone
 template_valid_bad_MUTANT := port_valid_unreset
 entry_load_bad_MUTANT := entry_load_low
 match_valid_bad_MUTANT := done_on_first
 frame_has_runs_bad_MUTANT := frame_start_low
+take_valid_bad_MUTANT := take_restart_high
+empty_address_bad_MUTANT := matched_address_eight
+address_select_bad_MUTANT := address_select_low
 
 .PHONY: proofs proofs-bad $(addprefix proof-,$(PROOFS) $(BAD_PROOFS))
 
