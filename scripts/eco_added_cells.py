@@ -15,6 +15,7 @@ GROUPS = [
     ("logic", "added logic as synthesized", re.compile(
         r"^(u_dead_sector_mask\..*|eco_\d+_|eco_(read_back|read_back_high|read_back_low|reply_select|read_select)_gate_\d+)$")),
     ("split", "frozen repeaters split to drive the masked data", re.compile(r"^(load_slew|rebuffer)\d+_masked$")),
+    ("clock", "clock buffers that drive the added clock gates", re.compile(r"^eco_clock_tap_\d+$")),
     ("row", "drivers and repeaters of the nets round the partition row", re.compile(r"^eco_long_(start|corner)_?\d*")),
     ("isolation", "buffers that keep added loads off frozen drivers", re.compile(r"^eco_isolation")),
     ("repair", "repair buffers", REPAIR),
