@@ -74,6 +74,8 @@ step eco_scan_chains make check-scan-top CHECK_TOP=eco
 step reset_unknowns make check-reset
 step flat_timing make check-flat
 step final_layouts make check-final-layout
+step eco_clock_range make eco-clock-range
+step eco_rerouted make eco-rerouted
 
 # Collect the function checks
 for level in lauderet match_partition lauderet_eco; do
