@@ -15,6 +15,130 @@ came from a plan that counted only the logic; commit f7e9193 corrected the plan 
 runs pass on the patched RTL and on the ECO netlist, the ECO netlist is proved equal to the patched RTL, and every
 companion check passes on it.
 
+Release 1.2 rebuild
+-------------------
+
+Release 1.1's database moved far more of the frozen design than the change needed (1,945 frozen nets with
+unchanged pins rerouted, 805 of them more than 50 um from anything added) and moved frozen clock pins, and the
+skew through both levels rose to 0.514 ns, over the specification's aim of 0.5 ns. The ECO was rebuilt from the
+same frozen final database and the same added logic, with three changes to its steps (commits 78a34f0 and 86c760a):
+
+* The clock gates hang on four new 16x clock buffers, each placed beside the frozen buffer that drives the gates'
+  leaf buffers and hung on that buffer's input net. Gates on the leaf buffers' own input nets had added 43 to 97 fF
+  to them. The four frozen nets that feed the new buffers keep their wires, and the router adds only the branches
+  (+25, +3 and +5 um).
+* The clock step writes its database before its trial routing, so neither the trial wires nor any frozen wire that
+  the trial moved is kept. No net gets double spacing. The route step routes each changed net once with every frozen
+  net held under dont_touch, since the router otherwise cured antenna faults of its own check on a frozen net into
+  ``u_partition3``, 1 mm from the change.
+* The repair before routing keeps a setup margin of 0.3 ns. Without it the routed repair spent 220 buffers on the
+  mask select into the hit input and the count reached 1,105 cells.
+
+The partition and the frozen top were rebuilt once when the ECO's repair script left the frozen levels' key
+(commit 5762473), and both final DEFs are byte for byte those of release 1.1. The figures below come from
+``signoff run signoff/lauderet_eco.toml --record -j 8`` and ``make checks-eco`` on the database rebuilt from
+commit 86c760a, with four layout threads; the release run of release 1.2 rebuilt it and is recorded in
+runs/release_1_2.rst.
+
+==================================  ===================  ===================  ==============================
+figure                              release 1.2          release 1.1          run
+==================================  ===================  ===================  ==============================
+setup, func, slow corner            +0.197 ns            +0.203 ns            sign-off
+setup, shift, slow corner           +0.421 ns            +0.827 ns            sign-off
+hold, fast corner                   +0.101 ns            +0.067 ns            sign-off
+flat setup, func, slow              +0.015 ns            +0.017 ns            ``make checks-eco``
+flat hold, func, slow and fast      +0.497, +0.090 ns    +0.450, +0.052 ns    ``make checks-eco``
+flat setup and hold, shift          +0.348, +0.090 ns    +0.708, +0.052 ns    ``make checks-eco``
+insertion, both levels, slow        5.850 to 6.361 ns    5.850 to 6.364 ns    ``make eco-clock-shift``
+skew, both levels, slow             0.511 ns             0.514 ns             ``make eco-clock-shift``
+new flip-flops, slow                6.065 to 6.209 ns    6.217 to 6.328 ns    ``make eco-clock-range``
+worst frozen clock pin shift        +158 ps              +264 ps              ``make eco-clock-shift``
+cells added                         891                  867                  sign-off, ``make eco-cells``
+cells moved, resized, removed       0, 0, 0              0, 0, 0              sign-off
+nets rerouted                       1,711                3,077                sign-off, ``make eco-rerouted``
+frozen nets moved, beyond 50 um     555, 0               1,945, 805           ``make eco-rerouted``
+power, workload                     128.1 mW             128.0 mW             sign-off
+top drop, worst rail                0.597%               0.596%               sign-off
+router and DRC violations           0, 0                 0, 0                 sign-off
+wire length, vias                   3,603,986 um,        3,610,071 um,        sign-off
+                                    371,927              374,794
+==================================  ===================  ===================  ==============================
+
+The sign-off run that gave these figures failed only in its checks ``levels`` and ``lvs``, which found that no
+sign-off run of the partition had judged its GDS. The partition's GDS had been written again by the rebuild above
+and the partition's own sign-off not yet rerun; the release run signs off all three in order.
+
+``make eco-cells`` splits the 891 cells: 642 of logic, 12 split repeaters, 4 clock buffers, 108 drivers and
+repeaters round the partition row, 2 isolation buffers, 15 in the reset tree, 102 for slew and capacitance, 5 for
+setup and 1 for an antenna (release 1.1: 9 reset, 3 hold, 81 slew, 7 setup, 3 antenna).
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+``make eco-rerouted`` now fails where a frozen net whose pins are unchanged was moved farther than 50 um from any
+added cell or new net's wire. On release 1.1's ECO database it fails::
+
+  eco-rerouted: FAIL 805 frozen nets with unchanged pins moved farther than 50 um from any added cell or new net's wire, such as _09881_
+
+On the rebuilt database it passes, and ``make checks-eco`` and continuous integration run it. Of 1,711 rerouted
+nets, 891 are new, 265 are frozen nets whose pins the ECO changed on purpose and 555 are frozen nets that the
+router moved. All 555 were first moved by the route step, none by the clock step, and the changed wires of every
+one lie within 5 um of an added cell or a new net's wire (481 within 5 um of a net that the routed repair made).
+
+=================  ====================  ====================
+region             moved, release 1.2    moved, release 1.1
+=================  ====================  ====================
+north-west         516                   932
+north strip        2                     802
+south channel      15                    159
+register block     19                    29
+west leg           1                     5
+channels           0                     8
+elsewhere          2                     10
+=================  ====================  ====================
+
+By layer, the moved nets lost 870 met1, 592 met2, 286 met3, 81 met4 and 1 met5 segments (release 1.1: 4,250,
+4,160, 1,987, 889 and 22).
+
+Frozen clock pins
+~~~~~~~~~~~~~~~~~
+
+``make eco-clock-shift`` times both top databases flat, with each partition's netlist and SPEF, and compares every
+frozen clock pin's insertion at the slow corner. Every frozen pin is later, by 1.4 to 158 ps (mean 11.4 ps; 509
+pins by 50 to 100 ps and 492 by more: 532 in ``u_hit_input``, 428 in ``u_window0`` and 41 in ``u_template_bank``). The most shifted are the hit input's skid and
+beat registers, 5.952 to 6.110 ns, behind the frozen net that feeds two of the new buffers; it takes their two
+inputs and branches and the coupling of the new wires there. Release 1.1 moved the same registers by 264 ps.
+
+The skew is set by the latest pin, ``u_mask_sram4``'s ``clk0`` at 6.361 ns (+25.9 ps), against the earliest, a
+register of ``u_partition1`` at 5.850 ns (+8 ps). No new cell or branch hangs on the SRAM's clock path. Its shift
+comes from the new wires beside the trunks of its branch in the south spine, which the 70 nets round the partition
+row cross on their way from the register block to the row's west end. Against the frozen extraction, four nets of
+the branch gained 2.1 to 4.4 fF, mostly coupling to those nets' new segments (up to 6.1 fF to one segment), and
+the net that feeds the SRAM's clock buffer gained 3.2 fF to ground.
+
+Five attempts were made on the skew. Each was judged on the ECO's own extraction at the route step or on the clock
+step's trial routes, and only the first was kept:
+
+=====================================================  ======================================  ==========
+attempt                                                result                                  skew
+=====================================================  ======================================  ==========
+gates on new buffers in parallel with the leaves'      worst frozen shift 264 to 158 ps        0.511 ns
+drivers (kept)
+double spacing on every changed net                    trial routes left 12,038 violations,    not judged
+                                                       more nets than tracks
+no room on met3 to met5 for the changed nets along     no change, since the router left those  0.510 ns
+the late clock paths, and double spacing on those      guides                                  (trial)
+paths
+double spacing on the 178 segments of the nets round   the routed repair changed 203 cells     0.518 ns
+the partition row
+the late branches south of the partition row closed    the nets went round, and the routed     0.579 ns
+to the changed nets                                    repair could not work
+=====================================================  ======================================  ==========
+
+The skew stays 11 ps over the aim of 0.5 ns, within the limit of 0.8 ns, and is listed as open. A later change can
+take the nets round the partition row along a corridor planned clear of the clock trunks before it places their
+repeaters.
+
 Attempts
 --------
 
