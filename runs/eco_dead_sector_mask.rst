@@ -64,9 +64,11 @@ wire length, vias                   3,603,986 um,        3,610,071 um,        si
                                     371,927              374,794
 ==================================  ===================  ===================  ==============================
 
-The sign-off run that gave these figures failed only in its checks ``levels`` and ``lvs``, which found that no
-sign-off run of the partition had judged its GDS. The partition's GDS had been written again by the rebuild above
-and the partition's own sign-off not yet rerun; the release run signs off all three in order.
+That first sign-off run failed only in its checks ``levels`` and ``lvs``, which found that no sign-off run of the
+partition had judged its GDS: the rebuild above had written the partition's GDS again and its own sign-off had not
+been rerun. In the release run's checkout, after the partition's sign-off, ``signoff run
+signoff/lauderet_eco.toml --record -j 8`` on the same ECO database gave ``SIGNOFF PASS lauderet-eco: 31 passed``
+with the same figures, and wrote them to ``runs/signoff.csv`` (record Release 1.2).
 
 ``make eco-cells`` splits the 891 cells: 642 of logic, 12 split repeaters, 4 clock buffers, 108 drivers and
 repeaters round the partition row, 2 isolation buffers, 15 in the reset tree, 102 for slew and capacitance, 5 for
@@ -106,15 +108,16 @@ Frozen clock pins
 ``make eco-clock-shift`` times both top databases flat, with each partition's netlist and SPEF, and compares every
 frozen clock pin's insertion at the slow corner. Every frozen pin is later, by 1.4 to 158 ps (mean 11.4 ps; 509
 pins by 50 to 100 ps and 492 by more: 532 in ``u_hit_input``, 428 in ``u_window0`` and 41 in ``u_template_bank``). The most shifted are the hit input's skid and
-beat registers, 5.952 to 6.110 ns, behind the frozen net that feeds two of the new buffers; it takes their two
-inputs and branches and the coupling of the new wires there. Release 1.1 moved the same registers by 264 ps.
+beat registers, 5.952 to 6.110 ns, behind the frozen net that feeds two of the new buffers. That net carries the
+two buffers' inputs and branches, and the new wires in the north-west couple onto it. Release 1.1 moved the same registers by 264 ps.
 
 The skew is set by the latest pin, ``u_mask_sram4``'s ``clk0`` at 6.361 ns (+25.9 ps), against the earliest, a
 register of ``u_partition1`` at 5.850 ns (+8 ps). No new cell or branch hangs on the SRAM's clock path. Its shift
 comes from the new wires beside the trunks of its branch in the south spine, which the 70 nets round the partition
 row cross on their way from the register block to the row's west end. Against the frozen extraction, four nets of
 the branch gained 2.1 to 4.4 fF, mostly coupling to those nets' new segments (up to 6.1 fF to one segment), and
-the net that feeds the SRAM's clock buffer gained 3.2 fF to ground.
+the net that feeds the SRAM's clock buffer gained 3.2 fF to ground. Release 1.1's +28.8 ps on the same pin had the same cause: no net of that branch carried a tap, and five of
+its nets gained 1.9 to 4.0 fF.
 
 Five attempts were made on the skew. Each was judged on the ECO's own extraction at the route step or on the clock
 step's trial routes, and only the first was kept:

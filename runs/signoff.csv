@@ -22,21 +22,21 @@ lauderet-eco,bench_frame_cycles,128
 lauderet-eco,bench_latency_cycles,142
 lauderet-eco,bench_workload_end_ns,307006
 lauderet-eco,bench_workload_start_ns,232431
-lauderet-eco,cell_area_um2,469020
+lauderet-eco,cell_area_um2,469369
 lauderet-eco,core_area_um2,4.89524e+06
 lauderet-eco,die_area_um2,4.95e+06
 lauderet-eco,die_aspect,1.52778
 lauderet-eco,die_width,2750
 lauderet-eco,excepted_endpoints,2396
 lauderet-eco,exceptions,16
-lauderet-eco,hold_slack_ns,0.067118
+lauderet-eco,hold_slack_ns,0.100863
 lauderet-eco,max_delays_ns,9
 lauderet-eco,period_ns,9.09
-lauderet-eco,power_mw,127.996
-lauderet-eco,setup_slack_ns,0.202899
+lauderet-eco,power_mw,128.128
+lauderet-eco,setup_slack_ns,0.197065
 lauderet-eco,synth_cells,19527
 lauderet-eco,timed_endpoints,46926
-lauderet-eco,wire_length_um,3.61007e+06
+lauderet-eco,wire_length_um,3.60399e+06
 match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006

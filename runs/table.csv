@@ -38,3 +38,6 @@ ECO fourth attempt with the goal on cells added corrected,lauderet-eco,19527,sig
 release 1.1 run of 714d239,match_partition,13745,signed off (SIGNOFF PASS with the release bars),0.776,0.000,0.087,,0,165261,release_1_1.rst
 release 1.1 run of 714d239,lauderet,18855,signed off (SIGNOFF PASS with the release bars),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,release_1_1.rst
 release 1.1 run of 714d239,lauderet-eco,19527,signed off (SIGNOFF PASS with the release bars),0.203,0.000,0.067,,0,469020,release_1_1.rst
+release 1.2 run of d9df711,match_partition,13745,signed off (SIGNOFF PASS with the release bars),0.776,0.000,0.087,,0,165261,release_1_2.rst
+release 1.2 run of d9df711,lauderet,18855,signed off (SIGNOFF PASS with the release bars),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,release_1_2.rst
+release 1.2 run of d9df711,lauderet-eco,19527,signed off (SIGNOFF PASS with the release bars),0.197,0.000,0.101,,0,469369,release_1_2.rst
