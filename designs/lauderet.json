@@ -15,6 +15,7 @@
     "rtl/window_buffer.sv",
     "rtl/template_sequencer.sv",
     "rtl/template_bank.sv",
+    "rtl/tie_cell.sv",
     "rtl/register_block.sv",
     "rtl/apb_bridge.sv",
     "rtl/merge_slice.sv",

@@ -13,12 +13,17 @@ module hit_input (
   output logic [127:0] beat_data,
   output logic         frame_malformed,
   output logic         frame_early,
-  output logic         frame_disabled
+  output logic         frame_disabled,
+  input  logic         scan_en,
+  input  logic [127:0] dead_sectors
 );
 
   logic         input_valid;
   logic [127:0] input_data;
   logic         input_last;
+  logic [15:0]  active_mask [1:7];
+  logic [15:0]  beat_mask;
+  logic [127:0] masked_data;
   logic         seeking;
   logic [2:0]   beat_count;
   logic [7:0]   spacing;
@@ -58,6 +63,49 @@ module hit_input (
   assign last_count = beat_count == 3'd7;
   assign frame_complete = frame_beat & input_last & last_count;
   assign frame_malformed = frame_beat & (input_last ^ last_count);
+
+  // Load the active mask as beat 0 leaves the input register
+  // Beat 0 takes the written copy itself, so the active copy holds superlayers 1 to 7 only.
+  for (genvar superlayer = 1; superlayer < 8; superlayer++) begin : g_active_mask
+    logic        gated_clk;
+    logic [15:0] bits;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (frame_beat & (beat_count == 3'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= dead_sectors[16 * superlayer +: 16];
+      end
+    end
+
+    assign active_mask[superlayer] = bits;
+  end
+
+  // Mask dead sectors ahead of the skid and the bus
+  // The mask follows the beat count of the beat in the input register, so a beat held in the skid is already masked.
+  always_comb begin
+    case (beat_count)
+      3'd0: beat_mask = dead_sectors[15:0];
+      3'd1: beat_mask = active_mask[1];
+      3'd2: beat_mask = active_mask[2];
+      3'd3: beat_mask = active_mask[3];
+      3'd4: beat_mask = active_mask[4];
+      3'd5: beat_mask = active_mask[5];
+      3'd6: beat_mask = active_mask[6];
+      default: beat_mask = active_mask[7];
+    endcase
+  end
+
+  for (genvar bin = 0; bin < 128; bin++) begin : g_mask
+    assign masked_data[bin] = input_data[bin] | beat_mask[bin / 8];
+  end
 
   // Decide acceptance
   assign spacing_done = spacing[7];
@@ -139,7 +187,7 @@ module hit_input (
     for (int entry = 0; entry < 2; entry++) begin
       if (skid_load[entry]) begin
         skid_row[entry] <= beat_count;
-        skid_data[entry] <= input_data;
+        skid_data[entry] <= masked_data;
       end
     end
   end
@@ -156,7 +204,7 @@ module hit_input (
   always_ff @(posedge core_clk) begin
     if (to_bus) begin
       beat_row <= beat_count;
-      beat_data <= input_data;
+      beat_data <= masked_data;
     end else if (release_first) begin
       beat_row <= skid_row[0];
       beat_data <= skid_data[0];

@@ -102,6 +102,7 @@ module lauderet
   logic                               runs_dropped_valid;
   logic [6:0]                         runs_dropped_count;
   logic                               fifo_dropped;
+  logic [127:0]                       dead_sectors;
 
   // Leave the chains to the layout
   assign scan_out = '0;
@@ -171,7 +172,9 @@ module lauderet
     .mem_address        (mem_address),
     .mem_write_data     (mem_write_data),
     .mem_done           (mem_done),
-    .mem_read_data      (mem_read_data)
+    .mem_read_data      (mem_read_data),
+    .scan_en            (scan_en),
+    .dead_sectors       (dead_sectors)
   );
 
   // Hit stream and window buffers
@@ -188,7 +191,9 @@ module lauderet
     .beat_data       (beat_data),
     .frame_malformed (frame_malformed),
     .frame_early     (frame_early),
-    .frame_disabled  (frame_disabled)
+    .frame_disabled  (frame_disabled),
+    .scan_en         (scan_en),
+    .dead_sectors    (dead_sectors)
   );
 
   window_buffer #(

@@ -30,10 +30,12 @@ module register_block
   output logic [7:0]  mem_address,
   output logic [31:0] mem_write_data,
   input  logic        mem_done,
-  input  logic [31:0] mem_read_data
+  input  logic [31:0] mem_read_data,
+  input  logic        scan_en,
+  output logic [127:0] dead_sectors
 );
 
-  localparam logic [31:0] IDENT_VALUE = 32'h4C54_0100 | 32'(LANES);
+  localparam logic [3:0] REVISION = 4'd1;
 
   // Number the register words
   localparam logic [3:0] IDENT = 4'h0;
@@ -51,6 +53,12 @@ module register_block
   logic        start;
   logic        register_space;
   logic        template_space;
+  logic        mask_space;
+  logic        mask_write;
+  logic [1:0]  mask_index;
+  logic [31:0] mask_value;
+  logic [3:0]  revision;
+  logic [31:0] ident_value;
   logic [3:0]  register_word;
   logic [3:0]  sram_index;
   logic        page;
@@ -85,6 +93,8 @@ module register_block
   // Decode the address
   assign register_space = request_address[15:6] == 10'd0;
   assign template_space = request_address[15:14] == 2'b01;
+  assign mask_space = request_address[15:4] == 12'h004;
+  assign mask_index = request_address[3:2];
   assign register_word = request_address[5:2];
   assign sram_index = request_address[13:10];
   assign page = request_address[9];
@@ -97,12 +107,24 @@ module register_block
                      | (run_enable & ((page == latched_page) | (page == requested_page)));
   assign memory_access = template_space & sram_present & !(request_write & page_in_use);
 
+  // Tie the revision field
+  // Each bit has its own tie cell, so that a metal-only change can give the next revision without new cells.
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_revision
+    tie_cell #(
+      .VALUE (REVISION[bit_index])
+    ) u_revision_tie (
+      .value (revision[bit_index])
+    );
+  end
+
+  assign ident_value = {24'h4C_5401, revision, 4'(LANES)};
+
   // Select the register
   always_comb begin
     register_found = 1'b1;
     register_value = 32'd0;
     case (register_word)
-      IDENT: register_value = IDENT_VALUE;
+      IDENT: register_value = ident_value;
       CONTROL: register_value = {30'd0, requested_page, run_enable};
       STATUS: register_value = {20'd0, frames_accepted[3:0], 5'd0, run_enable, scan_busy, latched_page};
       FRAMES_ACCEPTED: register_value = {16'd0, frames_accepted};
@@ -118,6 +140,9 @@ module register_block
   // Accept writes to CONTROL only
   assign register_valid = register_space & register_found & (!request_write | (register_word == CONTROL));
   assign control_write = start & register_space & (register_word == CONTROL) & request_write;
+
+  // Write the dead-sector mask like CONTROL, at the start of the access
+  assign mask_write = start & mask_space & request_write;
 
   // Sequence the access
   assign immediate_reply = start & !memory_access;
@@ -141,8 +166,8 @@ module register_block
   // A template write returns zero: the SRAM's read port is undefined during a write.
   always_ff @(posedge core_clk) begin
     if (immediate_reply) begin
-      reply_data <= register_value;
-      reply_error <= !register_valid;
+      reply_data <= mask_space ? mask_value : register_value;
+      reply_error <= !(register_valid | mask_space);
     end else if (memory_reply) begin
       reply_data <= mem_write ? 32'd0 : mem_read_data;
       reply_error <= 1'b0;
@@ -200,5 +225,32 @@ module register_block
       end
     end
   end
+
+  // Hold the written copy of the dead-sector mask
+  // DEAD_SECTORn holds superlayer 2n in bits 15:0 and superlayer 2n+1 in bits 31:16, one gate a register.
+  for (genvar index = 0; index < 4; index++) begin : g_dead_sector
+    logic        gated_clk;
+    logic [31:0] bits;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (mask_write & (mask_index == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= request_write_data;
+      end
+    end
+
+    assign dead_sectors[32 * index +: 32] = bits;
+  end
+
+  // Read back the written copy
+  assign mask_value = dead_sectors[32 * mask_index +: 32];
 
 endmodule
