@@ -39,6 +39,7 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # its own keep-outs, so the macro placer's halo blockages are turned off.
 export DIE_AREA = 0 0 2750 1800
 export CORE_AREA = 5.06 5.44 2744.78 1792.48
+export PRE_FLOORPLAN_TCL = $(HOOKS)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
