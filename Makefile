@@ -160,7 +160,7 @@ floorplan: $(LEVEL_DIR)/floorplan.done
 place: $(LEVEL_DIR)/place.done
 
 $(KEYS)/floorplan.key: $(NETLIST) FORCE
-	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk $(filter-out tools/eco_repair.tcl,$(wildcard tools/*.tcl)),$(NUM_CORES))
+	@$(call update_key,$@,$(SYNTH_DIR)/synth.key $(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(LEVEL_SYNTH_INPUTS) tools/tools.mk $(wildcard tools/*.tcl),$(NUM_CORES))
 
 $(LEVEL_DIR)/floorplan.done: $(KEYS)/floorplan.key
 	@echo "floorplan: $(LEVEL)"
@@ -371,10 +371,9 @@ check-flow-bad: $(LEVEL_DIR)/final.done
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of every level and of the ECO
-# The partition goes first, because the top's levels check reads the partition's own run. The ECO starts from the
-# frozen top's final database, and its bench reads the vectors that eco-sources writes with the patched model.
-# Only SIGNOFF PASS counts: an open or failed run fails the target. A release run adds SIGNOFF_FLAGS=--release.
+# Sign-off of both levels
+# The partition goes first, because the top's levels check reads the partition's own run. Only SIGNOFF PASS
+# counts: an open or failed run fails the target. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
@@ -387,19 +386,14 @@ signoff:
 	$(MAKE) final LEVEL=lauderet
 	@$(call run_signoff,signoff/lauderet.toml,lauderet)
 	$(MAKE) checks
-	$(MAKE) eco eco-equiv eco-sources
-	@status=0; ( $(call run_signoff,signoff/lauderet_eco.toml,lauderet-eco) ) || status=1; \
-	$(MAKE) checks-eco || status=1; exit $$status
 
-# Hand-off views of the partition and of both top databases for chip assembly
+# Hand-off views of both levels for chip assembly
 # Each gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its pin
 # order. The top's timing views are written like the partition's, one corner a session, with the SRAM and
 # partition views loaded, from the final constraints less the driving cells and the overall derates. The SRAM
 # derates stay, since the view's arcs through the SRAMs rest on them.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_FROZEN_RESULTS = $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base
-HANDOFF_ECO_ODB = $(BUILD)/lauderet_eco/final/lauderet.odb
-HANDOFF_ECO_SDC = $(BUILD)/lauderet_eco/final/lauderet.sdc
+HANDOFF_TOP_RESULTS = $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base
 handoff_top = mkdir -p $(HANDOFF_DIR)/$(1) && \
   cp $(2)/lauderet.gds $(2)/lauderet.v constraints/lauderet/func.sdc constraints/lauderet/shift.sdc $(HANDOFF_DIR)/$(1)/ && \
   grep -v "^set_driving_cell" $(4) | grep -v "^set_timing_derate[^[]*$$" > $(HANDOFF_DIR)/$(1)/views.sdc && \
@@ -418,7 +412,6 @@ handoff_top = mkdir -p $(HANDOFF_DIR)/$(1) && \
 handoff:
 	@$(MAKE) --no-print-directory abstract LEVEL=match_partition
 	@$(MAKE) --no-print-directory final LEVEL=lauderet
-	@$(MAKE) --no-print-directory eco
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/match_partition
 	@cp $(BUILD)/match_partition/final/match_partition.gds $(BUILD)/match_partition/final/match_partition.v \
 	  $(BUILD)/match_partition/abstract/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_*.lib \
@@ -429,7 +422,6 @@ handoff:
 	@PIN_LEFS="" PIN_DEF=$(BUILD)/match_partition/final/match_partition.def \
 	  PIN_OUTPUT=$(HANDOFF_DIR)/match_partition/pin_order.txt $(pnr_script) scripts/pin_order.tcl \
 	  > $(HANDOFF_DIR)/match_partition/pin_order.log 2>&1 || { tail $(HANDOFF_DIR)/match_partition/pin_order.log; exit 1; }
-	@$(call handoff_top,lauderet,$(BUILD)/lauderet/final,$(HANDOFF_FROZEN_RESULTS)/6_final.odb,$(HANDOFF_FROZEN_RESULTS)/6_final.sdc)
-	@$(call handoff_top,lauderet_eco,$(BUILD)/lauderet_eco/final,$(HANDOFF_ECO_ODB),$(HANDOFF_ECO_SDC))
+	@$(call handoff_top,lauderet,$(BUILD)/lauderet/final,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.sdc)
 	@grep -h "^handoff:" $(HANDOFF_DIR)/*/pin_order.log
-	@echo "handoff: views of the partition, the frozen top and the ECO top in $(HANDOFF_DIR)"
+	@echo "handoff: views of the partition and the top in $(HANDOFF_DIR)"

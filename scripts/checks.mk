@@ -1,8 +1,6 @@
 # Companion checks of sign-off
 
-# Top database that the checks read: the frozen one, or the ECO's with CHECK_TOP=eco
-CHECK_TOP ?= frozen
-CHECKS_DIR := $(BUILD)/checks$(if $(filter eco,$(CHECK_TOP)),_eco)
+CHECKS_DIR := $(BUILD)/checks
 CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
 CHECK_CELLS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog
 CHECK_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
@@ -18,15 +16,6 @@ PARTITION_DEF := $(PARTITION_BUILD)/final/match_partition.def
 PARTITION_CHAINS := $(PARTITION_BUILD)/orfs/reports/sky130hd/match_partition/base/scan_chains.txt
 PARTITION_LEF := $(PARTITION_BUILD)/abstract/match_partition.lef
 PARTITION_ODB := $(PARTITION_BUILD)/orfs/results/sky130hd/match_partition/base/6_final.odb
-ifeq ($(CHECK_TOP),eco)
-TOP_BUILD := $(BUILD)/lauderet_eco
-TOP_CHAINS := $(TOP_BUILD)/scan_chains.txt
-CHECK_TOP_NAME := lauderet_eco
-CHECK_TOP_REPORT := $(BUILD)/signoff/lauderet-eco/report.json
-CHECK_TOP_ODB := $(TOP_BUILD)/final/lauderet.odb
-CHECK_TOP_RTL_DIR := $(BUILD)/eco/sources/rtl
-CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet_eco/lauderet.v
-else
 TOP_BUILD := $(BUILD)/lauderet
 TOP_CHAINS := $(TOP_BUILD)/orfs/reports/sky130hd/lauderet/base/scan_chains.txt
 CHECK_TOP_NAME := lauderet
@@ -34,7 +23,6 @@ CHECK_TOP_REPORT := $(BUILD)/signoff/lauderet/report.json
 CHECK_TOP_ODB := $(TOP_BUILD)/orfs/results/sky130hd/lauderet/base/6_final.odb
 CHECK_TOP_RTL_DIR := rtl
 CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet/lauderet.v
-endif
 TOP_NETLIST := $(TOP_BUILD)/final/lauderet.v
 TOP_DEF := $(TOP_BUILD)/final/lauderet.def
 
@@ -112,7 +100,7 @@ flat_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(LIB_$(2)) FLAT_TOP=$(3) FLAT_N
   $(pnr_script) scripts/flat_timing.tcl > $(flat_log) 2>&1 || status=1; \
   grep -h "^flat:" $(flat_log) || true; \
   grep -q "^flat: all figures met" $(flat_log) || status=1;
-CHECK_CLOCK_LIMITS := CLOCK_INSERTION_NS=6.5 CLOCK_SKEW_NS=0.8
+CHECK_CLOCK_LIMITS := CLOCK_INSERTION_NS=6.5 CLOCK_SKEW_NS=0.5
 
 # Clock the neighbours 6.5 ns late at the slow corner
 # The chip's tree is balanced to this figure at the slow corner. At the fast corner it is scaled by the block's
@@ -162,8 +150,8 @@ ir_current = LAYOUT_ODB=$(1) TECH_LEF=$(3) CURRENT_FILES="$(wildcard $(dir $(2))
   grep -h "^current:" $(CHECKS_DIR)/ir/$(4).log || tail -5 $(CHECKS_DIR)/ir/$(4).log
 
 # Pin order of the top database against the committed one
-# The ECO keeps every pin, so both top databases must give the pin order that the integration notes hand over.
-.PHONY: check-pin-order checks-eco
+# Revision B keeps every pin, so its database must give the pin order that the integration notes hand over.
+.PHONY: check-pin-order
 check-pin-order:
 	@mkdir -p $(CHECKS_DIR)/pins
 	@PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
@@ -184,12 +172,6 @@ sram-margin:
 	  $(pnr_script) scripts/sram_read_margin.tcl > $(CHECKS_DIR)/margin/margin.log 2>&1 \
 	  || { tail $(CHECKS_DIR)/margin/margin.log; exit 1; }
 	@grep -h "^margin:" $(CHECKS_DIR)/margin/margin.log
-
-# Run every top-level check on the ECO database, its new sinks against the frozen clock range and its moved nets
-checks-eco:
-	@status=0; $(MAKE) --no-print-directory -k checks CHECK_TOP=eco || status=1; \
-	$(MAKE) --no-print-directory eco-clock-range || status=1; \
-	$(MAKE) --no-print-directory eco-rerouted || status=1; exit $$status
 
 # Feed points of both levels, from the top's final grid
 # The sign-off configurations include the written files, so a grid that moves its strap ends or via points

@@ -37,14 +37,11 @@ function_checks() {
 step vectors bash -c "make vectors && git diff --exit-code -- tests/cases"
 step model python3 -m unittest discover -s model
 
-# Start the function checks of both levels and of the ECO beside the flow
-step eco_sources make eco-sources
+# Start the function checks of both levels beside the flow
 function_checks lauderet > build/ci/function_lauderet.log 2>&1 &
 top_function=$!
 function_checks match_partition > build/ci/function_match_partition.log 2>&1 &
 partition_function=$!
-function_checks lauderet_eco > build/ci/function_lauderet_eco.log 2>&1 &
-eco_function=$!
 
 # Take the partition through the flow
 step partition_flow make final LEVEL=match_partition
@@ -61,28 +58,24 @@ step top_placed_layout make check-layout LEVEL=lauderet
 step top_results make check-flow LEVEL=lauderet
 step top_equivalence make equiv LEVEL=lauderet
 
-# Take the ECO through detailed routing on the frozen top and prove it equal to the patched RTL
-step eco_flow make eco
-step eco_equivalence make eco-equiv
-
 # Run the companion checks that need no sign-off report
 step power_sources make check-power-sources
 step pin_order make check-pin-order
-step eco_pin_order make check-pin-order CHECK_TOP=eco
 step scan_chains make check-scan
-step eco_scan_chains make check-scan-top CHECK_TOP=eco
 step reset_unknowns make check-reset
 step flat_timing make check-flat
 step final_layouts make check-final-layout
-step eco_clock_range make eco-clock-range
-step eco_rerouted make eco-rerouted
+
+# Start a metal-only change from the final top and report it against the base
+step metal_only_start make eco-start
+step metal_only_rerouted make eco-rerouted
+step metal_only_clock_shift make eco-clock-shift
 
 # Collect the function checks
-for level in lauderet match_partition lauderet_eco; do
+for level in lauderet match_partition; do
   case $level in
     lauderet) job=$top_function ;;
     match_partition) job=$partition_function ;;
-    lauderet_eco) job=$eco_function ;;
   esac
   if wait "$job"; then
     passed=$((passed + 1))

@@ -187,8 +187,8 @@ proc shape_boxes {items} {
 # Read the inputs
 set frozen_odb [require $::env(ECO_FROZEN_ODB)]
 set stage_odbs [lmap path $::env(ECO_STAGE_ODBS) { require $path }]
-if {[llength $stage_odbs] < 2} {
-  error "eco-rerouted: ECO_STAGE_ODBS must list the stage databases in order, the final one last"
+if {[llength $stage_odbs] < 1} {
+  error "eco-rerouted: ECO_STAGE_ODBS must list the change's databases in order, the final one last"
 }
 set final_odb [lindex $stage_odbs end]
 set report_path $::env(ECO_REROUTED_REPORT)
@@ -325,6 +325,11 @@ puts "eco-rerouted: $total nets rerouted, [llength $new_nets] new, [llength $rem
 # where those wires ran.
 set stage_names {}
 set previous $frozen_wires
+set spaced_index [dict create]
+set gated_index [dict create]
+set trial_index [dict create]
+set repair_index [dict create]
+set repair_nets [dict create]
 set first_wire [dict create]
 set first_pins [dict create]
 set first_guides [dict create]
@@ -395,7 +400,6 @@ foreach path $stage_odbs {
     }
   }
   if {$stage eq "6_route"} {
-    set repair_index [dict create]
     foreach net [$block getNets] {
       if {![dict exists $repair_nets [$net getName]]} {
         index_boxes repair_index [shape_boxes [split [wire_text $net] "\n"]]
@@ -404,10 +408,8 @@ foreach path $stage_odbs {
   }
   puts "eco-rerouted: stage $stage compared"
 }
-foreach stage {3_clock 5_repair 6_route} {
-  if {$stage ni $stage_names} {
-    error "eco-rerouted: no $stage database among the stages"
-  }
+if {"3_clock" ni $stage_names || "6_route" ni $stage_names} {
+  puts "eco-rerouted: note: no clock-step or route-step database among the stages, so no net is put down to them"
 }
 
 # Split the changed frozen nets into changed on purpose and disturbed
