@@ -40,4 +40,4 @@ eco-rerouted: $(METAL_START_ODB)
 eco-clock-shift:
 	@test -s $(CHECK_CLOCK_ARRIVALS) || $(MAKE) --no-print-directory clock-arrivals
 	@mkdir -p $(METAL_DIR)
-	@python3 scripts/clock_shift.py $(CHECK_CLOCK_ARRIVALS) $(METAL_CHANGE_ARRIVALS) --aim 0.5 --report $(METAL_DIR)/clock_shift.txt
+	@python3 scripts/clock_shift.py $(CHECK_CLOCK_ARRIVALS) $(METAL_CHANGE_ARRIVALS) --target 0.5 --report $(METAL_DIR)/clock_shift.txt

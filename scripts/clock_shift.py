@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock shift of the frozen sinks between two top databases."""
+"""Clock shift of the base sinks between two top databases."""
 
 import argparse
 import sys
@@ -27,31 +27,31 @@ def describe(label, arrivals):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("frozen")
-    parser.add_argument("eco")
-    parser.add_argument("--aim", type=float, required=True, help="skew aim through both levels, ns")
+    parser.add_argument("base")
+    parser.add_argument("changed")
+    parser.add_argument("--target", type=float, required=True, help="skew target through both levels, ns")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    frozen = read_arrivals(args.frozen)
-    eco = read_arrivals(args.eco)
-    lost = sorted(set(frozen) - set(eco))
+    base = read_arrivals(args.base)
+    changed = read_arrivals(args.changed)
+    lost = sorted(set(base) - set(changed))
     if lost:
-        sys.exit(f"clock-shift: FAIL {len(lost)} frozen clock pins missing from the ECO database, such as {lost[0]}")
-    added = {pin: eco[pin] for pin in eco if pin not in frozen}
-    kept = {pin: eco[pin] for pin in frozen}
-    shifts = sorted(((kept[pin] - frozen[pin], pin) for pin in frozen), reverse=True)
+        sys.exit(f"clock-shift: FAIL {len(lost)} base clock pins missing from the changed database, such as {lost[0]}")
+    added = {pin: changed[pin] for pin in changed if pin not in base}
+    kept = {pin: changed[pin] for pin in base}
+    shifts = sorted(((kept[pin] - base[pin], pin) for pin in base), reverse=True)
 
-    lines = ["Clock arrival through both levels at the slow corner, frozen against ECO database",
+    lines = ["Clock arrival through both levels at the slow corner, base against changed database",
              "Insertion is the mean of early and late arrival at each pin, from flat timing.", ""]
-    lines.append(describe("frozen database", frozen))
-    lines.append(describe("ECO database, every pin", eco))
-    lines.append(describe("ECO database, frozen pins", kept))
+    lines.append(describe("base database", base))
+    lines.append(describe("changed database, every pin", changed))
+    lines.append(describe("changed database, base pins", kept))
     if added:
-        lines.append(describe("ECO database, added pins", added))
+        lines.append(describe("changed database, added pins", added))
     lines.append("")
 
-    lines.append("Shift of the frozen pins")
+    lines.append("Shift of the base pins")
     bins = [(-1e9, 0.0), (0.0, 0.005), (0.005, 0.010), (0.010, 0.020), (0.020, 0.050), (0.050, 0.100), (0.100, 1e9)]
     names = ["earlier", "0 to 5 ps", "5 to 10 ps", "10 to 20 ps", "20 to 50 ps", "50 to 100 ps", "over 100 ps"]
     for name, (low, high) in zip(names, bins):
@@ -63,28 +63,28 @@ def main():
                  f"least {1000 * shifts[-1][0]:+.1f} ps at {shifts[-1][1]}")
     lines.append("")
 
-    lines.append("Most shifted frozen pins")
+    lines.append("Most shifted base pins")
     for shift, pin in shifts[:10]:
-        lines.append(f"  {1000 * shift:+7.1f} ps  {frozen[pin]:.3f} -> {kept[pin]:.3f} ns  {pin}")
+        lines.append(f"  {1000 * shift:+7.1f} ps  {base[pin]:.3f} -> {kept[pin]:.3f} ns  {pin}")
     lines.append("")
-    lines.append("Latest pins of the ECO database")
-    for pin in sorted(eco, key=eco.get, reverse=True)[:10]:
-        shift = f"{1000 * (eco[pin] - frozen[pin]):+7.1f} ps" if pin in frozen else "  added   "
-        lines.append(f"  {eco[pin]:.3f} ns {shift}  {pin}")
+    lines.append("Latest pins of the changed database")
+    for pin in sorted(changed, key=changed.get, reverse=True)[:10]:
+        shift = f"{1000 * (changed[pin] - base[pin]):+7.1f} ps" if pin in base else "  added   "
+        lines.append(f"  {changed[pin]:.3f} ns {shift}  {pin}")
     lines.append("")
 
-    skew = max(eco.values()) - min(eco.values())
-    if skew <= args.aim:
-        verdict = f"PASS skew through both levels {skew:.3f} ns, within the aim of {args.aim:.3f} ns"
+    skew = max(changed.values()) - min(changed.values())
+    if skew <= args.target:
+        verdict = f"PASS skew through both levels {skew:.3f} ns, within the target of {args.target:.3f} ns"
     else:
-        verdict = f"MISS skew through both levels {skew:.3f} ns, over the aim of {args.aim:.3f} ns"
+        verdict = f"MISS skew through both levels {skew:.3f} ns, over the target of {args.target:.3f} ns"
     lines.append(verdict)
     with open(args.report, "w") as target:
         target.write("\n".join(lines) + "\n")
     print("\n".join(f"clock-shift: {line}" if line else "clock-shift:" for line in lines[3:8]))
-    print(f"clock-shift: most shifted frozen pin {1000 * shifts[0][0]:+.1f} ps, {shifts[0][1]}")
+    print(f"clock-shift: most shifted base pin {1000 * shifts[0][0]:+.1f} ps, {shifts[0][1]}")
     print(f"clock-shift: {verdict}")
-    return 0 if skew <= args.aim else 1
+    return 0 if skew <= args.target else 1
 
 
 if __name__ == "__main__":

@@ -315,7 +315,11 @@ dict for {name pins} $frozen_pins {
 }
 set total [expr {[llength $new_nets] + [llength $removed_nets] + [llength $changed_nets]}]
 if {$total == 0} {
-  error "eco-rerouted: no net differs between the frozen and final databases"
+  set report [open $report_path w]
+  puts $report "No net differs between [file tail $frozen_odb] and [file tail $final_odb]: $kept nets kept."
+  close $report
+  puts "eco-rerouted: PASS no net differs between the base and the change, $kept nets kept"
+  exit 0
 }
 puts "eco-rerouted: $total nets rerouted, [llength $new_nets] new, [llength $removed_nets] removed,\
 [llength $changed_nets] frozen changed, $kept frozen kept"
