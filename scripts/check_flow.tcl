@@ -85,6 +85,33 @@ if {$markers == 0 && [file size $drc_report] == 0} {
   fail "router rule check: $markers violations, not listed in signoff/pending"
 }
 
+# Check the last global route for overflow
+# The global router reports overflow against the tracks it leaves the detailed router, after the flow's held-back
+# share. A level that names no ROUTE_LOG is not held to it.
+if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
+  set handle [open [require $::env(ROUTE_LOG)] r]
+  set overflow ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks on ([0-9]+) gcell edges} $line -> tracks edges]} {
+      set overflow [list $tracks $edges]
+    } elseif {[regexp {GRT-9038\] Overflow} $line]} {
+      set overflow [list unread $line]
+    }
+  }
+  close $handle
+  if {$overflow eq ""} {
+    fail "no global-route overflow line in $::env(ROUTE_LOG)"
+  } elseif {[lindex $overflow 0] eq "unread"} {
+    fail "cannot read the global route's last overflow line: [lindex $overflow 1]"
+  } elseif {[lindex $overflow 1] == 0} {
+    pass "global route: no overflow"
+  } elseif {[listed overflow]} {
+    pass "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, listed in signoff/pending"
+  } else {
+    fail "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, not listed in signoff/pending"
+  }
+}
+
 # Load the final database
 read_db [require $::env(LAYOUT_ODB)]
 set block [ord::get_db_block]
