@@ -7,15 +7,16 @@ import random
 import sys
 
 from lauderet_model import (
-    ALL_BINS, BINS, CONTROL, COUNTERS, FRAMES_ACCEPTED, IDENT, META_SRAM, PAGE_WORDS, SRAMS, STATUS,
-    SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet, Template, TemplateMemory, frame_candidates,
-    template_address)
+    ALL_BINS, BINS, CONTROL, COUNTERS, DEAD_SECTOR_REGISTERS, FRAMES_ACCEPTED, IDENT, META_SRAM, PAGE_WORDS,
+    SRAMS, STATUS, SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet, Template, TemplateMemory,
+    dead_sector_address, dead_sector_layers, frame_candidates, masked_frame, template_address)
 
 # Record kinds of the stream file
 # A stream line holds cycle [191:160], kind [159:152], argument [151:128] and data [127:0]. A WRITE or READ
 # has the address in argument [15:0] and the response in [18:16]; its data holds the value and the old
 # value or mask in [63:0] and the window in cycles in [79:64]. An expected line holds segment [87:72],
-# the cycle of the frame's last beat [71:40], flags [39:32] and the candidate word [31:0].
+# the cycle of the frame's last beat [71:40], flags [39:32] and the candidate word [31:0]. A frame that
+# may take either of two masks lists both candidate lists, flagged CHOICE, the second also SECOND.
 SEGMENT = 0x10
 BEAT = 0x01
 WRITE = 0x02
@@ -37,6 +38,8 @@ LAST = 1
 FIRST = 2
 LATENCY = 4
 BENCH_NUMBER = 8
+CHOICE = 16
+SECOND = 32
 
 STREAM_RECORDS = 8192
 EXPECT_RECORDS = 4096
@@ -244,13 +247,19 @@ class Stream:
                 continue
             segment = max(index for index, base in enumerate(self.segments) if base <= frame.cycle)
             relative = frame.cycle - self.segments[segment]
-            for index, word in enumerate(frame.candidates):
-                flags = (LAST if index == len(frame.candidates) - 1 else 0) | (FIRST if index == 0 else 0)
-                if index == 0 and self.model.latency_checked(frame):
-                    flags |= LATENCY
-                if segment in self.bench_numbered:
-                    flags |= BENCH_NUMBER
-                expect.append(f"{segment:04x}{relative:08x}{flags:02x}{word:08x}")
+            lists = frame.alternatives or [frame.candidates]
+            if len(lists) > 1 and not all(lists):
+                raise ValueError(f"{self.name}: frame at {relative} of segment {segment} may send nothing")
+            for alternative, words in enumerate(lists):
+                for index, word in enumerate(words):
+                    flags = (LAST if index == len(words) - 1 else 0) | (FIRST if index == 0 else 0)
+                    if index == 0 and self.model.latency_checked(frame):
+                        flags |= LATENCY
+                    if segment in self.bench_numbered:
+                        flags |= BENCH_NUMBER
+                    if len(lists) > 1:
+                        flags |= CHOICE | (SECOND if alternative else 0)
+                    expect.append(f"{segment:04x}{relative:08x}{flags:02x}{word:08x}")
         expect.append(f"{0xFFFF:04x}{0:08x}{0:02x}{0:08x}")
         if len(expect) - 1 > EXPECT_RECORDS:
             raise ValueError(f"{self.name}: {len(expect) - 1} expected candidates")
@@ -260,13 +269,14 @@ class Stream:
         frames = self.model.frames
         admitted = [frame for frame in frames if frame.admitted]
         candidates = sum(len(frame.candidates) for frame in admitted)
+        choices = sum(1 for frame in admitted if frame.alternatives)
         checked = sum(1 for frame in admitted if frame.candidates and self.model.latency_checked(frame))
         overflow = sum(1 for frame in frames if frame.runs_dropped)
         empty = sum(1 for frame in frames if not frame.candidates)
         return (f"{self.name}: {len(self.records)} records, {len(frames)} frames accepted, "
                 f"{empty} without a run, {overflow} with more than eight, "
                 f"{len(frames) - len(admitted)} dropped at the FIFO, {candidates} candidates, "
-                f"{checked} latencies checked")
+                f"{checked} latencies checked" + (f", {choices} with either of two masks" if choices else ""))
 
 
 # Hit and template makers
@@ -408,7 +418,7 @@ def frames(stream):
     # Refused accesses: read-only and unmapped registers, SRAM numbers past the last
     cycle += 192
     for write, address in ((True, IDENT), (True, STATUS), (True, FRAMES_ACCEPTED), (False, 0x000C),
-                           (False, 0x0028), (False, 0x0040), (True, 0x007C), (False, 0x1000),
+                           (False, 0x0028), (False, 0x0050), (True, 0x007C), (False, 0x1000),
                            (False, 0x8000), (True, 0xFFFC), (False, template_address(9, 0)),
                            (True, template_address(15, 0x80))):
         if write:
@@ -916,6 +926,272 @@ def core_reset(stream):
     stream.counters(cycle + 200)
 
 
+# Dead-sector mask
+
+MASK_WINDOW = 40
+
+
+def sector_registers(layers):
+    """DEAD_SECTOR values that give each superlayer its sector bits."""
+    return [layers[2 * n] | (layers[2 * n + 1] << 16) for n in range(DEAD_SECTOR_REGISTERS)]
+
+
+def write_mask(stream, cycle, state, values, window=None):
+    """Write each register whose value changes, one access spacing apart, and return the next free cycle."""
+    for index, value in enumerate(values):
+        if state[index] != value:
+            stream.write(cycle, dead_sector_address(index), value, window)
+            state[index] = value
+            cycle = None if cycle is None else cycle + ACCESS_SPACING
+    return cycle
+
+
+def full_page(templates):
+    return [templates.get(number, Template(valid=False)) for number in range(TEMPLATES)]
+
+
+def mask_runs(data, page, registers):
+    return frame_candidates(masked_frame(data, dead_sector_layers(registers)), page, 0)[2]
+
+
+def mixes_show(data, page, old, new):
+    """Whether every superlayer-by-superlayer mix of two masks gives candidates unlike both masks."""
+    old_layers = dead_sector_layers(old)
+    new_layers = dead_sector_layers(new)
+    pure = [frame_candidates(masked_frame(data, layers), page, 0)[0] for layers in (old_layers, new_layers)]
+    changed = [s for s in range(SUPERLAYERS) if old_layers[s] != new_layers[s]]
+    for choice in range(1, 2 ** len(changed) - 1):
+        layers = list(old_layers)
+        for k, s in enumerate(changed):
+            if (choice >> k) & 1:
+                layers[s] = new_layers[s]
+        if frame_candidates(masked_frame(data, layers), page, 0)[0] in pure:
+            return False
+    return pure[0] != pure[1]
+
+
+def required_bins(template, g):
+    """Hit rows that a template needs to match at position g."""
+    data = [0] * SUPERLAYERS
+    for s in range(SUPERLAYERS):
+        for b in range(8):
+            if (template.entry[s] >> b) & 1:
+                data[s] |= bits(g + b - 4)
+            if (template.ret[s] >> b) & 1:
+                data[s] |= bits(g + template.offset + b - 4)
+    return data
+
+
+def dead_sectors(stream):
+    rng = stream.random
+
+    # Page 0: a marker for each superlayer, and for each pair templates that read 12 bins behind and 10 ahead
+    walk = {}
+    for pair in range(4):
+        behind = Template(template_class=0xA0 + pair, offset=-8)
+        ahead = Template(template_class=0xB0 + pair, offset=7)
+        for s in (2 * pair, 2 * pair + 1):
+            behind.ret[s] = 0x01
+            ahead.ret[s] = 0x80
+        walk[2 * pair] = behind
+        walk[2 * pair + 1] = ahead
+    for s in range(SUPERLAYERS):
+        walk[8 + s] = marker(s, 4, 0xC0 + s)
+    walk_page = full_page(walk)
+
+    # Page 1: curling tracks, and a template that needs one bin in every superlayer
+    tracks = random_templates(rng, range(0, 16, 2))
+    column = Template(template_class=0xCC)
+    column.entry = [0x10] * SUPERLAYERS
+    tracks[16] = column
+    track_page = full_page(tracks)
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, walk)
+    stream.load_page(1, tracks)
+
+    # Registers clear after reset, read back with the low address bits ignored, neighbours refused
+    state = [0] * DEAD_SECTOR_REGISTERS
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(None, dead_sector_address(index))
+    write_mask(stream, None, state, [rng.getrandbits(32) for _ in range(DEAD_SECTOR_REGISTERS)])
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(None, dead_sector_address(index) | index)
+    stream.write(None, dead_sector_address(2) | 3, state[2] ^ 0xFFFF0000)
+    state[2] ^= 0xFFFF0000
+    for address in range(0x0050, 0x0080, 4):
+        stream.read(None, address)
+        stream.write(None, address, rng.getrandbits(32))
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(None, dead_sector_address(index))
+    write_mask(stream, None, state, [0] * DEAD_SECTOR_REGISTERS)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(20, 0, True)
+    cycle = 100
+
+    # Walk every sector bit of every superlayer, eight sectors a frame
+    for k in range(16):
+        layers = [1 << ((k + 2 * s) % 16) for s in range(SUPERLAYERS)]
+        registers = sector_registers(layers)
+        cycle = write_mask(stream, cycle, state, registers)
+        data = [0] * SUPERLAYERS
+        if k % 2:
+            data = [rng.getrandbits(8) << (8 * ((k + 2 * s) % 16)) for s in range(SUPERLAYERS)]
+        assert mask_runs(data, walk_page, registers) == sorted((8 * ((k + 2 * s) % 16), 8) for s in range(8))
+        stream.frame(cycle + 7, data)
+        cycle += 150
+
+    # Sectors at every seam, in the halo and across the wrap, read from the neighbouring quadrant
+    for j in range(8):
+        pair = j % 4
+        layers = [0] * SUPERLAYERS
+        layers[2 * pair] = layers[2 * pair + 1] = (1 << j) | (1 << (j + 8))
+        registers = sector_registers(layers)
+        cycle = write_mask(stream, cycle, state, registers)
+        expected = sorted(((8 * x + shift) % BINS, 8) for x in (j, j + 8) for shift in (-10, 0, 12))
+        assert mask_runs([0] * SUPERLAYERS, walk_page, registers) == expected, (j, expected)
+        stream.frame(cycle + 7, [0] * SUPERLAYERS)
+        cycle += 150
+
+    # Near misses that a dead sector turns into a match, at the seams and the wrap
+    cycle = write_mask(stream, cycle, state, [0] * DEAD_SECTOR_REGISTERS)
+    stream.control(cycle, True, 1)
+    cycle += 100
+    near_misses = []
+    for index, g in enumerate((0, 31, 32, 63, 64, 95, 96, 127)):
+        template = tracks[2 * index]
+        required = required_bins(template, g)
+        dead = rng.choice([s for s in range(SUPERLAYERS) if required[s]])
+        data = list(required)
+        data[dead] = 0
+        layers = [0] * SUPERLAYERS
+        layers[dead] = sum(1 << sector for sector in {x // 8 for x in range(BINS) if (required[dead] >> x) & 1})
+        near_misses.append((data, sector_registers(layers), template))
+    for x, dead in ((127, 3), (32, 6), (96, 0)):
+        data = [bits(x)] * SUPERLAYERS
+        data[dead] = 0
+        layers = [0] * SUPERLAYERS
+        layers[dead] = 1 << (x // 8)
+        near_misses.append((data, sector_registers(layers), column))
+    for data, registers, template in near_misses:
+        assert mask_runs(data, track_page, registers) != mask_runs(data, track_page, [0] * 4)
+        assert not template.match_vector(data)
+        assert template.match_vector(masked_frame(data, dead_sector_layers(registers)))
+        stream.frame(cycle + 7, data)
+        cycle += 140
+        cycle = write_mask(stream, cycle, state, registers)
+        stream.frame(cycle + 7, data)
+        cycle += 140
+        cycle = write_mask(stream, cycle, state, [0] * DEAD_SECTOR_REGISTERS)
+
+    # Core reset in the middle of a frame clears the mask
+    stream.control(cycle, True, 0)
+    cycle += 100
+    layers = [1 << ((5 + 2 * s) % 16) for s in range(SUPERLAYERS)]
+    cycle = write_mask(stream, cycle, state, sector_registers(layers))
+    data = rows(h0=bits(9, 50), h5=bits(100))
+    stream.frame(cycle + 7, data)
+    cycle += 200
+    stream.beats(cycle, 4)
+    reset = cycle + 4
+    stream.reset(reset)
+    state = [0] * DEAD_SECTOR_REGISTERS
+    stream.beats(reset + 6, 4, step=20)
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(reset + 100 + ACCESS_SPACING * index, dead_sector_address(index))
+    stream.control(reset + 356, True, 0)
+    stream.beat(reset + 420, 0, True)
+    stream.frame(reset + 600, data)
+
+    # Read back a mask written after the reset
+    cycle = write_mask(stream, reset + 700, state, [rng.getrandbits(32) for _ in range(DEAD_SECTOR_REGISTERS)])
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(cycle + ACCESS_SPACING * index, dead_sector_address(index))
+    stream.frame(cycle + 400, data)
+    stream.counters(cycle + 600)
+
+
+def mask_timing(stream):
+    rng = stream.random
+    templates = {s: marker(s, 4, 0x40 + s) for s in range(SUPERLAYERS)}
+    page = full_page(templates)
+    even = [(1 << (4 * n)) | (1 << (4 * n + 2 + 16)) for n in range(DEAD_SECTOR_REGISTERS)]
+    odd = [(1 << (4 * n + 1)) | (1 << (4 * n + 3 + 16)) for n in range(DEAD_SECTOR_REGISTERS)]
+    empty = [0] * SUPERLAYERS
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, templates)
+    state = [0] * DEAD_SECTOR_REGISTERS
+    write_mask(stream, None, state, even)
+    stream.control(None, True, 0)
+
+    stream.start_segment(timed=True)
+    stream.beat(20, 0, True)
+    checks = []
+
+    def toggle(cycle, index):
+        """Move one register between its two masks, so that every write changes two superlayers."""
+        old = list(state)
+        values = list(state)
+        values[index] = odd[index] if state[index] == even[index] else even[index]
+        write_mask(stream, cycle, state, values, MASK_WINDOW)
+        checks.append((old, list(state)))
+
+    # A write in each cycle around an accepted last beat, the next frame's beats 0 and 1 in the skid
+    last = 300
+    stream.frame(last, empty, list(range(last - 127, last - 120)))
+    for round_ in range(2):
+        for step, offset in enumerate(range(-44, 21)):
+            toggle(last + offset, (step + 2 * round_) % 4)
+            cycles = [last + 1, last + 2] + sorted(rng.sample(range(last + 3, last + 128), 5))
+            stream.frame(last + 128, empty, cycles)
+            last += 128
+
+    # A write in each cycle of a frame with idle gaps between its beats
+    gaps = [0, 6, 13, 21, 30, 40, 51, 63]
+    start = last + 300
+    for step, offset in enumerate(range(-44, 67)):
+        toggle(start + offset, step % 4)
+        stream.frame(start + gaps[-1], empty, [start + gap for gap in gaps[:-1]])
+        start += 160
+
+    # Run enable set between the beats, after a write that follows beat 0
+    start += 200
+    stream.control(start - 100, False, 0)
+    toggle(start + 10, 0)
+    stream.control(start + 80, True, 0)
+    stream.frame(start + 156, empty, [start] + list(range(start + 150, start + 156)))
+    stream.frame(start + 400, empty)
+
+    # Run enable cleared between the beats: the frame is dropped and the next takes the new mask
+    start += 600
+    toggle(start + 10, 1)
+    stream.control(start + 80, False, 0)
+    stream.frame(start + 156, empty, [start] + list(range(start + 150, start + 156)))
+    stream.control(start + 250, True, 0)
+    stream.frame(start + 400, empty)
+
+    # Malformed frames: tlast on beat 3, and beat 7 without tlast
+    start += 600
+    stream.beats(start, 4, last_on=3)
+    toggle(start + 1, 2)
+    stream.frame(start + 107, empty)
+    start += 300
+    stream.beats(start, 9)
+    toggle(start + 20, 3)
+    stream.beat(start + 30, 0, True)
+    stream.frame(start + 140, empty)
+
+    for old, new in checks:
+        assert mixes_show(empty, page, old, new), (old, new)
+    cycle = start + 300
+    for index in range(DEAD_SECTOR_REGISTERS):
+        stream.read(cycle + ACCESS_SPACING * index, dead_sector_address(index))
+    stream.counters(cycle + 4 * ACCESS_SPACING)
+
+
 SCENARIOS = {
     "workload": workload,
     "frames": frames,
@@ -925,6 +1201,8 @@ SCENARIOS = {
     "merge": merge,
     "core_reset": core_reset,
     "reset_probe": reset_probe,
+    "dead_sectors": dead_sectors,
+    "mask_timing": mask_timing,
 }
 
 

@@ -26,8 +26,11 @@ FRAMES_EARLY = 0x0018
 FRAMES_DISABLED = 0x001C
 RUNS_DROPPED = 0x0020
 FRAMES_FIFO_DROPPED = 0x0024
+DEAD_SECTOR0 = 0x0040
+DEAD_SECTOR_REGISTERS = 4
 TEMPLATE_BASE = 0x4000
-IDENT_VALUE = 0x4C540100 | LANES
+REVISION = 1
+IDENT_VALUE = 0x4C540100 | (REVISION << 4) | LANES
 
 COUNTERS = {
     "accepted": FRAMES_ACCEPTED,
@@ -37,6 +40,20 @@ COUNTERS = {
     "runs_dropped": RUNS_DROPPED,
     "fifo_dropped": FRAMES_FIFO_DROPPED,
 }
+
+
+def dead_sector_address(index):
+    return DEAD_SECTOR0 + 4 * index
+
+
+def dead_sector_bins(sectors):
+    """Bins of one superlayer that 16 sector bits mark as hit."""
+    return sum(0xFF << (8 * k) for k in range(16) if (sectors >> k) & 1)
+
+
+def dead_sector_layers(registers):
+    """Sector bits of each superlayer from the four DEAD_SECTOR values."""
+    return tuple((registers[s // 2] >> (16 * (s % 2))) & 0xFFFF for s in range(SUPERLAYERS))
 
 
 def template_address(sram, word):
@@ -159,6 +176,11 @@ def find_runs(matched):
     return runs
 
 
+def masked_frame(frame, layers):
+    """Hit rows with the dead sectors of each superlayer marked as hit."""
+    return [row | dead_sector_bins(sectors) for row, sectors in zip(frame, layers)]
+
+
 def candidate_word(start, length, template, template_class, frame_number, overflow):
     return (start
             | (min(length - 1, 15) << 7)
@@ -198,6 +220,8 @@ class AcceptedFrame:
     runs_dropped: int
     admitted: bool = None
     latency_checked: bool = False
+    alternatives: list = None
+    masks: list = None
 
 
 @dataclass
@@ -248,6 +272,8 @@ class Lauderet:
         self.last_accept = None
         self.accepted = 0
         self.control = [(cycle, False, 0)]
+        self.dead_sector_writes = []
+        self.active = [(0,) * SUPERLAYERS]
 
     def advance(self, cycle):
         if cycle < self.now:
@@ -328,7 +354,43 @@ class Lauderet:
         self.advance(cycle)
         record = Access(cycle, address, write, value, window or self.ACCESS_WINDOW, self.epoch)
         self.pending.append(record)
+        index = self._dead_sector_index(address)
+        if write and index is not None:
+            if self.in_reset(cycle):
+                raise Ambiguous(f"cycle {cycle}: DEAD_SECTOR{index} written during core reset")
+            self.dead_sector_writes.append((cycle, record.window, index, value & 0xFFFFFFFF))
         return record
+
+    # Dead-sector mask
+
+    @staticmethod
+    def _dead_sector_index(address):
+        offset = (address & 0xFFFC) - DEAD_SECTOR0
+        if 0 <= offset < 4 * DEAD_SECTOR_REGISTERS:
+            return offset // 4
+        return None
+
+    def _written_registers(self, cycle):
+        """Values of the four registers that the written copy may hold just after edge cycle, oldest first.
+
+        A write recorded at cycle a is performed at an edge after a and before a + window.
+        """
+        options = [(0,) * DEAD_SECTOR_REGISTERS]
+        for write_cycle, window, index, value in self.dead_sector_writes:
+            if cycle <= write_cycle:
+                continue
+            updated = [option[:index] + (value,) + option[index + 1:] for option in options]
+            if cycle >= write_cycle + window:
+                options = updated
+            else:
+                options = options + [option for option in updated if option not in options]
+        if len(options) > 2:
+            raise Ambiguous(f"cycle {cycle}: more than one DEAD_SECTOR write in flight")
+        return options
+
+    def written_copy(self, cycle):
+        """Sector bits of each superlayer that the written copy may hold just after edge cycle."""
+        return [dead_sector_layers(registers) for registers in self._written_registers(cycle)]
 
     def _settle(self, access):
         self.pending.remove(access)
@@ -346,10 +408,16 @@ class Lauderet:
             else:
                 self._template_read(access)
             return
+        index = self._dead_sector_index(address)
         if access.write:
-            access.response = "okay" if address == CONTROL else "error"
+            access.response = "okay" if address == CONTROL or index is not None else "error"
             return
-        if address == IDENT:
+        if index is not None:
+            values = {registers[index] for c in range(first + 1, last) for registers in self._written_registers(c)}
+            if len(values) > 1:
+                raise Ambiguous(f"cycle {first}: DEAD_SECTOR{index} read while it changes")
+            access.response, access.data = "okay", values.pop()
+        elif address == IDENT:
             access.response, access.data = "okay", IDENT_VALUE
         elif address == CONTROL:
             access.response = "okay"
@@ -457,6 +525,11 @@ class Lauderet:
                 self.beat = 0
                 self.frame_beats = []
             return
+        # Load the active copy as beat 0 leaves the input register
+        # Beat 0 is masked with the written copy of that cycle, which is the value loaded, so one
+        # set of sector bits serves the whole frame.
+        if self.beat == 0:
+            self.active = self.written_copy(cycle)
         self.frame_beats.append(data)
         if last:
             if self.beat == 7:
@@ -486,9 +559,20 @@ class Lauderet:
         self.accepted += 1
         self._count("accepted", cycle, cycle + 3)
         templates = self.memory.page(requested)
-        words, dropped, runs = frame_candidates(list(self.frame_beats), templates, number)
+        outcomes = []
+        for layers in self.active:
+            data = masked_frame(self.frame_beats, layers)
+            outcome = frame_candidates(data, templates, number)
+            if all(outcome[0] != other[0] for other in outcomes):
+                outcomes.append(outcome)
+        words, dropped, runs = outcomes[0]
+        if any(other[1] != dropped for other in outcomes):
+            raise Ambiguous(f"cycle {cycle}: runs dropped depend on which mask the frame took")
         self._count("runs_dropped", cycle, cycle + LATENCY_LIMIT, dropped)
         frame = AcceptedFrame(cycle, self.epoch, number, requested, list(self.frame_beats), words, runs, dropped)
+        frame.masks = list(self.active)
+        if len(outcomes) > 1:
+            frame.alternatives = [outcome[0] for outcome in outcomes]
         self.frames.append(frame)
         self._admit(frame)
 
@@ -520,7 +604,13 @@ class Lauderet:
             cycle += 1
         return None, None, None
 
-    def _leave_times(self, frames):
+    @staticmethod
+    def _candidate_counts(frame):
+        """Fewest and most candidates that the frame can send."""
+        counts = [len(words) for words in frame.alternatives or [frame.candidates]]
+        return min(counts), max(counts)
+
+    def _leave_times(self, frames, longest=True):
         """Earliest and latest cycles at which each held candidate leaves the FIFO, in order.
 
         Under random ready with probability p, the latest bound allows 20/p cycles for the first
@@ -531,7 +621,8 @@ class Lauderet:
         late_times = []
         early = late = 0
         for frame in frames:
-            for _ in frame.candidates:
+            fewest, most = self._candidate_counts(frame)
+            for _ in range(most if longest else fewest):
                 if early is not None:
                     early, _, _ = self._first_ready(max(early + 1, frame.cycle + self.OUTPUT_EARLIEST))
                 if late is not None:
@@ -553,19 +644,21 @@ class Lauderet:
         The ready schedule must be known up to the admission window, so set_ready refuses a
         change while a frame waits for admission.
         """
-        count = len(frame.candidates)
+        fewest, count = self._candidate_counts(frame)
         if count == 0:
             frame.admitted = True
             return
-        held = [f for f in self._frames_of(frame.epoch) if f.admitted and f.candidates and f is not frame]
-        early, late = self._leave_times(held)
+        held = [f for f in self._frames_of(frame.epoch)
+                if f.admitted and self._candidate_counts(f)[1] and f is not frame]
+        early, _ = self._leave_times(held, longest=False)
+        _, late = self._leave_times(held)
         first = frame.cycle + self.OUTPUT_EARLIEST
         last = frame.cycle + LATENCY_LIMIT
         most = sum(1 for t in late if t is None or t >= first - 2)
         least = sum(1 for t in early if t is None or t > last)
         if most + count <= FIFO_DEPTH:
             frame.admitted = True
-        elif least + count > FIFO_DEPTH:
+        elif least + fewest > FIFO_DEPTH:
             frame.admitted = False
             self._count("fifo_dropped", first, last)
         else:

@@ -3,8 +3,9 @@
 import unittest
 
 from lauderet_model import (
-    ALL_BINS, BINS, FRAMES_ACCEPTED, FRAMES_EARLY, FRAMES_FIFO_DROPPED, FRAMES_MALFORMED, Lauderet, Template,
-    TemplateMemory, candidate_word, find_runs, first_matches, frame_candidates)
+    ALL_BINS, BINS, FRAMES_ACCEPTED, FRAMES_EARLY, FRAMES_FIFO_DROPPED, FRAMES_MALFORMED, IDENT, Ambiguous,
+    Lauderet, Template, TemplateMemory, candidate_word, dead_sector_address, dead_sector_bins, dead_sector_layers,
+    find_runs, first_matches, frame_candidates)
 
 
 def bits(*positions):
@@ -142,6 +143,13 @@ class Stream(unittest.TestCase):
         self.assertEqual(len(self.model.frames), 1)
         self.assertEqual(self.counter(FRAMES_MALFORMED, 1000), 2)
 
+    def test_ident_carries_revision_and_lanes(self):
+        ident = self.model.access(200, IDENT)
+        refused = self.model.access(300, IDENT, True, 0)
+        self.model.finish()
+        self.assertEqual((ident.response, ident.data), ("okay", 0x4C540112))
+        self.assertEqual(refused.response, "error")
+
     def test_full_fifo_drops_whole_frames(self):
         self.model.beat_in(150, 0, True)
         self.model.set_ready(160, "low")
@@ -153,6 +161,99 @@ class Stream(unittest.TestCase):
         accepted = self.model.access(1600, FRAMES_ACCEPTED)
         self.model.finish()
         self.assertEqual((dropped.data, accepted.data), (2, 4))
+
+
+class DeadSectors(unittest.TestCase):
+
+    def setUp(self):
+        self.model = Lauderet()
+        memory = self.model.memory
+        for word in range(256):
+            memory.words[8][word] = 0
+        pair = Template(template_class=0x21)
+        pair.entry[0] = 0x10
+        pair.entry[6] = 0x10
+        for sram, word, value in memory.template_writes(0, 4, pair):
+            memory.words[sram][word] = value
+        self.model.write_control(0, 1)
+        self.model.beat_in(100, 0, True)
+
+    def send(self, cycles, data):
+        for row, cycle in enumerate(cycles):
+            self.model.beat_in(cycle, data[row], row == 7)
+
+    def runs(self, index=-1):
+        return self.model.frames[index].runs
+
+    def test_sector_bits_cover_eight_bins_each(self):
+        self.assertEqual(dead_sector_bins(0x0001), 0xFF)
+        self.assertEqual(dead_sector_bins(0x8001), 0xFF | (0xFF << 120))
+        self.assertEqual(dead_sector_layers((0x00020001, 0, 0, 0x80000000)), (1, 2, 0, 0, 0, 0, 0, 0x8000))
+
+    def test_registers_read_back_and_neighbours_refuse(self):
+        writes = [self.model.access(200 + 64 * n, dead_sector_address(n), True, 0x1111 * (n + 1)) for n in range(4)]
+        reads = [self.model.access(500 + 64 * n, dead_sector_address(n) | 2) for n in range(4)]
+        refused = [self.model.access(800 + 64 * n, 0x0050 + 4 * n, n % 2 == 0, 5) for n in range(12)]
+        self.model.finish()
+        self.assertEqual([access.response for access in writes + reads], ["okay"] * 8)
+        self.assertEqual([access.data for access in reads], [0x1111 * (n + 1) for n in range(4)])
+        self.assertEqual({access.response for access in refused}, {"error"})
+
+    def test_masked_sector_turns_near_miss_into_match(self):
+        data = frame(h0=bits(9))
+        self.send(range(200, 208), data)
+        self.model.access(300, dead_sector_address(3), True, 0x0002)
+        self.send(range(500, 508), data)
+        self.assertEqual(self.runs(0), [])
+        self.assertEqual(self.runs(1), [(9, 1)])
+
+    def test_frame_takes_the_mask_written_by_its_beat_zero(self):
+        data = frame(h0=bits(20))
+        self.model.access(200, dead_sector_address(3), True, 0x0004, window=40)
+        self.send(range(200, 208), data)
+        self.send(range(400, 408), data)
+        self.model.access(600, dead_sector_address(3), True, 0, window=40)
+        self.send(range(620, 628), data)
+        self.assertEqual(self.runs(0), [])
+        self.assertEqual(self.runs(1), [(20, 1)])
+        self.assertEqual(self.model.frames[2].alternatives,
+                         [[candidate_word(20, 1, 4, 0x21, 2, False)], []])
+
+    def test_write_between_beats_waits_for_the_next_frame(self):
+        data = frame(h0=bits(40, 70))
+        self.model.beat_in(300, data[0], False)
+        self.model.access(320, dead_sector_address(3), True, 0x0100, window=40)
+        for row, cycle in enumerate([330, 340, 350, 380, 390, 400, 410], 1):
+            self.model.beat_in(cycle, data[row], row == 7)
+        self.send(range(600, 608), data)
+        self.assertEqual(self.runs(0), [])
+        self.assertEqual(self.runs(1), [(70, 1)])
+
+    def test_skid_beats_take_the_mask_of_their_own_frame(self):
+        data = frame(h0=bits(90))
+        self.model.access(130, dead_sector_address(3), True, 0x0800, window=40)
+        self.send(range(193, 201), data)
+        self.send([201, 202, 250, 251, 252, 253, 254, 329], data)
+        self.assertEqual(self.runs(0), [(90, 1)])
+        self.assertEqual(self.runs(1), [(90, 1)])
+
+    def test_core_reset_clears_the_mask(self):
+        data = frame(h0=bits(9))
+        self.model.access(200, dead_sector_address(3), True, 0x0002)
+        self.model.core_reset(400)
+        self.model.write_control(500, 1)
+        self.model.beat_in(580, 0, True)
+        self.send(range(700, 708), data)
+        read = self.model.access(800, dead_sector_address(3))
+        self.model.finish()
+        self.assertEqual(self.runs(), [])
+        self.assertEqual(read.data, 0)
+
+    def test_two_writes_in_flight_at_beat_zero_are_refused(self):
+        self.model.access(200, dead_sector_address(0), True, 1, window=64)
+        self.model.access(210, dead_sector_address(1), True, 1, window=64)
+        with self.assertRaises(Ambiguous):
+            self.send(range(230, 238), frame())
 
 
 if __name__ == "__main__":
