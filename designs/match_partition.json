@@ -54,7 +54,9 @@
       "+test=core_reset",
       "+test=resets",
       "+test=stream",
-      "+test=merge"
+      "+test=merge",
+      "+test=dead_sectors",
+      "+test=mask_timing"
     ]
   },
   "macros": [],
