@@ -261,7 +261,7 @@ It then has no effect, except for a template write cut short by a core reset (se
 
    * - case
      - found by
-   * - address not mapped, including 0x0040 to 0x007C
+   * - address not mapped, including 0x0050 to 0x007C
      - core
    * - template window with SRAM index 9 to 15, or 4 to 7 when ``LANES`` = 1
      - core
@@ -293,8 +293,8 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
    * - 0x0000
      - IDENT
      - RO
-     - 0x4C54_0102
-     - [31:4] 0x4C54010, [3:0] ``LANES`` (0x4C54_0101 when ``LANES`` = 1)
+     - 0x4C54_0112
+     - [31:8] 0x4C5401, [7:4] revision (1 in revision B, 0 in releases 1.x), [3:0] ``LANES`` (0x4C54_0111 when ``LANES`` = 1)
    * - 0x0004
      - CONTROL
      - RW
@@ -344,22 +344,22 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
      - DEAD_SECTOR0
      - RW
      - 0x0000_0000
-     - ECO database only: [15:0] superlayer 0, [31:16] superlayer 1, bit k masks bins 8k to 8k+7
+     - [15:0] superlayer 0, [31:16] superlayer 1, bit k masks bins 8k to 8k+7
    * - 0x0044
      - DEAD_SECTOR1
      - RW
      - 0x0000_0000
-     - ECO database only: [15:0] superlayer 2, [31:16] superlayer 3
+     - [15:0] superlayer 2, [31:16] superlayer 3
    * - 0x0048
      - DEAD_SECTOR2
      - RW
      - 0x0000_0000
-     - ECO database only: [15:0] superlayer 4, [31:16] superlayer 5
+     - [15:0] superlayer 4, [31:16] superlayer 5
    * - 0x004C
      - DEAD_SECTOR3
      - RW
      - 0x0000_0000
-     - ECO database only: [15:0] superlayer 6, [31:16] superlayer 7
+     - [15:0] superlayer 6, [31:16] superlayer 7
    * - 0x0050 to 0x007C
      - none
      - none
@@ -381,10 +381,13 @@ STATUS bits 11:8 equal FRAMES_ACCEPTED bits 3:0, which is the frame number that 
 The latched page keeps its value while the run enable is 0.
 RUNS_DROPPED counts the runs of every frame that reaches the merge, whether or not the frame is admitted to the FIFO.
 
-The four DEAD_SECTOR registers exist only in the ECO database.
-In the frozen database 0x0040 to 0x004C answer PSLVERR like the rest of 0x0028 to 0x007C, and IDENT is the same in both, so software tells them apart by an access to 0x0040.
+Software tells revision B from releases 1.x by the revision field of IDENT.
+Every revision B part has the dead-sector mask.
+A release 1.x part has it only in its ECO database, which answers 0x0040 with OKAY where the frozen database answers PSLVERR.
+
+The four DEAD_SECTOR registers hold the dead-sector mask.
 A mask bit makes its eight bins count as hit in every frame that uses the mask, as if ``hit_tdata`` had carried ones there.
-Which frame uses which mask is given in the Lauderet-TF specification, section Dead-sector mask (ECO), and summarized below.
+Which frame uses which mask is given in the Lauderet-TF specification, section Dead-sector mask, and what you see from APB is in section Requests that meet.
 
 Template memory
 ===============
@@ -425,7 +428,7 @@ At the ports you see the following.
 
 * ``cand_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls, and held candidates are lost.
 * After ``core_rst_n`` the run enable is 0, so frames are dropped and counted as disabled until software sets it, and every counter and the frame number start again from 0.
-* In the ECO database ``core_rst_n`` also clears the dead-sector mask.
+* ``core_rst_n`` also clears the dead-sector mask, so frames are unmasked until software writes it again.
 * ``apb_pready`` and ``apb_pslverr`` are low from the second ``apb_clk`` edge after ``apb_rst_n`` falls until the bridge leaves reset at the 4th or 5th edge after ``apb_rst_n`` rises.
 * ``apb_rst_n`` has no effect on the hit and candidate streams, the registers or the counters.
 
@@ -501,17 +504,17 @@ Requests that meet
      - served one after the other, since the bridge takes the next only after the previous handshake has closed
    * - a reset and an APB transfer
      - see section Resets
-   * - DEAD_SECTOR write and beat 0 of a frame (ECO database)
+   * - DEAD_SECTOR write and beat 0 of a frame
      - a write that the core performs at or before the edge that samples beat 0 applies to the whole frame, a later one from the next frame on; seen from APB, a frame whose beat 0 comes after the write completes uses the new mask, one whose beat 0 comes before the setup phase uses the old, and one in between uses either, never a mix
-   * - DEAD_SECTOR write during a frame, between its beats, with idle gaps or while the run enable changes (ECO database)
+   * - DEAD_SECTOR write during a frame, between its beats, with idle gaps or while the run enable changes
      - the frame keeps the mask that it took at beat 0, and the next frame takes the new one
-   * - DEAD_SECTOR write and beats held in the skid (ECO database)
+   * - DEAD_SECTOR write and beats held in the skid
      - the skid holds beats that are already masked, so the skid's order never changes which mask a beat gets
-   * - DEAD_SECTOR write and a template write or page switch (ECO database)
+   * - DEAD_SECTOR write and a template write or page switch
      - served one after the other like any two APB transfers, and neither changes the other's state
-   * - ``core_rst_n`` and a DEAD_SECTOR write (ECO database)
+   * - ``core_rst_n`` and a DEAD_SECTOR write
      - as for a CONTROL write in section Resets: the reset clears the mask, so a write in progress is undone, and a write that completes after the reset ends is kept
-   * - ``apb_rst_n`` and a DEAD_SECTOR write (ECO database)
+   * - ``apb_rst_n`` and a DEAD_SECTOR write
      - as for any register write in section Resets: performed in full if the core caught the request, else not performed, and the mask is never cleared by ``apb_rst_n``
 
 Partition ports
