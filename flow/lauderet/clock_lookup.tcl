@@ -114,7 +114,8 @@ proc core_clock_sinks {partition_lib} {
   set all [lsort -real $all]
   dict create flops [llength $flops] flop_min [lindex $flops 0] flop_max [lindex $flops end] \
     flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] \
-    sram_min [tcl::mathfunc::min {*}$srams] sram_max [tcl::mathfunc::max {*}$srams] \
+    sram_min [expr {[llength $srams] ? [tcl::mathfunc::min {*}$srams] : 0.0}] \
+    sram_max [expr {[llength $srams] ? [tcl::mathfunc::max {*}$srams] : 0.0}] \
     partitions $partitions all_min [lindex $all 0] all_max [lindex $all end]
 }
 

@@ -116,6 +116,21 @@ foreach {left right} {u_mask_sram0 u_mask_sram1 u_mask_sram1 u_meta_sram u_meta_
   keep_out $block [unit_macro $block $left] [unit_macro $block $right]
 }
 
+# Keep logic out of the edge strips along each SRAM row
+# The strips are the only way along a row's outer edge, where the port-0 pins are, and a register group placed
+# there draws the row's write data and read return along the strip. Only buffers and repair cells may land there.
+set core [$block getCoreArea]
+foreach {first last} {u_mask_sram0 u_mask_sram3 u_mask_sram4 u_mask_sram5 u_mask_sram6 u_mask_sram7} {
+  set first_box [[unit_macro $block $first] getBBox]
+  set last_box [[unit_macro $block $last] getBBox]
+  if {[$first_box yMin] > [$core yMin] + ([$core yMax] - [$core yMin]) / 2} {
+    set strip [odb::dbBlockage_create $block [$first_box xMin] [$first_box yMax] [$last_box xMax] [$core yMax]]
+  } else {
+    set strip [odb::dbBlockage_create $block [$first_box xMin] [$core yMin] [$last_box xMax] [$first_box yMin]]
+  }
+  $strip setSoft
+}
+
 puts [format "macros: north SRAM row at y %.2f, south row at y %.2f, partitions at y %.2f" \
   $north_sram_y $south_sram_y $partition_y]
 puts [format "macros: partition stride %.2f um (%d strap pitches of %.2f), channels %.2f um, the middle one %.2f um" \

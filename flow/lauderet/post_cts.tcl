@@ -32,10 +32,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $leaves] leaf buffers on the ungated core clock tree"
 
-# Give each SRAM clock pin a buffer of its own beside the nearest leaf
-# The buffer shares the leaf's input, so the pin is clocked with the registers around it, and it adds only a
-# short wire to the leaf's input. The strongest clock buffer drives the wire on to the pin, within the slew limit.
-set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# Give each SRAM clock pin two buffers of its own
+# A near buffer just outside the SRAM edge keeps the edge at the pin sharp, and a far buffer on a nearby tree net
+# drives the wire to it, up to 1 mm round the SRAM. The candidates for that net are the inputs of the four
+# nearest leaves and the nets one buffer above them. The one taken brings the pin closest to its aim while
+# delaying the net's other loads least: the nearest leaf alone put a pin up to 0.6 ns late behind a small
+# driver, and a shared net slowed the registers behind it. The pins aim SRAM_CLOCK_LEAD ahead of the registers'
+# mean, because the routed layout trims each one later by the size of its far buffer.
+set far_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set near_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+proc tap_load_arrival {net {skip ""}} {
+  set latest 0.0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || $load eq $skip} {
+      continue
+    }
+    set name "[string map {[ \\[ ] \\]} [[$load getInst] getName]]/[[$load getMTerm] getName]"
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  expr {$latest / 1.05}
+}
+estimate_parasitics -placement
+set target [expr {[dict get [core_clock_sinks $partition_lib] flop_mean] - $::env(SRAM_CLOCK_LEAD)}]
 set hung 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -47,24 +68,74 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
+    set nearest {}
     foreach leaf $leaves {
       lassign $leaf leaf_inst x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $leaf_inst $distance $x $y]
+      lappend nearest [list $leaf_inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y]
+    }
+    set candidates {}
+    foreach entry [lrange [lsort -integer -index 1 $nearest] 0 3] {
+      lassign $entry leaf distance leaf_x leaf_y
+      set leaf_net [[$leaf findITerm A] getNet]
+      lappend candidates [list $leaf_net $leaf_x $leaf_y [$leaf getName]]
+      foreach leaf_pin [$leaf_net getITerms] {
+        set driver [$leaf_pin getInst]
+        if {![$leaf_pin isOutputSignal] || [$driver findITerm X] eq "NULL" || [$driver findITerm A] eq "NULL"} {
+          continue
+        }
+        lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+        lappend candidates [list [[$driver findITerm A] getNet] $driver_x $driver_y [$driver getName]]
       }
     }
-    lassign $best leaf distance leaf_x leaf_y
+
+    # Put the near buffer just outside the SRAM edge at the pin
+    set sram_box [$inst getBBox]
+    set near_x [expr {min(max($pin_x, [$sram_box xMin]), [$sram_box xMax] - [$near_master getWidth])}]
+    if {$pin_y >= [$sram_box yMax] - 2 * $dbu} {
+      set near_y [expr {[$sram_box yMax] + $dbu}]
+    } else {
+      set near_y [expr {[$sram_box yMin] - [$near_master getHeight] - $dbu}]
+    }
     regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin" _ name
-    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clock_buffer"]
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set near [odb::dbInst_create $block $near_master "${name}_clock_near"]
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    [$near findITerm X] connect $net
     $iterm connect $net
-    $buffer setLocation $leaf_x $leaf_y
-    $buffer setPlacementStatus PLACED
+    $near setLocation $near_x $near_y
+    $near setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block $far_master "${name}_clock_buffer"]
+    set feed [odb::dbNet_create $block "${name}_clock_feed"]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    [$near findITerm A] connect $feed
+
+    # Try each candidate net
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate tap tap_x tap_y tap_name
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+        estimate_parasitics -placement
+      }
+      set before [tap_load_arrival $tap]
+      $input connect $tap
+      $buffer setLocation $tap_x $tap_y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set arrival [expr {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] / 1.05}]
+      set miss [expr {abs($arrival - $target) + max(0.0, [tap_load_arrival $tap $input] - $before)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $tap $tap_x $tap_y $tap_name $arrival]
+      }
+    }
+    lassign $best miss tap tap_x tap_y tap_name arrival
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    $buffer setLocation $tap_x $tap_y
+    puts [format "cts: %s/%s on the input of %s, %.3f ns against the aim of %.3f ns" \
+      [$inst getName] $pin $tap_name $arrival $target]
     incr hung
   }
 }
@@ -79,21 +150,48 @@ set figures [core_clock_sinks $partition_lib]
 print_core_clock $figures "tree alone, slow corner"
 
 # Delay the clock pin of a partition whose registers come early
-# The tree builder reaches each partition pin early by the partition's own insertion, to within about 0.2 ns.
-# A partition whose registers lead the top's mean by over 0.07 ns gets one clock buffer in front of its pin.
+# The tree builder reaches each partition pin early by the partition's own insertion, to within about 0.2 ns. A
+# partition whose registers lead the top's mean by over 0.03 ns gets one clock buffer in front of its pin, of the
+# size that gives the narrowest spread through both levels, or none where none is narrower.
 set top_mean [dict get $figures flop_mean]
 foreach entry [dict get $figures partitions] {
   lassign $entry name pin inner_min inner_max
-  if {$top_mean - ($inner_min + $inner_max) / 2 < 0.07} {
+  set lead [expr {$top_mean - ($inner_min + $inner_max) / 2}]
+  if {$lead < 0.03} {
     continue
   }
+  set current [core_clock_sinks $partition_lib]
+  set best [list [expr {[dict get $current all_max] - [dict get $current all_min]}] none]
   set clock_pin [[$block findInst $name] findITerm core_clk]
+  set tree_net [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+  set delay [insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 8.0}]] \
-    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
-  puts [format "cts: %s registers led the top's by %.3f ns, a clock buffer added at its pin" \
-    $name [expr {$top_mean - ($inner_min + $inner_max) / 2}]]
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]
+  set delay [$block findInst [get_full_name $delay]]
+  foreach size {16 8 4 2 1} {
+    $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    estimate_parasitics -placement
+    set trial [core_clock_sinks $partition_lib]
+    set spread [expr {[dict get $trial all_max] - [dict get $trial all_min]}]
+    if {$spread < [lindex $best 0]} {
+      set best [list $spread $size]
+    }
+  }
+  if {[lindex $best 1] eq "none"} {
+    set delayed_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $tree_net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed_net
+    estimate_parasitics -placement
+    puts [format "cts: %s registers led the top's by %.3f ns, and no buffer at its pin narrows the spread" $name $lead]
+    continue
+  }
+  $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
+  estimate_parasitics -placement
+  puts [format "cts: %s registers led the top's by %.3f ns, clkbuf_%d added at its pin, spread %.3f ns" \
+    $name $lead [lindex $best 1] [lindex $best 0]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -39,3 +39,6 @@ if {[llength $slow_nets]} {
   global_route -end_incremental
   detailed_route -droute_end_iter 10
 }
+
+# Trim the SRAM clock pins on the routed wires
+source [file join [file dirname [info script]] sram_clock_trim.tcl]

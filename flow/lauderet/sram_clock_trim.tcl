@@ -1,0 +1,75 @@
+# SRAM clock trim on the routed layout
+
+source [file join [file dirname [info script]] clock_lookup.tcl]
+
+set block [ord::get_db_block]
+set partition_lib [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *match_partition*] 0]
+
+# Give the late arrival at an SRAM clock pin, less its derate
+proc sram_arrival {inst pin} {
+  expr {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] / 1.05}
+}
+
+# Measure the sinks on the extracted wires
+extract_parasitics -ext_model_file $::env(ROUTED_REPAIR_RULES)
+set figures [core_clock_sinks $partition_lib]
+set low [dict get $figures flop_min]
+set high [dict get $figures flop_max]
+foreach entry [dict get $figures partitions] {
+  set low [expr {min($low, [lindex $entry 2])}]
+  set high [expr {max($high, [lindex $entry 3])}]
+}
+set target [expr {($low + $high) / 2}]
+puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM clock pins %.3f to %.3f ns" \
+  $low $high [dict get $figures sram_min] [dict get $figures sram_max]]
+
+# Size each far buffer to bring its pin nearest the middle of the registers
+# The buffer keeps its place and its wires, so the timer's arrival on the extracted wires tells each size's
+# result. Only the wires at its own pins are routed again.
+set sizes {16 8 4 2}
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin" _ name
+    set buffer [$block findInst ${name}_clock_buffer]
+    if {$buffer eq "NULL"} {
+      error "clock: no far buffer ${name}_clock_buffer"
+    }
+    set original [[$buffer getMaster] getName]
+    set start [sram_arrival $inst $pin]
+    set best ""
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+      set arrival [sram_arrival $inst $pin]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $size $arrival]
+      }
+    }
+    lassign $best size arrival
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    if {"sky130_fd_sc_hd__clkbuf_$size" ne $original} {
+      lappend changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
+    }
+    puts [format "clock: %s/%s at %.3f ns, far buffer clkbuf_%d, %.3f ns against %.3f ns" \
+      [$inst getName] $pin $start $size $arrival $target]
+  }
+}
+
+# Route the wires at the resized buffers again
+if {[llength $changed]} {
+  global_route -start_incremental
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 10
+  extract_parasitics -ext_model_file $::env(ROUTED_REPAIR_RULES)
+  set figures [core_clock_sinks $partition_lib]
+}
+puts [format "clock: routed, %d far buffers resized, SRAM clock pins %.3f to %.3f ns" \
+  [expr {[llength $changed] / 2}] [dict get $figures sram_min] [dict get $figures sram_max]]
