@@ -81,8 +81,8 @@ export CLOCK_LEAF_SLEW = 0.16
 export CLOCK_MAX_SKEW = 0.3
 export CLOCK_INSERTION_TARGET = 6.0
 # The SRAM clock pins aim this far ahead of the registers' mean, so that the routed layout can trim each one
-# later by the size of its far buffer.
-export SRAM_CLOCK_LEAD = 0.2
+# later by the size of its far buffer. At 0.2 ns five pins on the strips' side still came up to 0.27 ns late.
+export SRAM_CLOCK_LEAD = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/lauderet/flow.sdc

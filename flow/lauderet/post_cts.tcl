@@ -35,7 +35,7 @@ puts "cts: [llength $leaves] leaf buffers on the ungated core clock tree"
 # Give each SRAM clock pin two buffers of its own
 # A near buffer just outside the SRAM edge keeps the edge at the pin sharp, and a far buffer on a nearby tree net
 # drives the wire to it, up to 1 mm round the SRAM. The candidates for that net are the inputs of the four
-# nearest leaves and the nets one buffer above them. The one taken brings the pin closest to its aim while
+# nearest leaves and the nets up to three buffers above them. The one taken brings the pin closest to its aim while
 # delaying the net's other loads least: the nearest leaf alone put a pin up to 0.6 ns late behind a small
 # driver, and a shared net slowed the registers behind it. The pins aim SRAM_CLOCK_LEAD ahead of the registers'
 # mean, because the routed layout trims each one later by the size of its far buffer.
@@ -78,13 +78,20 @@ foreach inst [$block getInsts] {
       lassign $entry leaf distance leaf_x leaf_y
       set leaf_net [[$leaf findITerm A] getNet]
       lappend candidates [list $leaf_net $leaf_x $leaf_y [$leaf getName]]
-      foreach leaf_pin [$leaf_net getITerms] {
-        set driver [$leaf_pin getInst]
-        if {![$leaf_pin isOutputSignal] || [$driver findITerm X] eq "NULL" || [$driver findITerm A] eq "NULL"} {
-          continue
+      set upward $leaf_net
+      for {set level 0} {$level < 3} {incr level} {
+        set driver ""
+        foreach leaf_pin [$upward getITerms] {
+          if {[$leaf_pin isOutputSignal]} {
+            set driver [$leaf_pin getInst]
+          }
         }
+        if {$driver eq "" || [$driver findITerm X] eq "NULL" || [$driver findITerm A] eq "NULL"} {
+          break
+        }
+        set upward [[$driver findITerm A] getNet]
         lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
-        lappend candidates [list [[$driver findITerm A] getNet] $driver_x $driver_y [$driver getName]]
+        lappend candidates [list $upward $driver_x $driver_y [$driver getName]]
       }
     }
 

@@ -24,9 +24,10 @@ puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM
   $low $high [dict get $figures sram_min] [dict get $figures sram_max]]
 
 # Size each far buffer to bring its pin nearest the middle of the registers
-# The buffer keeps its place and its wires, so the timer's arrival on the extracted wires tells each size's
-# result. Only the wires at its own pins are routed again.
-set sizes {16 8 4 2}
+# The buffer keeps its place and its wires, so the timer's arrival on the extracted wires tells each cell's
+# result. The clock delay cells reach later than the smallest buffer, and a cell whose wire to the near buffer
+# would exceed a slew of 0.6 ns is passed over. Only the wires at its own pins are routed again.
+set cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s25_2}
 set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -40,21 +41,25 @@ foreach inst [$block getInsts] {
     }
     set original [[$buffer getMaster] getName]
     set start [sram_arrival $inst $pin]
+    set near_input [get_pins ${name}_clock_near/A]
     set best ""
-    foreach size $sizes {
-      $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
       set arrival [sram_arrival $inst $pin]
+      if {[get_property $near_input slew_max_rise] > 0.6} {
+        continue
+      }
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $size $arrival]
+        set best [list $cell $arrival]
       }
     }
-    lassign $best size arrival
-    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
-    if {"sky130_fd_sc_hd__clkbuf_$size" ne $original} {
+    lassign $best cell arrival
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+    if {"sky130_fd_sc_hd__$cell" ne $original} {
       lappend changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
     }
-    puts [format "clock: %s/%s at %.3f ns, far buffer clkbuf_%d, %.3f ns against %.3f ns" \
-      [$inst getName] $pin $start $size $arrival $target]
+    puts [format "clock: %s/%s at %.3f ns, far buffer %s, %.3f ns against %.3f ns" \
+      [$inst getName] $pin $start $cell $arrival $target]
   }
 }
 
