@@ -181,7 +181,7 @@ $(LEVEL_DIR)/place.done: $(KEYS)/place.key
 	@echo "place: $(LEVEL)"
 	@rm -f $(ORFS_RESULTS)/3_*
 	@$(call timed,place) $(ORFS) do-place > $(LEVEL_DIR)/place.log 2>&1 || { tail -30 $(LEVEL_DIR)/place.log; exit 1; }
-	@grep -h "^scan:" $(LEVEL_DIR)/place.log || true
+	@grep -h "^spares: lattice\|^spares: [0-9]* islands\|^scan:" $(LEVEL_DIR)/place.log || true
 	@LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(CURDIR)/$(PLACED_DEF) $(pnr_script) flow/common/write_def.tcl > $(LEVEL_DIR)/def.log 2>&1
 	@$(call layout_timing,place,$(PLACED_ODB),func,slow fast,placement)
 	@touch $@

@@ -58,10 +58,26 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Placement and scan chains
 # A density of 0.45 keeps the spines' cell regions near a third full after repair, well under the 55% that the
 # late change needs.
+# The chain hook creates the spare-cell islands first, so that their flip-flops join the chains.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/floorplan_report.tcl
+
+# Spare cells
+# The lattice covers every row of the top, the edge strips and the gaps between SRAMs included, since repair
+# buffers land there after placement. A reach of 132 um, below the partition's, keeps a spare of every type
+# within the specification's 150 um of every cell, because an island in an edge strip has only a few rows and
+# spreads over up to 20 um. Two buf_8 per island drive the long nets that a fix may need across the die. The six
+# units where changes are most likely get one more island each, and the islands beside the APB bridge put their
+# flip-flops on its clock, so that they join its own chain.
+export SPARE_CELLS = flop0:sdfrtp_1 flop1:sdfrtp_1 mux0:mux2_1 mux1:mux2_1 nand0:nand2_1 nand1:nand2_1 \
+  nor0:nor2_1 nor1:nor2_1 a21oi:a21oi_1 o21ai:o21ai_1 xor:xor2_1 inv:inv_1 buf0:buf_8 buf1:buf_8 diode:diode_2 tie:conb_1
+export SPARE_PITCH = 132
+export SPARE_REACH = 132
+export SPARE_EXTRA_UNITS = u_register_block u_apb_bridge u_hit_input u_sequencer u_seam_join u_candidate_output
+export SPARE_CLOCK = core_clk
+export SPARE_UNIT_CLOCKS = u_apb_bridge apb_clk
 
 # Electrical repair
 # Repair keeps half the slew limit in hand. With less, a long net came out of extraction at 0.88 ns against the

@@ -2,6 +2,7 @@
 
 source [file join $::env(PROJECT_ROOT) flow common scan.tcl]
 source [file join [file dirname [info script]] macro_lookup.tcl]
+source [file join $::env(PROJECT_ROOT) flow common spares.tcl]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

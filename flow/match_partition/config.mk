@@ -38,9 +38,23 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement and scan chains
+# The stitcher creates the spare-cell islands first, so that their flip-flops join the chains.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON)/tie_padding.tcl
+
+# Spare cells
+# A lattice pitch of 132 um with a reach of 138 um keeps every row within 138 um of an island, which leaves 12 um
+# of the specification's 150 um for the spread of an island's cells. The partition takes exactly 12 islands, which
+# keep its starting utilization at 60.6% against the limit of 60.7%, so any island that coverage leaves over goes
+# along the accumulators at the south edge, and the lattice leans towards them.
+export SPARE_CELLS = flop0:sdfrtp_1 flop1:sdfrtp_1 mux0:mux2_1 mux1:mux2_1 nand0:nand2_1 nand1:nand2_1 \
+  nor0:nor2_1 nor1:nor2_1 a21oi:a21oi_1 o21ai:o21ai_1 xor:xor2_1 inv:inv_1 buf0:buf_4 diode:diode_2 tie:conb_1
+export SPARE_PITCH = 132
+export SPARE_REACH = 138
+export SPARE_ISLANDS = 12
+export SPARE_EXTRA_UNITS = u_match_accumulator
+export SPARE_CLOCK = core_clk
 
 # Wire estimates
 # Every stage estimates wires from the extraction rules of sign-off's slow corner, so that the tree and the
