@@ -24,6 +24,7 @@ CHECK_TOP_ODB := $(TOP_BUILD)/orfs/results/sky130hd/lauderet/base/6_final.odb
 CHECK_TOP_RTL_DIR := rtl
 CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet/lauderet.v
 TOP_NETLIST := $(TOP_BUILD)/final/lauderet.v
+TOP_SPARES := $(BUILD)/lauderet/orfs/reports/sky130hd/lauderet/base/spare_islands.txt
 TOP_DEF := $(TOP_BUILD)/final/lauderet.def
 
 .PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
@@ -44,11 +45,11 @@ check_sources = mkdir -p $(1) && printf '%s\n' -DFUNCTIONAL '-DUNIT_DELAY=\#0' $
 
 # Scan shift through every chain
 # Words: the run's name, the level, its netlists, its defines and the chain reports (the top's with the
-# partition's).
+# partition's and the spare islands' report).
 scan_shift = echo "scan: $(2), run $(1)"; \
   $(call check_sources,$(CHECKS_DIR)/scan/$(1),$(4),$(3) scripts/scan_shift_tb.sv); \
   rm -f $(CHECKS_DIR)/scan/$(1)/lengths.f; \
-  status=0; tclsh scripts/scan_lengths.tcl $(2) $(5) $(CHECKS_DIR)/scan/$(1)/lengths.f $(6) || status=1; \
+  status=0; tclsh scripts/scan_lengths.tcl $(2) $(5) $(CHECKS_DIR)/scan/$(1)/lengths.f $(6) $(7) || status=1; \
   test -s $(CHECKS_DIR)/scan/$(1)/lengths.f || exit 1; \
   $(call check_simulate,$(CHECKS_DIR)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/$(1)/lengths.f,$(CHECKS_DIR)/scan/$(1)/shift.log) \
     || status=1; \
@@ -62,7 +63,7 @@ check-scan-partition: $(CHECK_SRAM_MODEL)
 	@$(call scan_shift,match_partition,match_partition,$(PARTITION_NETLIST),,$(PARTITION_CHAINS))
 
 check-scan-top: $(CHECK_SRAM_MODEL)
-	@$(call scan_shift,lauderet,lauderet,$(PARTITION_NETLIST) $(TOP_NETLIST),-DTOP_LEVEL,$(TOP_CHAINS),$(PARTITION_CHAINS))
+	@$(call scan_shift,lauderet,lauderet,$(PARTITION_NETLIST) $(TOP_NETLIST),-DTOP_LEVEL,$(TOP_CHAINS),$(PARTITION_CHAINS),$(TOP_SPARES))
 
 # Control outputs after reset, in four states
 # Words: the run's name and its design files.

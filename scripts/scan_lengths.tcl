@@ -6,7 +6,7 @@ set failures 0
 # Each line names the chain and one flip-flop. Lines that name a partition stand for its chains, which are
 # counted from the partition's own report.
 proc chain_counts {path} {
-  upvar #0 apb_chains apb_chains
+  upvar #0 apb_chains apb_chains apb_islands apb_islands
   if {![file readable $path]} {
     puts "scan: FAIL cannot read the chain report $path"
     exit 1
@@ -27,7 +27,8 @@ proc chain_counts {path} {
     if {![string match u_partition* $name]} {
       dict incr counts $chain
     }
-    if {[regexp {^u_apb_(bridge|reset)\.} $name]} {
+    if {[regexp {^u_apb_(bridge|reset)\.} $name] ||
+        ([regexp {^spare_([0-9]+)_flop} $name -> island] && [dict exists $apb_islands $island])} {
       dict lappend apb_chains $chain $name
     }
   }
@@ -36,9 +37,28 @@ proc chain_counts {path} {
 }
 
 # Read the reports
-# Words: the level, its chain report, the plusarg file to write, and for the top the partition's report.
-lassign $argv level report plusargs partition_report
+# Words: the level, its chain report, the plusarg file to write, and for the top the partition's report and the
+# spare islands' report, which gives the clock of each island's flip-flops.
+lassign $argv level report plusargs partition_report spare_report
 set apb_chains [dict create]
+set apb_islands [dict create]
+if {$level eq "lauderet"} {
+  if {![file readable $spare_report]} {
+    puts "scan: FAIL cannot read the spare islands' report '$spare_report'"
+    exit 1
+  }
+  set stream [open $spare_report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^island (\d+) at .* clock (\S+)$} $line -> island clock]} {
+      puts "scan: FAIL $spare_report has a line that is not understood: $line"
+      exit 1
+    }
+    if {$clock eq "apb_clk"} {
+      dict set apb_islands $island 1
+    }
+  }
+  close $stream
+}
 set counts [chain_counts $report]
 set chains 4
 
