@@ -275,18 +275,18 @@ early: $(LEVEL_DIR)/place.done
 # Layout targets
 .PHONY: check-layout check-layout-bad
 check-layout: $(LEVEL_DIR)/place.done
-	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_NETLIST=$(NETLIST) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Hold the routed layout to the same targets
 .PHONY: check-layout-final
 check-layout-final: $(LEVEL_DIR)/final.done
-	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_NETLIST=$(NETLIST) LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Show the check failing on flow settings that break the targets
 check-layout-bad: $(LEVEL_DIR)/place.done
-	@if LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=tests/cases/check_layout/bad_config.mk \
+	@if LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_NETLIST=$(NETLIST) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_CONFIG=tests/cases/check_layout/bad_config.mk \
 	  LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
 	  $(pnr_script) scripts/check_layout.tcl; then \
 	  echo "check-layout-bad: the check passed a bad input"; exit 1; \

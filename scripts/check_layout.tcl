@@ -68,6 +68,60 @@ if {$unplaced > 0} {
   fail "$unplaced cells are not placed"
 }
 
+# Hold the starting utilization, spares included, and count the spare islands
+# The start is the synthesized netlist with every flip-flop at its scan twin's size, as the floorplan sizes the
+# core, plus the spare cells, which come after global placement in the same core.
+if {[dict exists $targets start_utilization]} {
+  source [file join [file dirname [info script]] .. flow common scan.tcl]
+  set netlist [open $::env(LAYOUT_NETLIST)]
+  set logic_area 0.0
+  set netlist_cells 0
+  while {[gets $netlist line] >= 0} {
+    if {![regexp {^\s*(sky130_fd_sc_hd__\w+)\s} $line -> name]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      fail "netlist cell $name has no view"
+      continue
+    }
+    set twin [scan_twin $name]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set logic_area [expr {$logic_area + [master_area $master]}]
+    incr netlist_cells
+  }
+  close $netlist
+  if {$netlist_cells == 0} {
+    fail "no cells in $::env(LAYOUT_NETLIST)"
+  }
+  set spare_area 0.0
+  set islands {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> island]} {
+      set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+      if {$island ni $islands} {
+        lappend islands $island
+      }
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set start [expr {100.0 * ($logic_area + $spare_area) / $core_area}]
+  set text [format "starting utilization %.2f%% with spares, %.2f%% without (%.0f um2 of spares)" $start \
+    [expr {100.0 * $logic_area / $core_area}] [expr {$spare_area / $dbu / $dbu}]]
+  if {$start <= [dict get $targets start_utilization]} {
+    pass "$text, at most [dict get $targets start_utilization]%"
+  } else {
+    fail "$text is over [dict get $targets start_utilization]%"
+  }
+  if {[llength $islands] == [dict get $targets spare_islands]} {
+    pass "[llength $islands] spare islands"
+  } else {
+    fail "[llength $islands] spare islands, the target is [dict get $targets spare_islands]"
+  }
+}
+
 # Find the soft keep-outs along the core edges
 foreach edge [dict get $targets keepouts] {
   set found 0

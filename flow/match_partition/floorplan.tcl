@@ -51,3 +51,14 @@ unset ::env(CORE_UTILIZATION)
 puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 with scan flip-flops" $synthesized $scan_ready]
 puts [format "floorplan: core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" \
   $core_width $core_height [expr {100.0 * $scan_ready / ($core_width * $core_height)}] $die_width $die_height]
+
+# Add the spare islands to the starting utilization
+# They are made after global placement and never size the core.
+set island_area 0
+foreach entry $::env(SPARE_CELLS) {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex [split $entry :] 1]]
+  set island_area [expr {$island_area + double([master_area $master]) / $dbu / $dbu}]
+}
+set spare_area [expr {$::env(SPARE_ISLANDS) * $island_area}]
+puts [format "floorplan: %d spare islands of %.1f um2 add %.0f um2, %.1f%% with spares" $::env(SPARE_ISLANDS) \
+  $island_area $spare_area [expr {100.0 * ($scan_ready + $spare_area) / ($core_width * $core_height)}]]

@@ -11,6 +11,10 @@ dict set targets settings {
 # Placed cell area over the core
 dict set targets max_utilization 70
 
+# Starting cell area over the core with the spare cells, and the spare islands
+dict set targets start_utilization 60.7
+dict set targets spare_islands 12
+
 # Soft keep-outs along these core edges
 dict set targets keepouts {north south}
 
