@@ -226,7 +226,7 @@ expect_failure = if ( $(1) ); then echo "$(2): the check passed a bad input"; ex
   else echo "$(2): the check failed on the bad input, as it must"; fi
 
 .PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad
-checks-bad: check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad
+checks-bad: check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad spares-bad
 
 check-scan-bad: $(CHECK_SRAM_MODEL)
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -254,3 +254,27 @@ check-final-layout-bad:
 	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad
 	@sed -f $(CASES)/final_layout/pin_on_met5.sed $(PARTITION_DEF) > $(CHECKS_DIR)/bad/match_partition_bad.def
 	@$(call expect_failure,$(call final_layout,$(CHECKS_DIR)/bad/match_partition_bad.def,flow/match_partition/layout_targets.tcl,),check-final-layout-bad)
+
+# Spare cells of both levels' final layouts
+# Every logic cell must have an island's centre within the specification's 150 um.
+SPARES_DIR := $(CHECKS_DIR)/spares
+spare_check = SPARE_DEF=$(1) SPARE_LEFS="$(2)" SPARE_REACH_UM=150 SPARE_TABLE=$(SPARES_DIR)/$(3)_cells.txt \
+  SPARE_ISLANDS_FILE=$(SPARES_DIR)/$(3)_islands.txt $(pnr_script) scripts/check_spares.tcl > $(SPARES_DIR)/$(3).log 2>&1 \
+  || status=1; grep -h "^spares:" $(SPARES_DIR)/$(3).log || tail -5 $(SPARES_DIR)/$(3).log;
+
+.PHONY: spares spares-bad
+spares:
+	@mkdir -p $(SPARES_DIR)
+	@status=0; \
+	$(call spare_check,$(PARTITION_DEF),,match_partition) \
+	$(call spare_check,$(TOP_DEF),$(CHECK_SRAM_LEF) $(PARTITION_LEF),lauderet) \
+	exit $$status
+
+# Show the check failing on the partition's final layout with its islands removed
+spares-bad:
+	@mkdir -p $(SPARES_DIR)
+	@LAYOUT_ODB=$(PARTITION_ODB) LAYOUT_DEF=$(SPARES_DIR)/without_islands.def \
+	  $(pnr_script) $(CASES)/spares/remove_islands.tcl > $(SPARES_DIR)/without_islands_def.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/without_islands_def.log; exit 1; }
+	@grep -h "^spares-bad:" $(SPARES_DIR)/without_islands_def.log
+	@$(call expect_failure,status=0; $(call spare_check,$(SPARES_DIR)/without_islands.def,,without_islands) exit $$status,spares-bad)

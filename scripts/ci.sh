@@ -65,6 +65,7 @@ step scan_chains make check-scan
 step reset_unknowns make check-reset
 step flat_timing make check-flat
 step final_layouts make check-final-layout
+step spare_cells make spares
 
 # Start a metal-only change from the final top and report it against the base
 step metal_only_start make eco-start
