@@ -320,7 +320,7 @@ $(LEVEL_DIR)/abstract.done: $(KEYS)/abstract.key
 	@touch $@
 
 # Picture of the placed layout
-LAYOUT_UNITS = $(if $(filter match_partition,$(LEVEL)),u_template_input. u_window_shifter. u_match_array. u_match_accumulator.)
+LAYOUT_UNITS = $(if $(filter match_partition,$(LEVEL)),u_template_input. u_window_shifter. u_match_array. u_match_accumulator.) spare_
 .PHONY: picture
 picture: $(LEVEL_DIR)/place.done
 	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(LEVEL_DIR)/placed.png LAYOUT_UNITS="$(LAYOUT_UNITS)" QT_QPA_PLATFORM=offscreen \
@@ -331,7 +331,7 @@ picture: $(LEVEL_DIR)/place.done
 # Picture of the routed layout
 .PHONY: picture-final
 picture-final: $(LEVEL_DIR)/final.done
-	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_IMAGE=$(LEVEL_DIR)/final.png LAYOUT_WIRES=1 \
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_IMAGE=$(LEVEL_DIR)/final.png LAYOUT_WIRES=1 LAYOUT_UNITS=spare_ \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/picture.log 2>&1 \
 	  || { tail $(LEVEL_DIR)/picture.log; exit 1; }
 	@convert $(LEVEL_DIR)/final.png -resize 480x -colors 32 PNG8:$(LEVEL_DIR)/final_small.png
