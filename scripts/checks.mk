@@ -278,3 +278,10 @@ spares-bad:
 	  || { tail -5 $(SPARES_DIR)/without_islands_def.log; exit 1; }
 	@grep -h "^spares-bad:" $(SPARES_DIR)/without_islands_def.log
 	@$(call expect_failure,status=0; $(call spare_check,$(SPARES_DIR)/without_islands.def,,without_islands) exit $$status,spares-bad)
+
+# Cells of both levels' final layouts by group
+# Spares are counted apart from the logic, as the specification counts them.
+.PHONY: cell-groups
+cell-groups:
+	@python3 scripts/cell_groups.py match_partition $(PARTITION_DEF) $(BUILD)/synth/match_partition/match_partition.v
+	@python3 scripts/cell_groups.py lauderet $(TOP_DEF) $(CHECK_TOP_SYNTH)
