@@ -3,17 +3,17 @@ Lauderet-TF integration notes
 ==============================
 
 Lauderet-TF is delivered as one hardened block, ``lauderet``, 2,750 x 1,800 um, with the four partitions and the nine SRAMs merged into its GDS.
-It comes as two databases with the same outline, pins, partitions and grid.
-The frozen database is the design as signed off at RTL freeze.
-The ECO database adds the dead-sector mask beside the SRAM bank, and is signed off from release 1.1 on. Take it where the mask is needed.
+Release 2.0 is revision B of the block and comes as one top database.
+It contains the dead-sector mask and reads IDENT 0x4C54_0112.
+Its outline, pins, pin order, partition and SRAM placement and grid are those of releases 1.x.
 This page tells you what the block needs from the chip and what you get to place it.
 The ports and registers are in the Lauderet-TF interface, and the design itself in the Lauderet-TF specification.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the partition and both top databases and writes their views to ``build/handoff``, in the folders ``lauderet_eco``, ``lauderet`` (frozen) and ``match_partition``.
-You need only one top's views to place the block; the partition's are there for flat timing.
+``make handoff`` builds the partition and the top and writes their views to ``build/handoff``, in the folders ``lauderet`` and ``match_partition``.
+You need only the top's views to place the block, and the partition's are there for flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ You need only one top's views to place the block; the partition's are there for 
    * - file
      - contents
    * - ``lauderet.gds``
-     - the whole block, SRAMs and partitions included, pin shapes on the drawing and the pin datatypes
+     - the whole block, SRAMs, partitions and spare islands included, pin shapes on the drawing and the pin datatypes
    * - ``lauderet.lef``
      - the abstract, with signal pins on met2 to met4 and supply pins on met5
    * - ``lauderet_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -30,35 +30,40 @@ You need only one top's views to place the block; the partition's are there for 
    * - ``lauderet_*.spef``
      - the block's parasitics at each corner, extracted by the sky130A rules for that corner
    * - ``lauderet.v``
-     - the final netlist, scan stitched
+     - the final netlist, scan stitched, with the spare cells
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints by mode, the same for both databases
+     - the block's constraints by mode
    * - ``pin_order.txt``
      - every signal pin with its edge, its order along that edge, its layer and its centre
 
 The pin order is committed as doc/lauderet_pin_order.txt (and doc/match_partition_pin_order.txt for the partition), generated from the final DEF.
-Both top databases give exactly this pin order, which the companion checks confirm.
+It is the pin order of releases 1.x, and ``make checks`` compares the top database's pins with it.
 The timing views carry no power, and the SRAM arcs inside them rest on the macro's typical view with the derates of the specification, section SRAM derates, so treat them as estimates.
 
-What the ECO changed
-====================
+What revision B changes
+=======================
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - ECO database against the frozen one
+     - revision B against the frozen database of releases 1.x
    * - registers
-     - DEAD_SECTOR0 to DEAD_SECTOR3 at 0x0040 to 0x004C answer OKAY and hold the mask; in the frozen database they answer PSLVERR. IDENT is the same, so software tells the two apart by a read of 0x0040.
+     - DEAD_SECTOR0 to DEAD_SECTOR3 at 0x0040 to 0x004C answer OKAY and hold the mask. IDENT reads 0x4C54_0112, whose bits 7:4 give the revision (1).
    * - function
-     - masked bins count as hit in every frame; with the mask at 0 (its value after ``core_rst_n``) both databases behave alike
-   * - cells
-     - 654 cells of added logic (240 flip-flops behind 30 clock gates, the 128-bit OR, the select, decode and read-back, and 12 repeaters split between masked and raw loads), 108 drivers and repeaters of the 70 nets that run round the west end of the partition row, and 105 repair, hold and antenna cells: 867 in all, in the north spine's west end, beside the register block and at the south-west corner of the partition row
+     - Masked bins count as hit in every frame. With the mask at 0, its value after ``core_rst_n``, the block behaves as the frozen design apart from IDENT.
+   * - layout
+     - The top is laid out afresh with the mask, with keep-outs in the edge strips and a near and a far clock buffer at each SRAM clock pin.
+   * - spare cells
+     - 12 islands in each partition and 138 in the top, 2,928 spare cells in all (specification, section Spare cells)
    * - scan
-     - the 240 new flip-flops are at the end of chain 0, which grows from 2,639 to 2,879 flip-flops; the other chains are unchanged
+     - The mask's flip-flops and the spare flip-flops are in the chains of their own clock.
    * - unchanged
-     - outline, every pin and its place, the partitions, the SRAMs, the grid and every frozen cell's place
+     - outline, every pin and the pin order, the partitions' outline and pins, the SRAM placement, the grid, clocks and modes
+
+Keep the spare islands as delivered in both levels.
+Do not fill over them or remove them, because a fix after the base layers are made is built from them.
 
 Placement
 =========
@@ -77,18 +82,16 @@ Your grid or a ring must join every met5 strap end on the east edge and every me
 The west edge cannot be fed, because the hit receiver abuts it.
 The feed points are listed in signoff/lauderet.power.toml, written from the final grid by scripts/power_sources.tcl.
 
-Fed only at those strap ends, the top's own static drop is 0.594% on ``VDD`` and 0.550% on ``VSS`` at worst, inside its 2.0% share of the 3% budget, and with each partition's own drop the sum stays under 0.61% (frozen top sign-off and ``make checks``).
-The worst via4, beside the north-east SRAM's supply pin, carries 80% of its average current limit.
-The block draws 128 mW on the testbench's workload at 110 MHz (typical corner), 113 mW of it in the SRAMs and partitions.
+Fed only at those strap ends, the top's own static drop in revision B is [[FIGURE: worst static drop on VDD and VSS and the summed drop of both levels, revision B top sign-off]], against the top's 2.0% share of the 3% budget.
+On the frozen top of release 1.2 the worst via4, beside the north-east SRAM's supply pin, carried 80% of its average current limit, and the block drew 128 mW on the testbench's workload at 110 MHz (typical corner), 113 mW of it in the SRAMs and partitions.
 
 Clocks and resets
 =================
 
 ``core_clk`` runs at 110 MHz and ``apb_clk`` at 50 MHz, asynchronous to each other.
-The block's tree puts every ``core_clk`` register and SRAM clock pin of the frozen database 5.84 to 6.34 ns after the pin at the slow corner (2.1 to 2.3 ns at the fast corner), with a mean of 5.97 ns.
-In the ECO database the range is 5.85 to 6.36 ns with a mean of 5.99 ns; the new flip-flops arrive at 6.22 to 6.33 ns.
+The block's tree puts every ``core_clk`` flip-flop and SRAM clock pin, the mask's and the spares' included, at [[FIGURE: earliest, latest and mean core_clk arrival through both levels at the slow and the fast corner, revision B final top]] after the pin.
 Balance the block's clock pin so that its mean arrival lands with the registers of the hit receiver and the global trigger, which the chip's tree balances to 6.5 ns.
-``apb_clk`` reaches its 89 registers at about 1.0 ns.
+``apb_clk`` clocks 93 flip-flops, 4 of them spares.
 
 Both resets are active low and may be asserted at any time.
 Hold each one low for at least 16 ``apb_clk`` cycles (320 ns) with both clocks running.
@@ -97,9 +100,44 @@ The block takes them through its own synchronizers, so you need not synchronize 
 Test
 ====
 
-``scan_mode`` high selects the reset ports over the synchronizers and must stay high through scan shift and capture; ``scan_en`` high shifts.
+``scan_mode`` high selects the reset ports over the synchronizers and must stay high through scan shift and capture.
+``scan_en`` high shifts.
 Both are 0 in functional use.
 There are nine chains, ``scan_in[8:0]`` to ``scan_out[8:0]``.
-Chains 0 to 7 each hold 2,639 to 2,641 ``core_clk`` flip-flops in the frozen database, through two of a partition's four chains, and chain 8 holds the 89 ``apb_clk`` flip-flops.
-In the ECO database, chain 0 holds the 240 flip-flops of the dead-sector mask at its end, 2,879 in all.
+Chains 0 to 7 each hold [[FIGURE: core_clk flip-flops per chain, chains 0 to 7, revision B final top]] ``core_clk`` flip-flops through two of a partition's four chains, with the mask's and the spare flip-flops included.
+Chain 8 holds the 93 ``apb_clk`` flip-flops.
 The scan ports take 40% of the 40 ns shift period outside the block.
+
+Metal-only changes
+==================
+
+A fix to release 2.0 after its base layers are made uses the spare cells and changes only met1 to met3 and the mcon, via and via2 cuts.
+Every cell keeps its master and place, and li1, via3 and the layers above it, the grid and every pin stay as delivered.
+You then receive a new GDS, netlist, SPEF and timing views, with the outline, pins and pin order unchanged.
+The first such change re-ties IDENT's revision to 2 (0x4C54_0122).
+The specification, section Metal-only changes, gives the rules and the size of change that the spares can carry.
+
+Earlier releases
+================
+
+Each earlier release builds from its own commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - release
+     - commit
+     - top databases
+   * - 1.0
+     - 412a10e
+     - the frozen top, signed off (the ECO database was built but not signed off)
+   * - 1.1
+     - 714d239
+     - the frozen top and the ECO database with the dead-sector mask, both signed off
+   * - 1.2
+     - d9df711
+     - as 1.1, with the ECO database rebuilt
+
+In releases 1.x IDENT reads 0x4C54_0102 in both top databases, so software tells them apart by a read of 0x0040, which only the ECO database answers with OKAY.
+Software tells release 2.0 from them by IDENT's revision field.
