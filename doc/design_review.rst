@@ -99,6 +99,8 @@ Dead-sector mask and power feed
 The plan of the dead-sector mask ECO, with the changed paragraphs on the power feed and the clock tree, was read again against the frozen design as built.
 Rows E1 to E4 come from that reading, and nothing was run for it.
 Rows C1 to C4 come from reading the constraints, grid script and run records of the frozen sign-off.
+The ECO's layout steps and the checks named for them in this section and the next two (the ECO script, ``make eco-cells``, ``make eco-clock-range`` and ``make checks-eco``) left the build with revision B, and release 1.2's commit, d9df711, builds them.
+``make eco-rerouted`` and ``make eco-clock-shift`` remain for metal-only changes.
 
 .. list-table::
    :header-rows: 1
@@ -118,12 +120,12 @@ Rows C1 to C4 come from reading the constraints, grid script and run records of 
      - Frame N is accepted at E0, and frame N + 1's beats 0 and 1 wait in the skid (sampled at E1 and E2) while rows 2 to 6 load at E4 to E8. A mask change that acts on loads from E7 gives rows 2 to 4 the old mask and rows 5, 6, 0, 1 and 7 the new one, which no rule by superlayer predicts.
      - medium
      - The mask is ORed at the input register's output, ahead of the skid and the bus select, with the superlayer taken from the beat count, so the skid holds beats that are already masked.
-     - ECO testbench run test=mask_timing (writes in each cycle around an accepted last beat with skid beats)
+     - top testbench runs test=mask_timing and test=dead_sectors (writes in each cycle around an accepted last beat with skid beats)
    * - E3
      - With the run enable 0 and mask M0, beat 0 of frame F is sampled at cycle 100, the mask is written to M1 at 110, the run enable is set at 130 and beats 1 to 7 come at 140 to 146. F is accepted with superlayer 0 under M0 and the rest under M1.
      - medium
      - An active copy of the mask is loaded as beat 0 leaves the input register, and beat 0 is masked with the written copy, so every frame uses one mask and writes may come at any time.
-     - ECO testbench run test=mask_timing (writes in each cycle of frames with idle gaps, the run enable changed between beats)
+     - top testbench runs test=mask_timing and test=dead_sectors (writes in each cycle of frames with idle gaps, the run enable changed between beats)
    * - E4
      - The hit receiver abuts the west edge, so no ring can join the met5 strap ends there. Fed from the east ends alone, met5 drops about 2.2% at 71 mA a rail, and feeding both ends would understate the drop about twice.
      - low
@@ -150,7 +152,8 @@ Rows C1 to C4 come from reading the constraints, grid script and run records of 
      - Each total is given once with the run that made it and what it counts, and the planned size is corrected to about 74,000 cells.
      - specification, section Size
 
-E2 and E3 are covered and pass: the ECO testbench's runs test=mask_timing and test=dead_sectors pass on the patched RTL, and the ECO netlist is proved equal to it.
+In releases 1.1 and 1.2 the ECO testbench's runs test=mask_timing and test=dead_sectors passed on the patched RTL, and the ECO netlist was proved equal to it.
+In revision B the mask is part of the RTL, and the same two runs are runs of the top testbench.
 E1's check passes on the ECO database of the fourth layout attempt: the 240 new flip-flops arrive at 6.217 to 6.328 ns against the frozen 5.841 to 6.335 ns, with each gate's registers packed beside its leaf and the taps routed at double spacing; the north-west has only four ungated leaf input nets, so the 30 gates share them. Insertion through both levels is 6.364 ns at most and skew 0.514 ns, within 6.5 and 0.8 ns (record Dead-sector mask ECO).
 E4's feed passes at both databases (0.596% at the ECO top).
 
@@ -172,7 +175,7 @@ Nothing was run for the reading itself.
    * - D1
      - The plan estimated about 600 cells added from the logic alone. Its own placement (the mask in the north-west, no net through the middle channel) sends about 70 nets 2.5 mm round the west end of the partition row, each needing a strong driver and a repeater, and the reset tree of the 240 new registers, hold on the new chain links and the repair on routed wires add more. The goal of at most 800 failed at 867 after four layout attempts, on a database that meets every target.
      - medium
-     - The planned count is about 870, derived by group in the specification (section Cells and place). The goal on cells added is at least the logic (642) and at most 1,000, which still catches lost logic and a runaway repair. The ECO layout was not changed for it.
+     - The planned count is about 870, derived by group in release 1.2's specification (section Cells and place). The goal on cells added is at least the logic (642) and at most 1,000, which still catches lost logic and a runaway repair. The ECO layout was not changed for it.
      - ECO sign-off, goal ``cells_added``; ``make eco-cells``
    * - D2
      - The specification gave the frozen clock range as 5.90 to 6.42 ns, the RTL-freeze figure, while the ECO's arrival check uses 5.841 to 6.335 ns, measured after closure.
@@ -194,6 +197,7 @@ ECO disturbance, frozen clock pins and mutants at the release bars
 
 Rows F1 and F2 come from the rerouted-net split and the flat clock arrivals of release 1.1's ECO database, and row F3 from the sign-off mutant check at the release bars.
 The fixes of F1 and F2 rebuilt the ECO database from the same frozen final database and the same added logic, and each row is covered by the runs named.
+F3 was closed on reading release 1.2, with the decision given in its row.
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +219,10 @@ The fixes of F1 and F2 rebuilt the ECO database from the same frozen final datab
      - The gates hang on four new clock buffers, each in parallel with the frozen driver of its leaves, and the frozen nets that feed them keep their wires. The skew aim of 0.5 ns is still missed by coupling onto the latest SRAM clock's path (record Dead-sector mask ECO, section Release 1.2 rebuild).
      - ``make eco-clock-shift``, ECO clock step
    * - F3
-     - At the release bars the partition's own testbench counts for neither coverage nor mutants, and three mutants of the partition's general draw survive there in ``match_accumulator`` (16, 26 and 31); only the partition testbench kills them.
+     - At the release bars the partition's own testbench counts for neither coverage nor mutants, and three mutants of the partition's general draw survive there in ``match_accumulator`` (16, 26 and 31). Only the partition testbench kills them.
      - low
-     - No top-level run can kill them within the input rules, because none changes an output of ``lauderet``: draw 31 loads position 13 only in a reset or between frames, and draws 16 and 26 change the template number of a position without a match, which no run's range holds. A comparison of the original and each mutant top on random legal stimulus (400 frames on each of 3 seeds, outside the repository) found no difference at the top's ports. Each is now proved equal where the top takes the partition's results (section Surviving mutants). The sign-off check still lists them, so the release figures stay 90% and 85%.
-     - proofs take_valid, empty_address and address_select (``make proofs``)
+     - No test outside the input rules is added, because no top-level run within them can kill these mutants. None changes an output of ``lauderet``. Draw 31 loads position 13 only in a reset or between frames, and draws 16 and 26 change the template number of a position without a match, which no run's range holds. A comparison of the original and each mutant top on random legal stimulus (400 frames on each of 3 seeds, outside the repository) found no difference at the top's ports. The proofs in formal/ are the covering check instead, each proving its mutant equal where the top takes the partition's results (section Surviving mutants). Sign-off does not read the proofs, so its mutant check still lists the three, and the release figures stay 90% and 85%.
+     - proofs take_valid, empty_address and address_select (``make proofs``), each with a bad proof that fails on a changing mutant (``make proofs-bad``)
 
 Surviving mutants
 =================
@@ -260,7 +264,7 @@ The kills were confirmed by the sign-off mutant check itself, in runs mutants_pa
      - ``template_valid`` in ``template_input`` never reset
      - proved
      - proof template_valid, with every input free but the reset. Only the match bits differ, in the second cycle of a reset, and no output takes them then. A testbench cannot kill it within the rules, because it needs a reset of a single clock edge.
-   * - top 105 (control)
+   * - top 106 (control)
      - ``match_valid`` in ``u_partition1`` stuck at 1
      - proved at the partition
      - proof match_valid. At the first edge of a reset the mutant loads the held template and class from the last match bits, and the next frame's first template loads every position again before ``res_done``. A simulator run of the partition testbench on this mutant fails test=reset_keep and test=held_tokens, where the change shows at the partition's own ports.
