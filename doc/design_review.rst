@@ -224,6 +224,67 @@ F3 was closed on reading release 1.2, with the decision given in its row.
      - No test outside the input rules is added, because no top-level run within them can kill these mutants. None changes an output of ``lauderet``. Draw 31 loads position 13 only in a reset or between frames, and draws 16 and 26 change the template number of a position without a match, which no run's range holds. A comparison of the original and each mutant top on random legal stimulus (400 frames on each of 3 seeds, outside the repository) found no difference at the top's ports. The proofs in formal/ are the covering check instead, each proving its mutant equal where the top takes the partition's results (section Surviving mutants). Sign-off does not read the proofs, so its mutant check still lists the three, and the release figures stay 90% and 85%.
      - proofs take_valid, empty_address and address_select (``make proofs``), each with a bad proof that fails on a changing mutant (``make proofs-bad``)
 
+Release 1.2 and revision B
+==========================
+
+Rows G1 and G2 come from reading the records of release 1.2, the ECO record's section on its rebuild and the mutant proofs, and carry no severity.
+Rows H1 to H5 come from a review of the specification's revision B and metal-only sections against the design as built, in which concrete cases were worked by reading.
+Nothing was run for either.
+Each finding was checked against the records, the flow scripts and the kit's views, and each fix is now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - G1
+     - The rebuilt ECO of release 1.2 still moved every frozen clock pin later, by 1.4 to 158 ps, and 1,001 of them by more than 50 ps (532 in ``u_hit_input`` and 428 in ``u_window0``). They lie behind the frozen nets that feed the new clock buffers and the new wires that couple onto them. The skew through both levels stayed at 0.511 ns after five recorded attempts, because an ECO on every layer cannot build the tree round its own registers.
+     - not rated
+     - Release 1.2 keeps it open. Revision B has the mask in the RTL, so the tree is built with the mask's flip-flops as sinks, and the skew of 0.5 ns through both levels becomes a target (specification, section Clock tree).
+     - the flat timing script's clock check at 0.5 ns, and ``make eco-clock-shift`` on revision B's final database (skew [[FIGURE: skew through both levels, slow corner, revision B final top]])
+   * - G2
+     - The frozen base had no spare cells, so any later fix had to place new cells and change every mask, as the dead-sector ECO did.
+     - not rated
+     - Revision B adds spare islands to both levels within 150 um of every logic cell, with the spare flip-flops on the clock tree and in the scan chains (specification, section Spare cells).
+     - ``make spares``, which fails where a level has no spares and fails on release 1.2's top
+   * - H1
+     - Release 1.2's route step held every frozen net by dont_touch, and the router still moved 555 of them, taking 81 met4 segments and one met5 segment. Its routed repair also added cells. A metal-only change built that way changes the via3, met4 and met5 masks and adds cells, so the frozen check on the base and kept layers fails.
+     - high
+     - A metal-only change is routed in a scratch session from the base's DEF, with every untouched net special, the changed nets on met1 to met3 alone, and the wiring spliced back. Repair only chooses spares.
+     - the first metal-only change, with the frozen check on the base and kept layers and ``make eco-rerouted``. Not covered yet, because that change has not been made.
+   * - H2
+     - A control bit from the register block (south centre) to the hit input (north-west) runs about 2.3 mm round the west end of the partition row on met1 to met3. At the slow corner a single ``buf_4`` keeps the flow's slew margin up to about 0.085 pF, about 450 um, and a met3 run into one gate input breaks the antenna ratio beyond about 457 um, with no diode to add. Four such bits need about 20 buffers from the 8 to 10 islands on the way.
+     - high
+     - Top islands carry two ``buf_8``, which reach about 900 um each, and every island carries a ``diode_2``. The specification states the reach of the mix (section Metal-only changes).
+     - ``make spares``, which lists the ``buf_8`` and diodes within reach of every logic cell. The route and timing of the first metal-only change, not made yet.
+   * - H3
+     - A 150 um diamond covers at most 45,000 um\ :sup:`2`. The north spine (2,740 x 208 um) alone needs at least 14 islands and the south spine with the central gap at least 21, before the row ends and the extra sites, so the 35 top islands then planned could not reach every cell. A covering layout in staggered rows needs about 56.
+     - medium
+     - The plan was raised to about 60 top islands and 12 a partition, about 1,700 spare cells in all. The layout has 138 top islands and 2,928 spare cells, because the plan counted only the spines, the central gap and the row ends. The edge strips, the SRAM gaps and the ends of the SRAM rows take about 40 islands more, and covering every row, not only the cells placed so far, takes the rest.
+     - ``make spares``, which fails where a logic cell has no island centre within 150 um
+   * - H4
+     - An island is about 134 um\ :sup:`2`. Fifteen add 2,008 um\ :sup:`2` to a partition core of 243,171 um\ :sup:`2`, taking the cells from 145,508 to 147,516 um\ :sup:`2`, 60.66%, over the cap of 60.5% then planned.
+     - low
+     - Twelve islands cover the 529 x 460 um core within 150 um, and the cap is 60.7% with spares. The partition starts at 60.58% with its islands (59.91% without).
+     - the partition's floorplan, which holds the starting utilization with spares to 60.7%, and its layout check, which fails above that or on any island count but 12
+   * - H5
+     - With every spare flip-flop on ``core_clk``, the bridge's spares sit in a ``core_clk`` chain. A fix in the bridge that moves one onto ``apb_clk`` would make that chain cross clock domains and leave an unbalanced ``apb_clk`` sink.
+     - low
+     - The two islands beside ``apb_bridge`` have their flip-flops on ``apb_clk``, in the APB chain, which then holds 93 flip-flops (89 and 4 spares).
+     - the scan shift check through every chain, with the APB islands' flip-flops counted in the APB chain, and ``make spares`` by clock
+
+H1 and H2 rest on the first metal-only change, which has not been made yet, so neither is covered.
+Until then ``make eco-rerouted`` only compares the locked start with the base.
+
+The review also noted that the frozen tree's earliest sink was 5.841 ns, below the 5.9 ns that the clock tree was built towards.
+Revision B's targets are insertion within 6.5 ns and skew within 0.5 ns, and the lower figure describes how the tree is built.
+
+The review found the following sound: IDENT's revision field (0x4C54_0112 fits, because bits 7:4 of 0x4C54_0102 are zero, and re-tying it to revision 2 moves two bits, each on its own tie cell, in mcon and met1), the layer names, the mask's write timing with the skid holding masked beats, scan with the top's stitcher sorting flip-flops by clock source, the top spine area with the islands, the planned spare count, the partition's reach with 12 islands, and a local change of about 10 gates and 2 flip-flops.
+
 Surviving mutants
 =================
 
