@@ -65,14 +65,15 @@ module hit_input (
   assign frame_malformed = frame_beat & (input_last ^ last_count);
 
   // Load the active mask as beat 0 leaves the input register
-  // Beat 0 takes the written copy itself, so the active copy holds superlayers 1 to 7 only.
+  // Beat 0 takes the written copy itself, so the active copy holds superlayers 1 to 7 only. The gate stays open in
+  // reset, so that the registers also clear at a clock edge where the reset never fell during the run.
   for (genvar superlayer = 1; superlayer < 8; superlayer++) begin : g_active_mask
     logic        gated_clk;
     logic [15:0] bits;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (frame_beat & (beat_count == 3'd0)),
+      .enable      ((frame_beat & (beat_count == 3'd0)) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

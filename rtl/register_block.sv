@@ -227,14 +227,16 @@ module register_block
   end
 
   // Hold the written copy of the dead-sector mask
-  // DEAD_SECTORn holds superlayer 2n in bits 15:0 and superlayer 2n+1 in bits 31:16, one gate a register.
+  // DEAD_SECTORn holds superlayer 2n in bits 15:0 and superlayer 2n+1 in bits 31:16, one gate a register. The gate
+  // stays open in reset, so that the registers also clear at a clock edge where the reset never fell during the
+  // run, as when simulation starts with it low.
   for (genvar index = 0; index < 4; index++) begin : g_dead_sector
     logic        gated_clk;
     logic [31:0] bits;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (mask_write & (mask_index == 2'(index))),
+      .enable      ((mask_write & (mask_index == 2'(index))) | !core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
