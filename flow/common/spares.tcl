@@ -374,6 +374,7 @@ foreach cells $extra_points {
   set centre_y [expr {$sum_y / [llength $cells]}]
 
   # Start from the group's cell nearest the centroid, which may fall on a macro
+  # Global placement can leave that cell over a partition, where the nearest free row lies farther than the reach.
   set nearest ""
   foreach cell $cells {
     set distance [expr {abs([lindex $cell 0] - $centre_x) + abs([lindex $cell 1] - $centre_y)}]
@@ -382,7 +383,13 @@ foreach cells $extra_points {
     }
   }
   lassign [lindex $nearest 0] x y
-  set sample [nearest_free_sample $x $y $reach]
+  set sample -1
+  foreach radius [list $reach [expr {2 * $reach}] [expr {4 * $reach}]] {
+    set sample [nearest_free_sample $x $y $radius]
+    if {$sample >= 0} {
+      break
+    }
+  }
   if {$sample < 0} {
     error "spares: no free row within reach of the cell at ([expr {$x / $dbu}], [expr {$y / $dbu}]) um"
   }
