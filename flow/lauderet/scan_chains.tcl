@@ -83,9 +83,11 @@ proc keep_first_stage_inside {order} {
   concat [lreplace $order $last $last] [list $moved]
 }
 
-# Sort the scan flip-flops by clock domain
+# Sort the scan flip-flops by clock domain, the spares apart
 set core_flops {}
 set apb_flops {}
+set core_spares {}
+set apb_spares {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
@@ -93,13 +95,40 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set source [clock_source [[$inst findITerm CLK] getNet]]
+  set spare [string match spare_* [$inst getName]]
   switch $source {
-    core_clk { lappend core_flops $entry }
-    apb_clk { lappend apb_flops $entry }
+    core_clk { if {$spare} { lappend core_spares $entry } else { lappend core_flops $entry } }
+    apb_clk { if {$spare} { lappend apb_spares $entry } else { lappend apb_flops $entry } }
     default { error "scan: [$inst getName] is clocked from '$source', not from a clock port" }
   }
 }
-puts "scan: [llength $core_flops] core_clk and [llength $apb_flops] apb_clk scan flip-flops"
+puts "scan: [llength $core_flops] core_clk and [llength $apb_flops] apb_clk scan flip-flops, and\
+[llength $core_spares] and [llength $apb_spares] spare ones"
+
+# Order spare flops from a point, each time to the nearest one left
+# The spares join the end of their stripe's chain, so that the chain order of the design's own flops does not
+# change with the islands. Threaded through the chains by place, the islands in the edge strips and SRAM gaps
+# lengthened the links by a fifth and the global route overflowed.
+proc nearest_first {spares x y} {
+  set order {}
+  while {[llength $spares] > 0} {
+    set best 0
+    set best_distance ""
+    for {set index 0} {$index < [llength $spares]} {incr index} {
+      lassign [lindex $spares $index] inst spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set entry [lindex $spares $best]
+    lappend order $entry
+    set spares [lreplace $spares $best $best]
+    lassign $entry inst x y
+  }
+  return $order
+}
 
 # Find the partitions and their middle height
 set partitions {}
@@ -194,8 +223,20 @@ set band [expr {4 * $row_height}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set by_x [lsort -integer -index 1 $core_flops]
 set count [llength $by_x]
+set stripe_ends {}
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+  lappend stripe_ends [lindex $by_x [expr {$chain * $count / $core_chains}] 1]
+}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set stripe [lrange $by_x [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
+  set low [expr {$chain == 0 ? -1 : [lindex $stripe_ends [expr {$chain - 1}]]}]
+  set high [expr {$chain == $core_chains - 1 ? "" : [lindex $stripe_ends $chain]}]
+  set stripe_spares {}
+  foreach entry $core_spares {
+    if {[lindex $entry 1] >= $low && ($high eq "" || [lindex $entry 1] < $high)} {
+      lappend stripe_spares $entry
+    }
+  }
   set south {}
   set north {}
   foreach entry $stripe {
@@ -209,14 +250,17 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first_inner [expr {2 * ($chain % 2)}]
   set inner [list [list $partition $first_inner] [list $partition [expr {$first_inner + 1}]]]
   set order [concat [serpentine $south $band 1] $inner [keep_first_stage_inside [up_and_down $north $band]]]
+  lassign [lindex $order end] last_inst last_x last_y
+  lappend order {*}[nearest_first $stripe_spares $last_x $last_y]
 
   set ::link_length 0
   set ::link_x ""
   set ::link_y ""
   set previous [link $block $chain [input_buffer $block $chain] $order $report]
   output_port $block $chain $previous $::link_x $::link_y
-  puts [format "scan: chain %d holds %d top flip-flops and partition %d chains %d and %d, %.0f um of links" \
-    $chain [llength $stripe] [expr {$chain / 2}] $first_inner [expr {$first_inner + 1}] [expr {double($::link_length) / $dbu}]]
+  puts [format "scan: chain %d holds %d top flip-flops, %d spare ones and partition %d chains %d and %d, %.0f um of links" \
+    $chain [llength $stripe] [llength $stripe_spares] [expr {$chain / 2}] $first_inner [expr {$first_inner + 1}] \
+    [expr {double($::link_length) / $dbu}]]
 }
 
 # Chain the apb_clk flops alone
@@ -224,6 +268,8 @@ set ::link_length 0
 set ::link_x ""
 set ::link_y ""
 set order [keep_first_stage_inside [up_and_down $apb_flops $band]]
+lassign [lindex $order end] last_inst last_x last_y
+lappend order {*}[nearest_first $apb_spares $last_x $last_y]
 set previous [link $block $apb_chain [input_buffer $block $apb_chain] $order $report]
 output_port $block $apb_chain $previous $::link_x $::link_y
 puts [format "scan: chain %d holds %d apb_clk flip-flops, %.0f um of links" \
