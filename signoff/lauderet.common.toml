@@ -105,7 +105,7 @@ reason = "held reply fields, written before ack rises; the bridge takes them onl
 
 # Partition power in the top's power and drop analysis
 # The partition's timing view carries no power, so each instance is loaded with the power of the partition's own
-# sign-off run on the testbench's workload (9.61 mW). The summed drop check fails when this figure falls below
+# sign-off run on the testbench's workload (9.85 mW). The summed drop check fails when this figure falls below
 # that run's.
 [power]
-macro_mw.match_partition = 9.61
+macro_mw.match_partition = 9.85
