@@ -95,7 +95,9 @@ export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CLOCK_TREE_OPTIONS = $(PROJECT_ROOT)/tools/clock_tree.tcl
 export CLOCK_LEAF_SLEW = 0.16
 export CLOCK_MAX_SKEW = 0.3
-export CLOCK_INSERTION_TARGET = 6.0
+# The trunk aims the middle of the spread at placement 0.7 ns below the limit: once routed, with the spares' 288
+# flip-flops among the sinks, the spread ran 0.3 ns later than the placed estimate.
+export CLOCK_INSERTION_TARGET = 5.8
 # The SRAM clock pins aim this far ahead of the registers' mean, so that the routed layout can trim each one
 # later by the size of its far buffer. At 0.2 ns five pins on the strips' side still came up to 0.27 ns late.
 export SRAM_CLOCK_LEAD = 0.3

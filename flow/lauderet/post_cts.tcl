@@ -159,16 +159,24 @@ print_core_clock $figures "tree alone, slow corner"
 # Delay the clock pin of a partition whose registers come early
 # The tree builder reaches each partition pin early by the partition's own insertion, to within about 0.2 ns. A
 # partition whose registers lead the top's mean by over 0.03 ns gets one clock buffer in front of its pin, of the
-# size that gives the narrowest spread through both levels, or none where none is narrower.
-set top_mean [dict get $figures flop_mean]
+# size that gives the registers the narrowest spread through both levels, or none where none is narrower. The
+# SRAM pins are left out of the spread, because they are aimed early on purpose and trimmed once routed.
+proc register_spread {figures} {
+  set low [dict get $figures flop_min]
+  set high [dict get $figures flop_max]
+  foreach entry [dict get $figures partitions] {
+    set low [expr {min($low, [lindex $entry 2])}]
+    set high [expr {max($high, [lindex $entry 3])}]
+  }
+  expr {$high - $low}
+}
 foreach entry [dict get $figures partitions] {
   lassign $entry name pin inner_min inner_max
-  set lead [expr {$top_mean - ($inner_min + $inner_max) / 2}]
+  set lead [expr {[dict get $figures flop_mean] - ($inner_min + $inner_max) / 2}]
   if {$lead < 0.03} {
     continue
   }
-  set current [core_clock_sinks $partition_lib]
-  set best [list [expr {[dict get $current all_max] - [dict get $current all_min]}] none]
+  set best [list [register_spread [core_clock_sinks $partition_lib]] none]
   set clock_pin [[$block findInst $name] findITerm core_clk]
   set tree_net [$clock_pin getNet]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
@@ -179,8 +187,7 @@ foreach entry [dict get $figures partitions] {
   foreach size {16 8 4 2 1} {
     $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
     estimate_parasitics -placement
-    set trial [core_clock_sinks $partition_lib]
-    set spread [expr {[dict get $trial all_max] - [dict get $trial all_min]}]
+    set spread [register_spread [core_clock_sinks $partition_lib]]
     if {$spread < [lindex $best 0]} {
       set best [list $spread $size]
     }
@@ -197,7 +204,7 @@ foreach entry [dict get $figures partitions] {
   }
   $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $best 1]]
   estimate_parasitics -placement
-  puts [format "cts: %s registers led the top's by %.3f ns, clkbuf_%d added at its pin, spread %.3f ns" \
+  puts [format "cts: %s registers led the top's by %.3f ns, clkbuf_%d added at its pin, registers' spread %.3f ns" \
     $name $lead [lindex $best 1] [lindex $best 0]]
 }
 detailed_placement

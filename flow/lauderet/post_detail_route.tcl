@@ -41,4 +41,4 @@ if {[llength $slow_nets]} {
 }
 
 # Trim the SRAM clock pins on the routed wires
-source [file join [file dirname [info script]] sram_clock_trim.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]

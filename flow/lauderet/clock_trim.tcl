@@ -10,15 +10,22 @@ proc sram_arrival {inst pin} {
   expr {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] / 1.05}
 }
 
+# Give the range of the registers through both levels, the SRAM pins aside
+proc register_range {figures} {
+  set low [dict get $figures flop_min]
+  set high [dict get $figures flop_max]
+  foreach entry [dict get $figures partitions] {
+    set low [expr {min($low, [lindex $entry 2])}]
+    set high [expr {max($high, [lindex $entry 3])}]
+  }
+  list $low $high
+}
+
 # Measure the sinks on the extracted wires
 extract_parasitics -ext_model_file $::env(ROUTED_REPAIR_RULES)
+set changed {}
 set figures [core_clock_sinks $partition_lib]
-set low [dict get $figures flop_min]
-set high [dict get $figures flop_max]
-foreach entry [dict get $figures partitions] {
-  set low [expr {min($low, [lindex $entry 2])}]
-  set high [expr {max($high, [lindex $entry 3])}]
-}
+lassign [register_range $figures] low high
 set target [expr {($low + $high) / 2}]
 puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM clock pins %.3f to %.3f ns" \
   $low $high [dict get $figures sram_min] [dict get $figures sram_max]]
@@ -28,7 +35,6 @@ puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM
 # result. The clock delay cells reach later than the smallest buffer, and a cell whose wire to the near buffer
 # would exceed a slew of 0.6 ns is passed over. Only the wires at its own pins are routed again.
 set cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s25_2}
-set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
     continue
