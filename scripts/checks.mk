@@ -29,7 +29,7 @@ TOP_DEF := $(TOP_BUILD)/final/lauderet.def
 
 .PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
   check-flat-partition check-ir check-final-layout check-final-layout-partition check-final-layout-top
-checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout
+checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout spares
 
 # Run what the partition alone can show
 checks-partition: check-scan-partition check-reset check-flat-partition check-final-layout-partition
