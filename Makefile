@@ -83,10 +83,16 @@ update_key = mkdir -p $(dir $(1)) && { sha256sum $(2) /dev/null; echo '$(3)'; } 
 # Time a stage into the level's record
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(STAGE_TIMES)
 
+# Timing views of a level's macros at one corner
+# The top reads the SRAM's run-time view and the partition's view of that corner, so that the paths through them
+# are timed too.
+macro_libs = $(if $(filter lauderet,$(LEVEL)),$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(1).lib)
+
 # Report the timing of a layout in each mode and corner
 # Words: stage, database, modes, corners, and parasitics (placement, or extracted by each corner's rules).
 layout_timing = $(foreach mode,$(3),$(foreach corner,$(4),\
   LAYOUT_ODB=$(2) LAYOUT_SDC=constraints/$(LEVEL)/$(mode).sdc MODE=$(mode) CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
+  CORNER_MACRO_LIBS="$(call macro_libs,$(corner))" \
   CLOCK_TREE_BUILT=$(if $(filter place,$(1)),0,1) LAYOUT_PARASITICS=$(if $(filter extracted,$(5)),$(RC_$(corner)),placement) \
   LAYOUT_SPEF=$(LEVEL_DIR)/$(1)_$(corner).spef \
   $(pnr_script) flow/common/report_timing.tcl > $(LEVEL_DIR)/$(1)_timing_$(mode)_$(corner).txt 2>&1 \

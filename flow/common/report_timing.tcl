@@ -1,7 +1,10 @@
 # Layout timing at one corner
 
-# Load the layout with this corner's cells
+# Load the layout with this corner's cells and macro views
 read_liberty $::env(CORNER_LIB)
+foreach lib [expr {[info exists ::env(CORNER_MACRO_LIBS)] ? $::env(CORNER_MACRO_LIBS) : ""}] {
+  read_liberty $lib
+}
 read_db $::env(LAYOUT_ODB)
 
 # Read the constraints

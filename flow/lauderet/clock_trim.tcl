@@ -10,6 +10,23 @@ proc sram_arrival {inst pin} {
   expr {[get_property [get_pins [$inst getName]/$pin] arrival_max_rise] / 1.05}
 }
 
+# Give the worst setup slack of the data pins of one SRAM port
+# The read data leave on the falling edge and have only half a period to the capture registers, so a later
+# clock costs those paths what it gains on the address and write data.
+proc port_slack {inst pin} {
+  set port [string index $pin end]
+  set worst ""
+  foreach pattern [list dout$port* addr$port* din$port* wmask$port* csb$port web$port] {
+    foreach data_pin [get_pins -quiet [$inst getName]/$pattern] {
+      set slack [get_property $data_pin slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Give the range of the registers through both levels, the SRAM pins aside
 proc register_range {figures} {
   set low [dict get $figures flop_min]
@@ -33,7 +50,9 @@ puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM
 # Size each far buffer to bring its pin nearest the middle of the registers
 # The buffer keeps its place and its wires, so the timer's arrival on the extracted wires tells each cell's
 # result. The clock delay cells reach later than the smallest buffer, and a cell whose wire to the near buffer
-# would exceed a slew of 0.6 ns is passed over. Only the wires at its own pins are routed again.
+# would exceed a slew of 0.6 ns is passed over, as is one that leaves the port's data under SRAM_TRIM_SLACK of
+# setup slack, unless none keeps it, when the one with the most slack is taken. Only the wires at its own pins are
+# routed again.
 set cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s25_2}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -49,23 +68,34 @@ foreach inst [$block getInsts] {
     set start [sram_arrival $inst $pin]
     set near_input [get_pins ${name}_clock_near/A]
     set best ""
+    set safest ""
     foreach cell $cells {
       $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
       set arrival [sram_arrival $inst $pin]
       if {[get_property $near_input slew_max_rise] > 0.6} {
         continue
       }
+      set slack [port_slack $inst $pin]
+      if {$safest eq "" || $slack > [lindex $safest 2]} {
+        set safest [list $cell $arrival $slack]
+      }
+      if {$slack < $::env(SRAM_TRIM_SLACK)} {
+        continue
+      }
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $cell $arrival]
+        set best [list $cell $arrival $slack]
       }
     }
-    lassign $best cell arrival
+    if {$best eq ""} {
+      set best $safest
+    }
+    lassign $best cell arrival slack
     $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
     if {"sky130_fd_sc_hd__$cell" ne $original} {
       lappend changed [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
     }
-    puts [format "clock: %s/%s at %.3f ns, far buffer %s, %.3f ns against %.3f ns" \
-      [$inst getName] $pin $start $cell $arrival $target]
+    puts [format "clock: %s/%s at %.3f ns, far buffer %s, %.3f ns against %.3f ns, port setup slack %.3f ns" \
+      [$inst getName] $pin $start $cell $arrival $target $slack]
   }
 }
 

@@ -101,6 +101,8 @@ export CLOCK_INSERTION_TARGET = 5.8
 # The SRAM clock pins aim this far ahead of the registers' mean, so that the routed layout can trim each one
 # later by the size of its far buffer. At 0.2 ns five pins on the strips' side still came up to 0.27 ns late.
 export SRAM_CLOCK_LEAD = 0.3
+# The routed trim keeps this much setup slack on each SRAM port's data in hand for sign-off's extraction.
+export SRAM_TRIM_SLACK = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/lauderet/flow.sdc
