@@ -45,7 +45,19 @@ puts [format "final-layout: %s, die %.2f x %.2f um" $level [expr {double([$die d
 proc is_logic_cell {inst} {
   set master [$inst getMaster]
   expr {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER" &&
-    ![regexp {__(decap|fill)} [$master getName]]}
+    ![regexp {__(decap|fill)} [$master getName]] && ![string match spare_* [$inst getName]]}
+}
+
+# Sum the area of the spare cells, which every utilization leaves apart
+proc spare_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
 }
 
 # Sum the cell area and the row area within a box
@@ -102,8 +114,11 @@ if {[dict exists $targets max_utilization]} {
   if {$unplaced > 0} {
     fail "$unplaced cells are not placed"
   }
-  set text [format "%.0f um2 of cells in the core, utilization %.1f%%, limit %s%%" $cells $utilization \
-    [dict get $targets max_utilization]]
+  set spares [expr {[spare_area $block] / $dbu / $dbu}]
+  puts [format "final-layout: %.0f um2 of spare cells apart, %.1f%% of the core" $spares \
+    [expr {100.0 * $spares / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+  set text [format "%.0f um2 of cells in the core without the spares, utilization %.1f%%, limit %s%%" $cells \
+    $utilization [dict get $targets max_utilization]]
   if {$utilization <= [dict get $targets max_utilization]} {
     pass $text
   } else {
