@@ -245,7 +245,7 @@ Each finding was checked against the records, the flow scripts and the kit's vie
      - The rebuilt ECO of release 1.2 still moved every frozen clock pin later, by 1.4 to 158 ps, and 1,001 of them by more than 50 ps (532 in ``u_hit_input`` and 428 in ``u_window0``). They lie behind the frozen nets that feed the new clock buffers and the new wires that couple onto them. The skew through both levels stayed at 0.511 ns after five recorded attempts, because an ECO on every layer cannot build the tree round its own registers.
      - not rated
      - Release 1.2 keeps it open. Revision B has the mask in the RTL, so the tree is built with the mask's flip-flops as sinks, and the skew of 0.5 ns through both levels becomes a target (specification, section Clock tree).
-     - the flat timing script's clock check at 0.5 ns, and ``make eco-clock-shift`` on revision B's final database (skew [[FIGURE: skew through both levels, slow corner, revision B final top]])
+     - the flat timing script's clock check at 0.5 ns, and ``make eco-clock-shift`` on revision B's final database (skew 0.498 ns on the layout of commit 70644d5)
    * - G2
      - The frozen base had no spare cells, so any later fix had to place new cells and change every mask, as the dead-sector ECO did.
      - not rated
@@ -264,7 +264,7 @@ Each finding was checked against the records, the flow scripts and the kit's vie
    * - H3
      - A 150 um diamond covers at most 45,000 um\ :sup:`2`. The north spine (2,740 x 208 um) alone needs at least 14 islands and the south spine with the central gap at least 21, before the row ends and the extra sites, so the 35 top islands then planned could not reach every cell. A covering layout in staggered rows needs about 56.
      - medium
-     - The plan was raised to about 60 top islands and 12 a partition, about 1,700 spare cells in all. The layout has 138 top islands and 2,928 spare cells, because the plan counted only the spines, the central gap and the row ends. The edge strips, the SRAM gaps and the ends of the SRAM rows take about 40 islands more, and covering every row, not only the cells placed so far, takes the rest.
+     - The plan was raised to about 60 top islands and 12 a partition, about 1,700 spare cells in all. The layout has 145 top islands and 3,040 spare cells (``make spares`` on commit 70644d5), because the plan counted only the spines, the central gap and the row ends. The edge strips, the SRAM gaps and the ends of the SRAM rows take about 40 islands more, and covering every row, not only the cells placed so far, takes the rest.
      - ``make spares``, which fails where a logic cell has no island centre within 150 um
    * - H4
      - An island is about 134 um\ :sup:`2`. Fifteen add 2,008 um\ :sup:`2` to a partition core of 243,171 um\ :sup:`2`, taking the cells from 145,508 to 147,516 um\ :sup:`2`, 60.66%, over the cap of 60.5% then planned.
@@ -274,7 +274,7 @@ Each finding was checked against the records, the flow scripts and the kit's vie
    * - H5
      - With every spare flip-flop on ``core_clk``, the bridge's spares sit in a ``core_clk`` chain. A fix in the bridge that moves one onto ``apb_clk`` would make that chain cross clock domains and leave an unbalanced ``apb_clk`` sink.
      - low
-     - The two islands beside ``apb_bridge`` have their flip-flops on ``apb_clk``, in the APB chain, which then holds 93 flip-flops (89 and 4 spares).
+     - The island beside ``apb_bridge`` has its flip-flops on ``apb_clk``, in the APB chain, which then holds 91 flip-flops (89 and 2 spares).
      - the scan shift check through every chain, with the APB islands' flip-flops counted in the APB chain, and ``make spares`` by clock
 
 H1 and H2 rest on the first metal-only change, which has not been made yet, so neither is covered.

@@ -56,7 +56,7 @@ What revision B changes
    * - layout
      - The top is laid out afresh with the mask, with keep-outs in the edge strips and a near and a far clock buffer at each SRAM clock pin.
    * - spare cells
-     - 12 islands in each partition and 138 in the top, 2,928 spare cells in all (specification, section Spare cells)
+     - 12 islands in each partition and 145 in the top, 3,040 spare cells in all (specification, section Spare cells)
    * - scan
      - The mask's flip-flops and the spare flip-flops are in the chains of their own clock.
    * - unchanged
@@ -89,9 +89,9 @@ Clocks and resets
 =================
 
 ``core_clk`` runs at 110 MHz and ``apb_clk`` at 50 MHz, asynchronous to each other.
-The block's tree puts every ``core_clk`` flip-flop and SRAM clock pin, the mask's and the spares' included, at [[FIGURE: earliest, latest and mean core_clk arrival through both levels at the slow and the fast corner, revision B final top]] after the pin.
+The block's tree puts every ``core_clk`` flip-flop and SRAM clock pin, the mask's and the spares' included, at 5.749 to 6.247 ns after the pin at the slow corner (mean 5.997 ns) and at 2.052 to 2.230 ns at the fast corner (mean 2.147 ns), from the flat timing of revision B's final layout (commit 70644d5).
 Balance the block's clock pin so that its mean arrival lands with the registers of the hit receiver and the global trigger, which the chip's tree balances to 6.5 ns.
-``apb_clk`` clocks 93 flip-flops, 4 of them spares.
+``apb_clk`` clocks 91 flip-flops, 2 of them spares.
 
 Both resets are active low and may be asserted at any time.
 Hold each one low for at least 16 ``apb_clk`` cycles (320 ns) with both clocks running.
@@ -104,8 +104,8 @@ Test
 ``scan_en`` high shifts.
 Both are 0 in functional use.
 There are nine chains, ``scan_in[8:0]`` to ``scan_out[8:0]``.
-Chains 0 to 7 each hold [[FIGURE: core_clk flip-flops per chain, chains 0 to 7, revision B final top]] ``core_clk`` flip-flops through two of a partition's four chains, with the mask's and the spare flip-flops included.
-Chain 8 holds the 93 ``apb_clk`` flip-flops.
+Chains 0 to 7 each hold 2,695 to 2,757 ``core_clk`` flip-flops through two of a partition's four chains, with the mask's and the spare flip-flops included.
+Chain 8 holds the 91 ``apb_clk`` flip-flops.
 The scan ports take 40% of the 40 ns shift period outside the block.
 
 Metal-only changes
