@@ -357,7 +357,7 @@ clean:
 -include $(sort $(wildcard eco/*.mk))
 
 # Hold the routed layout to the flow's pass criteria
-# Negative slack and router rule violations pass only where signoff/pending lists them.
+# Negative slack, router rule violations and global-route overflow pass only where signoff/pending lists them.
 .PHONY: check-flow check-flow-bad
 ROUTE_OVERFLOW_LOG = $(if $(filter lauderet,$(LEVEL)),$(ORFS_WORK)/logs/sky130hd/$(LEVEL)/base/5_1_grt.log)
 check-flow: $(LEVEL_DIR)/final.done

@@ -87,7 +87,9 @@ if {$markers == 0 && [file size $drc_report] == 0} {
 
 # Check the last global route for overflow
 # The global router reports overflow against the tracks it leaves the detailed router, after the flow's held-back
-# share. A level that names no ROUTE_LOG is not held to it.
+# share. A level that names no ROUTE_LOG is not held to it. Overflow passes only where signoff/pending has the row
+# flow:LEVEL:overflow:EDGES for exactly the number of edges found, so that any other count fails; the name flow keeps
+# the row apart from the sign-off command's own checks.
 if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
   set handle [open [require $::env(ROUTE_LOG)] r]
   set overflow ""
@@ -105,7 +107,7 @@ if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
     fail "cannot read the global route's last overflow line: [lindex $overflow 1]"
   } elseif {[lindex $overflow 1] == 0} {
     pass "global route: no overflow"
-  } elseif {[listed overflow]} {
+  } elseif {[lsearch -exact $pending "flow:$level:overflow:[lindex $overflow 1]"] >= 0} {
     pass "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, listed in signoff/pending"
   } else {
     fail "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, not listed in signoff/pending"
