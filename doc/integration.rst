@@ -82,7 +82,8 @@ Your grid or a ring must join every met5 strap end on the east edge and every me
 The west edge cannot be fed, because the hit receiver abuts it.
 The feed points are listed in signoff/lauderet.power.toml, written from the final grid by scripts/power_sources.tcl.
 
-Fed only at those strap ends, the top's own static drop in revision B is [[FIGURE: worst static drop on VDD and VSS and the summed drop of both levels, revision B top sign-off]], against the top's 2.0% share of the 3% budget.
+Fed only at those strap ends, the top's own static drop in revision B is 0.622% on VDD and 0.581% on VSS, 0.630% and 0.588% with the partition's own drop added (``make checks`` on the layout of commit 70644d5), against the top's 2.0% share of the 3% budget.
+Its worst via4, at the east edge's met5 strap end at (2648.5, 1569.1) um, carries 81% of its average current limit, and the top's sign-off puts the block at 133.5 mW on the testbench's workload (typical corner).
 On the frozen top of release 1.2 the worst via4, beside the north-east SRAM's supply pin, carried 80% of its average current limit, and the block drew 128 mW on the testbench's workload at 110 MHz (typical corner), 113 mW of it in the SRAMs and partitions.
 
 Clocks and resets

@@ -115,6 +115,34 @@ detailed route                              0 violations            0 violations
 spare islands, top                          145 (2,320 cells)       none
 ==========================================  ======================  ======================
 
+SRAM read data
+==============
+
+Flat timing of that layout with the SRAM views failed setup by 0.225 ns at the slow corner: the trim had moved
+the south SRAMs' port-0 clocks up to 0.5 ns later, and their read data, which leave on the falling edge, then
+reached the port-0 registers late.
+The flow's own reports read the cell library alone and did not time those paths, which is why its setup figure
+above stayed at +0.250 ns; they now read the SRAM and partition views as well.
+The trim of commit 70644d5 moves each SRAM pin only as far as its port's data keep 0.1 ns of setup slack, and the
+layout it gives is the one signed off:
+
+==========================================  ======================
+figure                                      commit 70644d5
+==========================================  ======================
+insertion through both levels, slow         5.749 to 6.247 ns
+insertion through both levels, fast         2.052 to 2.230 ns
+skew through both levels, slow              0.498 ns
+setup, flat across both levels, slow        +0.110 ns (SRAM 7's read data)
+hold, flat across both levels, fast         +0.100 ns
+setup, the top's sign-off                   +0.009 ns (recovery of the core reset at an SRAM select register)
+hold, the top's sign-off                    +0.086 ns
+global route, last overflow                 13 gcell edges
+detailed route                              0 violations
+==========================================  ======================
+
+The skew meets revision B's 0.5 ns target by 2 ps, and the top's recovery slack is thin; both are left open to the
+next metal-only change to watch, not closed with margin.
+
 The global route's overflow is not closed.
 The last 13 edges are one or two tracks over, in the south edge strip where the central gap meets the strips
 under ``u_mask_sram5`` and ``u_mask_sram6`` (x 1,090 and 1,650 um), and at two spine edges: the port-0 wiring of

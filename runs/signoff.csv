@@ -3,21 +3,21 @@ lauderet,bench_frame_cycles,128
 lauderet,bench_latency_cycles,142
 lauderet,bench_workload_end_ns,307006
 lauderet,bench_workload_start_ns,232431
-lauderet,cell_area_um2,452156
+lauderet,cell_area_um2,500490
 lauderet,core_area_um2,4.89524e+06
 lauderet,die_area_um2,4.95e+06
 lauderet,die_aspect,1.52778
 lauderet,die_width,2750
-lauderet,excepted_endpoints,1308
+lauderet,excepted_endpoints,2338
 lauderet,exceptions,16
-lauderet,hold_slack_ns,0.105867
+lauderet,hold_slack_ns,0.086176
 lauderet,max_delays_ns,9
 lauderet,period_ns,9.09
-lauderet,power_mw,127.698
-lauderet,setup_slack_ns,0.374619
-lauderet,synth_cells,18855
-lauderet,timed_endpoints,45426
-lauderet,wire_length_um,3.28565e+06
+lauderet,power_mw,133.535
+lauderet,setup_slack_ns,0.008987
+lauderet,synth_cells,19595
+lauderet,timed_endpoints,47468
+lauderet,wire_length_um,3.58644e+06
 lauderet-eco,bench_frame_cycles,128
 lauderet-eco,bench_latency_cycles,142
 lauderet-eco,bench_workload_end_ns,307006

@@ -32,8 +32,8 @@ closure: six repair rounds,lauderet,18855,sign-off FAIL (slew 1.05 ns after a de
 closure: detoured nets routed again,lauderet,18855,signed off (SIGNOFF PASS),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,closure_signoff.rst
 ECO gates of 16 on four taps,lauderet-eco,19527,routed (new sinks 6.50-6.76 ns),-1.072,,0.096 fast,,0,,eco_dead_sector_mask.rst
 ECO gates of 8 and trial-routed taps,lauderet-eco,19527,routed (new sinks 6.21-6.37 ns),-0.931,,0.066 fast,,0,,eco_dead_sector_mask.rst
-ECO hit input's reset copy,lauderet-eco,19527,sign-off FAIL (slack, slew, clock range, frozen, cells added),-1.160,-9.688,0.084,,0,472910,eco_dead_sector_mask.rst
-ECO fourth attempt: repeaters round the row, gates by their leaves,lauderet-eco,19527,sign-off FAIL on cells added alone (867 against 800),0.203,0.000,0.067,,0,469020,eco_dead_sector_mask.rst
+ECO hit input's reset copy,lauderet-eco,19527,"sign-off FAIL (slack, slew, clock range, frozen, cells added)",-1.160,-9.688,0.084,,0,472910,eco_dead_sector_mask.rst
+"ECO fourth attempt: repeaters round the row, gates by their leaves",lauderet-eco,19527,sign-off FAIL on cells added alone (867 against 800),0.203,0.000,0.067,,0,469020,eco_dead_sector_mask.rst
 ECO fourth attempt with the goal on cells added corrected,lauderet-eco,19527,signed off (SIGNOFF PASS),0.203,0.000,0.067,,0,469020,eco_dead_sector_mask.rst
 release 1.1 run of 714d239,match_partition,13745,signed off (SIGNOFF PASS with the release bars),0.776,0.000,0.087,,0,165261,release_1_1.rst
 release 1.1 run of 714d239,lauderet,18855,signed off (SIGNOFF PASS with the release bars),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,release_1_1.rst
@@ -41,3 +41,10 @@ release 1.1 run of 714d239,lauderet-eco,19527,signed off (SIGNOFF PASS with the 
 release 1.2 run of d9df711,match_partition,13745,signed off (SIGNOFF PASS with the release bars),0.776,0.000,0.087,,0,165261,release_1_2.rst
 release 1.2 run of d9df711,lauderet,18855,signed off (SIGNOFF PASS with the release bars),0.375,0.000,0.106,31 gcell edges over free tracks at global route,0,452156,release_1_2.rst
 release 1.2 run of d9df711,lauderet-eco,19527,signed off (SIGNOFF PASS with the release bars),0.197,0.000,0.101,,0,469369,release_1_2.rst
+revision B first layout,lauderet,,routed,,,,190 gcell edges over free tracks at global route,0,,revb_top_layout.rst
+revision B edge strip keep-outs and SRAM near and far buffers,lauderet,,routed (skew 0.465 ns),,,,1 gcell edge,0,,revb_top_layout.rst
+revision B spare islands threaded through the chains by place,lauderet,,global route failed (GRT-0232),,,,,,,revb_top_layout.rst
+revision B spare flip-flops at the chain ends,lauderet,,routed,,,,6 gcell edges,0,,revb_top_layout.rst
+revision B trunk aimed at 5.8 ns (commit 4836b09),lauderet,,routed (skew 0.396 ns; flat setup -0.225 ns on SRAM read data),0.250,,0.100,13 gcell edges,0,,revb_top_layout.rst
+revision B partition with spare islands (commit 70644d5),match_partition,13745,signed off (SIGNOFF PASS),1.004,0.000,0.077,,0,167598,revb_spare_cells.rst
+revision B SRAM trim bounded by port slack (commit 70644d5),lauderet,19595,signed off (SIGNOFF PASS),0.009,0.000,0.086,13 gcell edges over free tracks at global route,0,500490,revb_top_layout.rst
