@@ -1,0 +1,68 @@
+# Reader of the global router's overflow lines
+#
+# route_overflow LOG returns one entry for each global route that the log shows, in order: the whole route first,
+# then each incremental route after repair. An entry is {name tracks edges short}: the tracks and gcell edges over
+# the capacity that the router leaves the detailed router, and the edges with more wires than physical tracks.
+# A figure that the router's line does not give is "unknown". The proc raises an error on an overflow line that it
+# cannot read and on a route that ends without an overflow line, so that no route passes unread.
+
+proc route_overflow {path} {
+  set handle [open $path r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set routes {}
+  set name ""
+  set state ""
+  set count 0
+  foreach line $lines {
+    # A routing command starts a new route, and so does the line that opens an incremental route where the flow
+    # does not echo the command (after antenna repair); the start of an incremental route routes nothing
+    set opens [expr {[regexp {^global_route(\s|$)} $line] && ![string match "*-start_incremental*" $line]}]
+    if {[regexp {GRT-0752\]} $line] && ($name eq "" || $state ne "")} {
+      set opens 1
+    }
+    if {$opens} {
+      if {$name ne ""} {
+        if {$state eq ""} {
+          error "the $name ends without an overflow line"
+        }
+        lappend routes [concat [list $name] $state]
+      }
+      incr count
+      set name [expr {$count == 1 ? "whole global route" : "incremental global route [expr {$count - 1}]"}]
+      set state ""
+    }
+    if {[regexp {^global_route(\s|$)} $line]} {
+      continue
+    }
+    if {![regexp {GRT-[0-9]+\]} $line] || ![regexp -nocase {overflow|exceed|short of tracks|free tracks} $line]} {
+      continue
+    }
+    if {[regexp {GRT-9038\] Overflow of the first routes:} $line]} {
+      continue
+    } elseif {[regexp {GRT-0752\] Incremental routing of [0-9]+ nets left an overflow of [0-9]+\.} $line]} {
+      continue
+    } elseif {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks on ([0-9]+) gcell edges, ([0-9]+) edges short of tracks\.} \
+                $line -> tracks edges short]} {
+      set state [list $tracks $edges $short]
+    } elseif {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks; all have free tracks\.} \
+                $line -> edges tracks]} {
+      set state [list $tracks $edges 0]
+    } elseif {[regexp {GRT-1288\] Incremental routing left ([0-9]+) tracks of overflow above the least that the routes held; ([0-9]+) gcell edges have more wires than free tracks} \
+                $line -> tracks short]} {
+      set state [list $tracks unknown $short]
+    } elseif {[regexp {GRT-9011\] Tightest area} $line]} {
+      continue
+    } else {
+      error "cannot read this overflow line: [string trim $line]"
+    }
+  }
+  if {$name eq ""} {
+    error "no global route in $path"
+  }
+  if {$state eq ""} {
+    error "the $name ends without an overflow line"
+  }
+  lappend routes [concat [list $name] $state]
+  return $routes
+}
