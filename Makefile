@@ -362,13 +362,13 @@ clean:
 ROUTE_OVERFLOW_LOG = $(if $(filter lauderet,$(LEVEL)),$(ORFS_WORK)/logs/sky130hd/$(LEVEL)/base/5_1_grt.log)
 check-flow: $(LEVEL_DIR)/final.done
 	@LEVEL=$(LEVEL) TIMING_DIR=$(LEVEL_DIR) ROUTE_DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt LAYOUT_ODB=$(FINAL_ODB) \
-	  ROUTE_LOG=$(ROUTE_OVERFLOW_LOG) \
+	  ROUTE_LOG=$(ROUTE_OVERFLOW_LOG) ROUTE_LOG_READER=$(ROUTE_LOG_READER) \
 	  $(pnr_script) scripts/check_flow.tcl
 
 # Show the check failing on a timing report with negative slack and a rule violation
 check-flow-bad: $(LEVEL_DIR)/final.done
 	@if LEVEL=$(LEVEL) TIMING_DIR=tests/cases/check_flow ROUTE_DRC_REPORT=tests/cases/check_flow/5_route_drc.rpt \
-	  ROUTE_LOG=tests/cases/check_flow/route.log \
+	  ROUTE_LOG=$(ROUTE_BAD_LOG) ROUTE_LOG_READER=$(ROUTE_LOG_READER) \
 	  LAYOUT_ODB=$(FINAL_ODB) $(pnr_script) scripts/check_flow.tcl; then \
 	  echo "check-flow-bad: the check passed a bad input"; exit 1; \
 	else \

@@ -85,32 +85,38 @@ if {$markers == 0 && [file size $drc_report] == 0} {
   fail "router rule check: $markers violations, not listed in signoff/pending"
 }
 
-# Check the last global route for overflow
+# Check the global routes for overflow
 # The global router reports overflow against the tracks it leaves the detailed router, after the flow's held-back
-# share. A level that names no ROUTE_LOG is not held to it. Overflow passes only where signoff/pending has the row
-# flow:LEVEL:overflow:EDGES for exactly the number of edges found, so that any other count fails; the name flow keeps
-# the row apart from the sign-off command's own checks.
-if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
-  set handle [open [require $::env(ROUTE_LOG)] r]
-  set overflow ""
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks on ([0-9]+) gcell edges} $line -> tracks edges]} {
-      set overflow [list $tracks $edges]
-    } elseif {[regexp {GRT-9038\] Overflow} $line]} {
-      set overflow [list unread $line]
-    }
-  }
-  close $handle
-  if {$overflow eq ""} {
-    fail "no global-route overflow line in $::env(ROUTE_LOG)"
-  } elseif {[lindex $overflow 0] eq "unread"} {
-    fail "cannot read the global route's last overflow line: [lindex $overflow 1]"
-  } elseif {[lindex $overflow 1] == 0} {
-    pass "global route: no overflow"
-  } elseif {[lsearch -exact $pending "flow:$level:overflow:[lindex $overflow 1]"] >= 0} {
-    pass "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, listed in signoff/pending"
+# share. The router's log reader (ROUTE_LOG_READER) gives the overflow at the end of the whole global route and of
+# each incremental route after repair; the check judges the whole route and the last route. A level that names no
+# ROUTE_LOG is not held to it. Overflow passes only where signoff/pending has the row flow:LEVEL:overflow:EDGES (the
+# whole route) or flow:LEVEL:overflow-last:EDGES (the last route) for exactly the number of edges found, so that any
+# other count fails; the name flow keeps the rows apart from the sign-off command's own checks.
+proc judge_overflow {route key} {
+  upvar #0 pending pending level level
+  lassign $route name tracks edges short
+  set text "$name: $tracks tracks over on $edges gcell edges, $short of them short of physical tracks"
+  if {$tracks == 0 && $edges eq "0"} {
+    pass "$name: no overflow"
+  } elseif {$edges ne "unknown" && [lsearch -exact $pending "flow:$level:$key:$edges"] >= 0} {
+    pass "$text, listed in signoff/pending"
   } else {
-    fail "global route: [lindex $overflow 0] tracks over on [lindex $overflow 1] gcell edges, not listed in signoff/pending"
+    fail "$text, not listed in signoff/pending"
+  }
+}
+if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
+  source [require $::env(ROUTE_LOG_READER)]
+  if {[catch {route_overflow [require $::env(ROUTE_LOG)]} routes]} {
+    fail "cannot read the global routes' overflow in $::env(ROUTE_LOG): $routes"
+  } else {
+    foreach route [lrange $routes 1 end-1] {
+      lassign $route name tracks edges short
+      puts "check-flow: note $name: $tracks tracks over on $edges gcell edges, $short short of physical tracks"
+    }
+    judge_overflow [lindex $routes 0] overflow
+    if {[llength $routes] > 1} {
+      judge_overflow [lindex $routes end] overflow-last
+    }
   }
 }
 
