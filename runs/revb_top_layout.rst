@@ -8,19 +8,17 @@ islands, against the targets of the specification's section Clock tree: every fl
 global-route overflow and a clean detailed route.
 Every run below used 4 threads, so that each repeats exactly.
 Skew and insertion come from ``make clock-arrivals`` (the flat timing script on both levels' extracted wires at the
-slow corner), overflow from the last overflow line of the global route, and slack from the flow's own timing of
+slow corner), overflow from the end of the whole global route, and slack from the flow's own timing of
 the final layout.
 
 Edge strips
 ===========
 
 The first layout of revision B placed as the frozen top did.
-Its last global route ended with 190 gcell edges over, every one horizontal and every one in the 31 to 33 um edge
-strips along the SRAM rows' outer edges, most of them over the meta SRAM, where the read returns of the west and
-east SRAMs meet::
-
-  [INFO GRT-9038] Overflow: 199 tracks on 190 gcell edges, 0 edges short of tracks.
-  [INFO GRT-9011] Tightest area (1587.0, 1766.4) (1614.6, 1800.0) um: 117% of what detailed routing can fill
+Its whole global route ended with 199 tracks over on 190 gcell edges, none short of physical tracks, every one
+horizontal and every one in the 31 to 33 um edge strips along the SRAM rows' outer edges, most of them over the
+meta SRAM, where the read returns of the west and east SRAMs meet; the router gave the tightest area as (1587.0,
+1766.4) to (1614.6, 1800.0) um, at 117% of what detailed routing can fill.
 
 The strips held about 1,700 cells each: the port-0 registers of every SRAM, 614 timing-repair buffers and 390
 electrical-repair buffers in the north strip alone, on the write data and read returns that ran along the strip.
@@ -72,10 +70,8 @@ range (6.09 to 6.31 ns against 6.06 to 6.39 ns).
 Spare cells
 ===========
 
-Adding the islands to that layout first made global routing fail::
-
-  [WARNING GRT-9012] 11% of the die asks for more than detailed routing can fill, up to 162% near (1297.2, 1131.6) um.
-  [ERROR GRT-0232] Routing congestion too high.
+Adding the islands to that layout first made global routing fail on congestion: 11% of the die asked for more
+than detailed routing can fill, up to 162% near (1297.2, 1131.6) um.
 
 Placement repair found 6,989 slew violations against 5,828 without the islands, and the north spine's cuts rose to
 55 to 77% of their tracks.
@@ -110,7 +106,7 @@ insertion through both levels, slow         5.852 to 6.247 ns       5.824 to 6.3
 skew through both levels, slow              0.396 ns                0.565 ns
 setup, flow's own timing, slow              +0.250 ns               +0.250 ns
 hold, flow's own timing, fast               +0.100 ns               +0.111 ns
-global route, last overflow                 13 gcell edges          190 gcell edges
+whole global route, overflow                13 gcell edges          190 gcell edges
 detailed route                              0 violations            0 violations
 spare islands, top                          145 (2,320 cells)       none
 ==========================================  ======================  ======================
@@ -136,7 +132,8 @@ setup, flat across both levels, slow        +0.110 ns (SRAM 7's read data)
 hold, flat across both levels, fast         +0.100 ns
 setup, the top's sign-off                   +0.009 ns (recovery of the core reset at an SRAM select register)
 hold, the top's sign-off                    +0.086 ns
-global route, last overflow                 13 gcell edges
+whole global route, overflow                13 gcell edges (19 tracks)
+last incremental route, overflow            200 gcell edges (208 tracks)
 detailed route                              0 violations
 ==========================================  ======================
 
@@ -150,4 +147,16 @@ the south SRAMs funnels through the strip there.
 The tries after the strip keep-outs each left a few edges: 6 with the spares at the chain ends, 6 again with the
 router given 100 rounds instead of 30, and 13 with the keep-out carried across the central gap's strip; without
 the south keep-outs the route overflowed by 435 edges.
+
+Every figure above is the overflow at the end of the whole global route.
+The flow then routes incrementally after each repair: after the electrical repair, the timing repair, the power
+recovery and the antenna repair with its buffers.
+Read from the same log by ``make check-flow``, those routes of the signed-off layout end with 163, 93, 137 and
+200 gcell edges over (208 tracks on the last), every one with free physical tracks, and the detailed route after
+them is clean.
+On the frozen top of release 1.2 (its release run's log) the whole route ended with 35 edges over (36 tracks; the
+closure record gave 31 from its own run) and the last incremental route with 648 tracks over and 4 edges short of
+physical tracks.
+Until commit f0aec68 the flow check read only the whole route; it now judges the whole route and the last, and
+``signoff/pending`` lists both figures as open.
 The detailed route is clean in every one of them.

@@ -19,7 +19,7 @@ candidate region,lauderet,18766,placed,-2.347,-28.332,0.328 ideal clock,,,,top_f
 wider partition probe,lauderet,18766,placed,not timed,,,2169 tracks on 882 gcell edges at global route,,,top_first_placement.rst
 routed partition views,lauderet,18870,placed,-0.945,-20.543,0.307 ideal clock,2189 tracks on 1157 gcell edges at global route,,415801,top_first_placement.rst
 RTL fixes at placement,lauderet,18831,placed,0.188,0.000,0.354 ideal clock,,,424294,top_clock_tree_and_routing.rst
-soft channel keep-outs,lauderet,18831,global route failed (GRT-0116),0.286 after clock tree,0.000,0.006 fast after clock tree,3395 tracks at global route,,,top_clock_tree_and_routing.rst
+soft channel keep-outs,lauderet,18831,global route failed on congestion,0.286 after clock tree,0.000,0.006 fast after clock tree,3395 tracks at global route,,,top_clock_tree_and_routing.rst
 no rows in channels,lauderet,18831,GDS,0.122,0.000,0.070 fast,559 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
 middle channel 39.56 um,lauderet,18831,GDS,0.645,0.000,0.086 fast,168 tracks at global route,0 after detailed route,,top_clock_tree_and_routing.rst
 antenna and slew repair,lauderet,18831,GDS and sign-off (OPEN: lvs and levels),0.398,0.000,0.090 fast,12 tracks at global route,0 router and 0 deck markers,439776,top_clock_tree_and_routing.rst
@@ -43,7 +43,7 @@ release 1.2 run of d9df711,lauderet,18855,signed off (SIGNOFF PASS with the rele
 release 1.2 run of d9df711,lauderet-eco,19527,signed off (SIGNOFF PASS with the release bars),0.197,0.000,0.101,,0,469369,release_1_2.rst
 revision B first layout,lauderet,,routed,,,,190 gcell edges over free tracks at global route,0,,revb_top_layout.rst
 revision B edge strip keep-outs and SRAM near and far buffers,lauderet,,routed (skew 0.465 ns),,,,1 gcell edge,0,,revb_top_layout.rst
-revision B spare islands threaded through the chains by place,lauderet,,global route failed (GRT-0232),,,,,,,revb_top_layout.rst
+revision B spare islands threaded through the chains by place,lauderet,,global route failed on congestion,,,,,,,revb_top_layout.rst
 revision B spare flip-flops at the chain ends,lauderet,,routed,,,,6 gcell edges,0,,revb_top_layout.rst
 revision B trunk aimed at 5.8 ns (commit 4836b09),lauderet,,routed (skew 0.396 ns; flat setup -0.225 ns on SRAM read data),0.250,,0.100,13 gcell edges,0,,revb_top_layout.rst
 revision B partition with spare islands (commit 70644d5),match_partition,13745,signed off (SIGNOFF PASS),1.004,0.000,0.077,,0,167598,revb_spare_cells.rst

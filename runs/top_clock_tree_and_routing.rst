@@ -100,12 +100,9 @@ registers lead the top's mean by over 0.07 ns gets one ``clkbuf_2`` at its pin. 
 Routing
 -------
 
-With soft keep-outs in the 12.88 um channels, global routing failed (GRT-0116) with 3,395 tracks over, at 195%
-in the channel between partitions 1 and 2::
-
-  [WARNING GRT-1285] 126 nets must cross the edge of the area from (834.9, 807.3) to (1386.9, 1041.9) um,
-  but at these settings the router counts 110 tracks across it
-  Macros there: u_partition1, u_partition2.
+With soft keep-outs in the 12.88 um channels, global routing failed on congestion with 3,395 tracks over, at 195%
+in the channel between partitions 1 and 2: the router found 126 nets that had to cross the edge of the area from
+(834.9, 807.3) to (1386.9, 1041.9) um, between ``u_partition1`` and ``u_partition2``, against 110 tracks across it.
 
 The congestion report showed 81 nets running horizontally over the partitions for about 550 um each. Every one
 joined two repair buffers that stood in the middle channel, so the buffers held the nets there and the router
