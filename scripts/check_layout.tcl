@@ -415,12 +415,33 @@ set balanced {}
 foreach chain [dict get $targets balanced_chains] {
   lappend balanced [lindex $lengths $chain]
 }
+# A spread over the target passes only where signoff/pending has the row flow:LEVEL:chain_spread:SPREAD for exactly
+# the spread found (three decimals), so that any other spread fails
+proc pending_row {key} {
+  if {![file readable signoff/pending]} {
+    return 0
+  }
+  set handle [open signoff/pending r]
+  set rows [split [read $handle] "\n"]
+  close $handle
+  foreach row $rows {
+    if {[lindex [split [string trim $row]] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[llength $lengths] == [dict get $targets chains]} {
   set spread [expr {double([tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]) / [tcl::mathfunc::max {*}$balanced]}]
-  if {$chained == $scan_flops && $spread <= [dict get $targets chain_spread]} {
+  set text "chains of $lengths flip-flops cover $chained of $scan_flops, spread [format %.3f $spread]"
+  if {$chained != $scan_flops} {
+    fail $text
+  } elseif {$spread <= [dict get $targets chain_spread]} {
     pass "[llength $lengths] chains of $lengths flip-flops cover all $scan_flops"
+  } elseif {[pending_row "flow:[$block getName]:chain_spread:[format %.3f $spread]"]} {
+    pass "$text, over the target of [dict get $targets chain_spread], listed in signoff/pending"
   } else {
-    fail "chains of $lengths flip-flops cover $chained of $scan_flops, spread [format %.3f $spread]"
+    fail "$text, over the target of [dict get $targets chain_spread]"
   }
 }
 
