@@ -45,3 +45,12 @@ The spare flip-flops shift through every chain in ``make check-scan`` (the APB c
 Threaded through the chains by place at first, the islands in the edge strips and SRAM gaps reordered every chain
 and made the top's global route fail; they now join the end of their stripe's chain (record Revision B top layout
 and clock tree, section Spare cells).
+
+Joined at the chain ends by stripe, the spares leave the top's eight ``core_clk`` chains uneven: 1,213 to 1,275
+flip-flops by the placed-layout check (``make check-layout``), a spread of 4.9% against that check's target of 1%,
+where the design's own flip-flops stay at 1,202 or 1,203 a chain and the stripes hold 12 to 74 spares each.
+Continuous integration's dry run of commit e4ba8ba failed on it; the item is open in ``signoff/pending`` since
+commit 919fb2e.
+The same check on the top's final DEF (``make check-layout-final``, which continuous integration runs on the
+partition alone) loses every chain after 1 to 259 flip-flops on the routed netlist, and the cause has not been
+traced; the final top's chains are shifted end to end by the simulation of ``make check-scan`` (9 chains).

@@ -48,3 +48,5 @@ revision B spare flip-flops at the chain ends,lauderet,,routed,,,,6 gcell edges,
 revision B trunk aimed at 5.8 ns (commit 4836b09),lauderet,,routed (skew 0.396 ns; flat setup -0.225 ns on SRAM read data),0.250,,0.100,13 gcell edges,0,,revb_top_layout.rst
 revision B partition with spare islands (commit 70644d5),match_partition,13745,signed off (SIGNOFF PASS),1.004,0.000,0.077,,0,167598,revb_spare_cells.rst
 revision B SRAM trim bounded by port slack (commit 70644d5),lauderet,19595,signed off (SIGNOFF PASS),0.009,0.000,0.086,13 gcell edges over free tracks at global route,0,500490,revb_top_layout.rst
+release 2.0 run of e4ba8ba,match_partition,13745,signed off (SIGNOFF PASS with the release bars),1.004,0.000,0.077,92 gcell edges at the whole global route (not held),0,167598,release_2_0.rst
+release 2.0 run of e4ba8ba,lauderet,19595,signed off (SIGNOFF PASS with the release bars),0.009,0.000,0.086,13 gcell edges at the whole global route; 200 after the incremental routes,0,500490,release_2_0.rst
