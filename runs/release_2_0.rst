@@ -108,3 +108,5 @@ scan-chain spread of 4.9%. Commit 919fb2e lists that spread in ``signoff/pending
 a fresh clone of commit 919fb2e, in the same way, gave ``ci: 25 passed, 0 failed`` in 10 minutes 41 seconds, with
 exit status 0. A first attempt at the dry run of e4ba8ba ended in 4 seconds because its folder was removed and
 cloned again while it started, and is not counted.
+A dry run of ``.ci/run`` in a fresh clone of commit d36ea88, which adds this record and the README of the release,
+in the same way, gave ``ci: 25 passed, 0 failed`` in 10 minutes 8 seconds, with exit status 0.
