@@ -50,6 +50,7 @@
   "bench": {
     "top": "lauderet_tb",
     "files": [
+      "tb/lauderet_tb_revision_b.sv",
       "tb/lauderet_tb.sv"
     ],
     "inc": [],

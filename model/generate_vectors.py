@@ -7,16 +7,19 @@ import random
 import sys
 
 from lauderet_model import (
-    ALL_BINS, BINS, CONTROL, COUNTERS, DEAD_SECTOR_REGISTERS, FRAMES_ACCEPTED, IDENT, META_SRAM, PAGE_WORDS,
-    SRAMS, STATUS, SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet, Template, TemplateMemory,
-    dead_sector_address, dead_sector_layers, frame_candidates, masked_frame, template_address)
+    ADMISSION_EDGE, ALL_BINS, BINS, CONTROL, COUNTERS, DEAD_SECTOR_REGISTERS, FRAMES_ACCEPTED, FRAMES_FIFO_DROPPED,
+    IDENT, META_SRAM, PAGE_WORDS, SRAMS, STATUS, SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet,
+    Template, TemplateMemory, dead_sector_address, dead_sector_layers, frame_candidates, masked_frame,
+    template_address)
 
 # Record kinds of the stream file
 # A stream line holds cycle [191:160], kind [159:152], argument [151:128] and data [127:0]. A WRITE or READ
 # has the address in argument [15:0] and the response in [18:16]; its data holds the value and the old
 # value or mask in [63:0] and the window in cycles in [79:64]. An expected line holds segment [87:72],
 # the cycle of the frame's last beat [71:40], flags [39:32] and the candidate word [31:0]. A frame that
-# may take either of two masks lists both candidate lists, flagged CHOICE, the second also SECOND.
+# may take either of two masks lists both candidate lists, flagged CHOICE, the second also SECOND. A frame
+# that may send nothing is flagged OPTIONAL, and also COUNTED when FRAMES_FIFO_DROPPED then counts it.
+# A SWEEP segment's data holds the sweep kind [7:0] and the write's offset from its deciding edge [31:16].
 SEGMENT = 0x10
 BEAT = 0x01
 WRITE = 0x02
@@ -26,12 +29,19 @@ READY = 0x05
 MARK = 0x06
 END = 0x1F
 
-RESPONSES = {"okay": 0, "error": 1, "either": 2, "loose": 3}
+RESPONSES = {"okay": 0, "error": 1, "either": 2, "loose": 3, "skipped": 4}
 READY_MODES = {"low": 0, "high": 1, "random": 2}
 
 # Segment flags
 TIMED = 1
 QUIET = 2
+SWEEP = 4
+
+# Sweep kinds, by the write and what its new value does to the frame
+MASK_SET = 1
+MASK_CLEAR = 2
+MUTE_SET = 3
+MUTE_CLEAR = 4
 
 # Expected candidate flags
 LAST = 1
@@ -40,6 +50,8 @@ LATENCY = 4
 BENCH_NUMBER = 8
 CHOICE = 16
 SECOND = 32
+OPTIONAL = 64
+COUNTED = 128
 
 STREAM_RECORDS = 8192
 EXPECT_RECORDS = 4096
@@ -55,10 +67,10 @@ class Stream:
     before the model sees them.
     """
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, revision=1):
         self.name = name
         self.random = random.Random(seed)
-        self.model = Lauderet()
+        self.model = Lauderet(revision)
         self.shadow = TemplateMemory()
         self.records = []
         self.events = []
@@ -69,18 +81,26 @@ class Stream:
         self.access_cycles = []
         self.segments = []
         self.bench_numbered = set()
+        self.sweeps = {}
 
     # Segments
 
-    def start_segment(self, timed=True, quiet=False, bench_number=False):
+    def start_segment(self, timed=True, quiet=False, bench_number=False, sweep=None):
+        """A sweep segment, given as (kind, offset), has one write, which the testbench starts at a fixed phase."""
         self.flush()
         self.segment += 1
         self.base = self.model.now + SEGMENT_GAP
         self.timed = timed
         self.asap_cycle = 0
         self.access_cycles = []
-        flags = (TIMED if timed else 0) | (QUIET if quiet else 0)
-        self.records.append((0, SEGMENT, (self.segment << 8) | flags, 0))
+        flags = (TIMED if timed else 0) | (QUIET if quiet else 0) | (SWEEP if sweep else 0)
+        data = 0
+        if sweep:
+            assert timed
+            kind, offset = sweep
+            data = kind | ((offset & 0xFFFF) << 16)
+            self.sweeps[self.segment] = sweep
+        self.records.append((0, SEGMENT, (self.segment << 8) | flags, data))
         self.segments.append(self.base)
         if bench_number:
             self.bench_numbered.add(self.segment)
@@ -163,7 +183,7 @@ class Stream:
 
         def action():
             if address & 0xFFFC == CONTROL:
-                access = self.model.write_control(absolute, value)
+                access = self.model.write_control(absolute, value, window)
             else:
                 access = self.model.access(absolute, address, True, value, window)
             return relative, WRITE, address, access
@@ -219,9 +239,14 @@ class Stream:
 
     # Output
 
-    def write_files(self, folder, command):
+    def segment_of(self, cycle):
+        return max(index for index, base in enumerate(self.segments) if base <= cycle)
+
+    def render(self, command):
+        """Text of the stream and expected files."""
         self.flush()
         self.model.finish()
+        self._check_sweeps()
         lines = [f"// {command}"]
         segment_timed = False
         for cycle, kind, arg, data in self.records:
@@ -229,6 +254,8 @@ class Stream:
                 segment_timed = bool(arg & TIMED)
             if kind in (WRITE, READ):
                 access = data
+                if access.response == "skipped":
+                    self._check_skipped_read(access)
                 arg = (arg & 0xFFFF) | (RESPONSES[access.response] << 16) | (int(segment_timed) << 20)
                 if kind == WRITE:
                     data = access.value | (access.old << 32)
@@ -239,20 +266,30 @@ class Stream:
         lines.append(f"{0:08x}{END:02x}{0:06x}{0:032x}")
         if len(lines) - 1 > STREAM_RECORDS:
             raise ValueError(f"{self.name}: {len(lines) - 1} stream records")
-        (folder / f"{self.name}_stream.hex").write_text("\n".join(lines) + "\n")
 
         expect = [f"// {command}"]
         for frame in self.model.frames:
             if not frame.admitted:
                 continue
-            segment = max(index for index, base in enumerate(self.segments) if base <= frame.cycle)
+            segment = self.segment_of(frame.cycle)
             relative = frame.cycle - self.segments[segment]
             lists = frame.alternatives or [frame.candidates]
+            optional = 0
+            # A frame that either of two masks leaves without a run lists the other mask's candidates alone
             if len(lists) > 1 and not all(lists):
-                raise ValueError(f"{self.name}: frame at {relative} of segment {segment} may send nothing")
+                if frame.optional:
+                    raise ValueError(f"{self.name}: frame at {relative} of segment {segment} may be muted "
+                                     "and may have no run")
+                lists = [words for words in lists if words]
+                optional = OPTIONAL
+            if frame.optional:
+                optional = OPTIONAL | COUNTED
+            if optional and not self.model.latency_checked(frame):
+                raise ValueError(f"{self.name}: frame at {relative} of segment {segment} may send nothing "
+                                 "and its latency is not checked")
             for alternative, words in enumerate(lists):
                 for index, word in enumerate(words):
-                    flags = (LAST if index == len(words) - 1 else 0) | (FIRST if index == 0 else 0)
+                    flags = (LAST if index == len(words) - 1 else 0) | (FIRST if index == 0 else 0) | optional
                     if index == 0 and self.model.latency_checked(frame):
                         flags |= LATENCY
                     if segment in self.bench_numbered:
@@ -263,7 +300,25 @@ class Stream:
         expect.append(f"{0xFFFF:04x}{0:08x}{0:02x}{0:08x}")
         if len(expect) - 1 > EXPECT_RECORDS:
             raise ValueError(f"{self.name}: {len(expect) - 1} expected candidates")
-        (folder / f"{self.name}_expect.hex").write_text("\n".join(expect) + "\n")
+        return "\n".join(lines) + "\n", "\n".join(expect) + "\n"
+
+    def _check_skipped_read(self, access):
+        """The testbench knows whether each muted frame was sent only once its segment has ended."""
+        segment = self.segment_of(access.cycle)
+        for frame in self.model.frames:
+            if frame.optional and frame.epoch == access.epoch and frame.cycle < access.cycle:
+                if self.segment_of(frame.cycle) >= segment:
+                    raise ValueError(f"{self.name}: counter read in segment {segment} before the frame at "
+                                     f"{frame.cycle} is known to be sent or refused")
+
+    def _check_sweeps(self):
+        """Each sweep segment holds one frame, and its one access is the write that the sweep moves."""
+        for segment in self.sweeps:
+            frames = [frame for frame in self.model.frames if self.segment_of(frame.cycle) == segment]
+            accesses = [record for record in self.records if record[1] in (WRITE, READ)
+                        and self.segment_of(record[3].cycle) == segment]
+            if len(frames) != 1 or len(accesses) != 1 or accesses[0][1] != WRITE:
+                raise ValueError(f"{self.name}: sweep segment {segment} needs one frame and one write")
 
     def summary(self):
         frames = self.model.frames
@@ -1192,6 +1247,158 @@ def mask_timing(stream):
     stream.counters(cycle + 4 * ACCESS_SPACING)
 
 
+# Mute (revision 2)
+
+SWEEP_WINDOW = 32
+SWEEP_BEAT_ZERO = 100
+
+
+def mute(stream):
+    rng = stream.random
+    first = {5: marker(0, 4, 0x50)}
+    second = {9: marker(0, 4, 0x91)}
+    wide = rows(h0=sum(bits(8 * k + 3) for k in range(8)))
+    crowded = rows(h0=sum(bits(6 * k + 1) for k in range(11)))
+    empty = [0] * SUPERLAYERS
+
+    def single(position):
+        return rows(h0=bits(position))
+
+    assert len(frame_candidates(wide, full_page(first), 0)[0]) == 8
+    assert frame_candidates(crowded, full_page(first), 0)[1] == 3
+
+    stream.start_segment(timed=False)
+    stream.load_page(0, first)
+    stream.load_page(1, second)
+
+    # Every CONTROL combination read back
+    stream.read(None, IDENT)
+    stream.read(None, CONTROL)
+    combinations = [1, 3, 7, 5, 4, 6, 2, 0]
+    for value in combinations:
+        stream.write(None, CONTROL | (value & 3), value | (rng.getrandbits(29) << 3))
+        stream.read(None, CONTROL | (3 - (value & 3)))
+        stream.read(None, STATUS)
+    stream.control(None, True, 0)
+
+    # One frame after each combination
+    stream.start_segment(timed=True)
+    stream.beat(20, 0, True)
+    cycle = 100
+    for index, value in enumerate(combinations + [1]):
+        stream.write(cycle, CONTROL, value)
+        stream.read(cycle + 64, CONTROL)
+        stream.frame(cycle + 200, single(10 + 9 * index))
+        cycle += 400
+    cycle = stream.counters(cycle)
+    stream.read(cycle, STATUS)
+
+    stream.start_segment(timed=True)
+
+    # Mute rising during a frame's candidates
+    stream.frame(200, wide)
+    stream.write(200 + ADMISSION_EDGE, CONTROL, 5)
+
+    # Empty queue, with and without runs
+    stream.frame(600, single(20))
+    stream.frame(800, empty)
+    stream.read(1000, FRAMES_FIFO_DROPPED)
+    stream.read(1064, FRAMES_ACCEPTED)
+    stream.read(1128, CONTROL)
+    stream.control(1200, True, 0)
+    stream.frame(1400, empty)
+    stream.frame(1600, single(30))
+
+    # Full queue, muted and then not
+    stream.ready(1800, "low")
+    stream.frame(2000, wide)
+    stream.frame(2200, wide)
+    stream.write(2400, CONTROL, 5)
+    stream.frame(2600, wide)
+    stream.frame(2800, empty)
+    stream.control(3000, True, 0)
+    stream.frame(3200, single(40))
+
+    # Admitted frames leave while muted
+    stream.write(3400, CONTROL, 5)
+    stream.read(3464, FRAMES_FIFO_DROPPED)
+    stream.ready(3600, "high")
+    stream.frame(3800, single(50))
+
+    # Run counts and mask while muted
+    stream.frame(4000, crowded)
+    stream.control(4200, True, 0)
+    stream.frame(4400, crowded)
+    stream.write(4600, CONTROL, 5)
+    stream.write(4664, dead_sector_address(0), 1 << 12)
+    stream.frame(4900, empty)
+    stream.control(5100, True, 0)
+    stream.frame(5300, empty)
+    stream.write(5500, dead_sector_address(0), 0)
+    cycle = stream.counters(5700)
+    stream.read(cycle, STATUS)
+
+    # Reads of register word 1 and templates
+    # DEAD_SECTOR1 shares CONTROL's register word, so each is read with bit 2 set in the other.
+    stream.start_segment(timed=False)
+    pattern = rng.getrandbits(32) & ~0x4
+    free_word = template_address(2, 0x80 + 100)
+    stream.write(None, dead_sector_address(1), pattern)
+    stream.write(None, CONTROL, 5)
+    stream.write(None, free_word, 0xFFFFFFFF)
+    for address in (CONTROL, CONTROL | 3, dead_sector_address(1), dead_sector_address(1) | 2,
+                    template_address(4, 2), template_address(8, 4), free_word, IDENT, STATUS):
+        stream.read(None, address)
+    stream.write(None, dead_sector_address(1), pattern | 0x4)
+    stream.write(None, CONTROL, 1)
+    stream.read(None, CONTROL)
+    stream.read(None, dead_sector_address(1))
+    stream.read(None, free_word)
+    stream.write(None, CONTROL, 5)
+    stream.read(None, dead_sector_address(1))
+    stream.write(None, free_word, 0xFFFFFFFB)
+    stream.read(None, free_word)
+    stream.write(None, dead_sector_address(1), 0)
+    stream.write(None, CONTROL, 1)
+
+    # Core reset while muted
+    stream.start_segment(timed=True)
+    stream.write(20, CONTROL, 7)
+    stream.frame(200, single(60))
+    stream.frame(400, wide)
+    reset = 460
+    stream.reset(reset)
+    stream.read(reset + 100, CONTROL)
+    stream.read(reset + 164, STATUS)
+    stream.read(reset + 228, FRAMES_FIFO_DROPPED)
+    stream.control(reset + 292, True, 0)
+    stream.beat(reset + 380, 0, True)
+    stream.frame(reset + 600, single(70))
+    stream.counters(reset + 800)
+
+    # Writes swept across their deciding edge
+    # The deciding edge is beat 0 for the mask and E136 for mute. The testbench starts each write at one
+    # clock phase and checks that both change their outcome at the same offset.
+    last = SWEEP_BEAT_ZERO + 7
+    for offset in range(-SWEEP_WINDOW - 2, 3):
+        for kind in (MASK_SET, MASK_CLEAR, MUTE_SET, MUTE_CLEAR):
+            stream.start_segment(timed=True, sweep=(kind, offset))
+            if kind in (MASK_SET, MASK_CLEAR):
+                value = 1 << 5 if kind == MASK_SET else 0
+                stream.write(SWEEP_BEAT_ZERO + offset, dead_sector_address(0), value, SWEEP_WINDOW)
+                stream.frame(last, empty)
+            else:
+                value = 5 if kind == MUTE_SET else 1
+                stream.write(last + ADMISSION_EDGE - 1 + offset, CONTROL, value, SWEEP_WINDOW)
+                stream.frame(last, single(rng.randrange(BINS)))
+
+    stream.start_segment(timed=False)
+    stream.read(None, FRAMES_FIFO_DROPPED)
+    stream.read(None, FRAMES_ACCEPTED)
+    stream.read(None, CONTROL)
+    stream.read(None, dead_sector_address(0))
+
+
 SCENARIOS = {
     "workload": workload,
     "frames": frames,
@@ -1203,7 +1410,12 @@ SCENARIOS = {
     "reset_probe": reset_probe,
     "dead_sectors": dead_sectors,
     "mask_timing": mask_timing,
+    "mute": mute,
 }
+
+
+REVISIONS = (1, 2)
+FIRST_REVISION = {"mute": 2}
 
 
 def main():
@@ -1214,14 +1426,27 @@ def main():
     arguments = parser.parse_args()
     folder = pathlib.Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
+    command = f"python3 model/generate_vectors.py --seed {arguments.seed}"
     for name in arguments.runs:
-        stream = Stream(name, arguments.seed * 1000 + list(SCENARIOS).index(name))
-        try:
-            SCENARIOS[name](stream)
-            stream.write_files(folder, f"python3 model/generate_vectors.py --seed {arguments.seed}")
-        except Ambiguous as error:
-            sys.exit(f"{name}: {error}")
-        print(stream.summary())
+        # Write a run's vectors for its first revision, and a later revision's apart only where they differ
+        first = None
+        for revision in REVISIONS[REVISIONS.index(FIRST_REVISION.get(name, 1)):]:
+            stream = Stream(name, arguments.seed * 1000 + list(SCENARIOS).index(name), revision)
+            try:
+                SCENARIOS[name](stream)
+                texts = stream.render(command)
+            except Ambiguous as error:
+                sys.exit(f"{name}, revision {revision}: {error}")
+            files = [folder / f"{name}{'' if first is None else f'_rev{revision}'}_{kind}.hex"
+                     for kind in ("stream", "expect")]
+            if first is not None and texts == first:
+                for path in files:
+                    path.unlink(missing_ok=True)
+                continue
+            for path, text in zip(files, texts):
+                path.write_text(text)
+            first = first or texts
+            print(f"revision {revision} {stream.summary()}")
 
 
 if __name__ == "__main__":

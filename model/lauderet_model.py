@@ -30,7 +30,14 @@ DEAD_SECTOR0 = 0x0040
 DEAD_SECTOR_REGISTERS = 4
 TEMPLATE_BASE = 0x4000
 REVISION = 1
-IDENT_VALUE = 0x4C540100 | (REVISION << 4) | LANES
+ADMISSION_EDGE = 137
+
+
+def ident_value(revision=REVISION):
+    return 0x4C540100 | (revision << 4) | LANES
+
+
+IDENT_VALUE = ident_value()
 
 COUNTERS = {
     "accepted": FRAMES_ACCEPTED,
@@ -222,6 +229,8 @@ class AcceptedFrame:
     latency_checked: bool = False
     alternatives: list = None
     masks: list = None
+    optional: bool = False
+    muted: bool = False
 
 
 @dataclass
@@ -254,13 +263,15 @@ class Lauderet:
     OUTPUT_EARLIEST = 128
     SCAN_CYCLES = 130
 
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        self.revision = revision
         self.memory = TemplateMemory()
         self.epoch = 0
         self.frames = []
         self.ready = [(0, "high", 1.0)]
         self.resets = []
         self.pending = []
+        self.waiting = []
         self.increments = []
         self.now = 0
         self._clear(0)
@@ -271,7 +282,7 @@ class Lauderet:
         self.frame_beats = []
         self.last_accept = None
         self.accepted = 0
-        self.control = [(cycle, False, 0)]
+        self.control = [(cycle, self.ACCESS_WINDOW, (False, 0, 0))]
         self.dead_sector_writes = []
         self.active = [(0,) * SUPERLAYERS]
 
@@ -279,6 +290,8 @@ class Lauderet:
         if cycle < self.now:
             raise ValueError(f"event at {cycle} after {self.now}")
         self.now = cycle
+        while self.waiting and self.waiting[0].cycle + ADMISSION_EDGE - 1 < cycle:
+            self._admit(self.waiting.pop(0))
         for access in list(self.pending):
             if access.cycle + access.window <= cycle:
                 self._settle(access)
@@ -291,6 +304,10 @@ class Lauderet:
     def core_reset(self, cycle):
         """core_rst_n asserted at cycle for its minimum length."""
         self.advance(cycle)
+        # Settle frames that the reset cuts off before their admission by the FIFO alone
+        # The testbench discards their candidates, so mute cannot change what it sees of them.
+        while self.waiting:
+            self._admit(self.waiting.pop(0), cut_off=True)
         self.resets.append(cycle)
         self.epoch += 1
         self._clear(cycle)
@@ -303,25 +320,34 @@ class Lauderet:
 
     # Control register
 
-    def write_control(self, cycle, value):
+    def write_control(self, cycle, value, window=None):
         self.advance(cycle)
         if self.in_reset(cycle):
             raise Ambiguous(f"cycle {cycle}: CONTROL written during core reset")
-        self.control.append((cycle, bool(value & 1), (value >> 1) & 1))
-        return self.access(cycle, CONTROL, True, value)
+        mute = (value >> 2) & 1 if self.revision >= 2 else 0
+        window = window or self.ACCESS_WINDOW
+        self.control.append((cycle, window, (bool(value & 1), (value >> 1) & 1, mute)))
+        return self.access(cycle, CONTROL, True, value, window)
+
+    def _control_values(self, cycle):
+        """Values of (run_enable, requested_page, mute) that the core may hold just after edge cycle."""
+        options = set()
+        current = self.control[0][2]
+        for change_cycle, window, value in self.control:
+            if change_cycle > cycle:
+                break
+            if cycle < change_cycle + window:
+                options.add(current)
+            current = value
+        options.add(current)
+        return options
 
     def _control_options(self, cycle):
         """Values of (run_enable, requested_page) that the core may hold at cycle."""
-        options = set()
-        current = self.control[0][1:]
-        for change_cycle, run, page in self.control:
-            if change_cycle > cycle:
-                break
-            if cycle < change_cycle + self.ACCESS_WINDOW:
-                options.add(current)
-            current = (run, page)
-        options.add(current)
-        return options
+        return {value[:2] for value in self._control_values(cycle)}
+
+    def _mute_options(self, cycle):
+        return {value[2] for value in self._control_values(cycle)}
 
     def _control_at(self, cycle):
         options = self._control_options(cycle)
@@ -417,11 +443,10 @@ class Lauderet:
             if len(values) > 1:
                 raise Ambiguous(f"cycle {first}: DEAD_SECTOR{index} read while it changes")
             access.response, access.data = "okay", values.pop()
-        elif address == IDENT:
-            access.response, access.data = "okay", IDENT_VALUE
         elif address == CONTROL:
             access.response = "okay"
-            values = {int(run) | (page << 1) for c in range(first, last) for run, page in self._control_options(c)}
+            values = {int(run) | (page << 1) | (mute << 2)
+                      for c in range(first, last) for run, page, mute in self._control_values(c)}
             if len(values) > 1:
                 raise Ambiguous(f"cycle {first}: CONTROL read while it changes")
             access.data = values.pop()
@@ -430,8 +455,10 @@ class Lauderet:
             access.data, access.mask = self._status(first, last, access.epoch)
         elif address in COUNTERS.values():
             name = next(key for key, value in COUNTERS.items() if value == address)
-            access.response = "okay"
-            access.data = self._counter(name, first, last, access.epoch)
+            access.data, uncertain = self._counter(name, first, last, access.epoch)
+            access.response = "skipped" if uncertain else "okay"
+        elif address == IDENT:
+            access.response, access.data = "okay", ident_value(self.revision)
         else:
             access.response = "error"
 
@@ -450,19 +477,32 @@ class Lauderet:
         return reference & mask, mask
 
     def _counter(self, name, first, last, epoch):
+        """Sum of the increments before the read, and the number of further increments it may hold.
+
+        A further increment belongs to a frame that mute may have refused, and the testbench adds
+        it when it finds that frame refused.
+        """
         total = 0
-        for earliest, latest, counter, amount, counter_epoch in self.increments:
+        uncertain = 0
+        for earliest, latest, counter, amount, counter_epoch, certain in self.increments:
             if counter != name or counter_epoch != epoch:
                 continue
             if latest < first:
-                total += amount
+                if certain:
+                    total += amount
+                else:
+                    uncertain += amount
             elif earliest < last:
                 raise Ambiguous(f"cycle {first}: {name} read while it changes")
-        return total & COUNTER_MASK
+        if name == "fifo_dropped":
+            for frame in self.waiting:
+                if frame.epoch == epoch and frame.cycle + self.OUTPUT_EARLIEST < last:
+                    raise Ambiguous(f"cycle {first}: {name} read while the frame at {frame.cycle} waits for admission")
+        return total & COUNTER_MASK, uncertain
 
-    def _count(self, name, earliest, latest, amount=1):
+    def _count(self, name, earliest, latest, amount=1, certain=True):
         if amount:
-            self.increments.append((earliest, latest, name, amount, self.epoch))
+            self.increments.append((earliest, latest, name, amount, self.epoch, certain))
 
     def _write_refused(self, cycle, page, epoch):
         busy = self.scanning(cycle, epoch)
@@ -574,7 +614,7 @@ class Lauderet:
         if len(outcomes) > 1:
             frame.alternatives = [outcome[0] for outcome in outcomes]
         self.frames.append(frame)
-        self._admit(frame)
+        self.waiting.append(frame)
 
     # Candidate output
 
@@ -638,26 +678,38 @@ class Lauderet:
                 late_times.append(late)
         return early_times, late_times
 
-    def _admit(self, frame):
-        """FIFO admission, with the occupancy bounded from both sides over the admission window.
+    def _admit(self, frame, cut_off=False):
+        """FIFO admission at edge E137, with the occupancy bounded from both sides over the admission window.
 
         The ready schedule must be known up to the admission window, so set_ready refuses a
-        change while a frame waits for admission.
+        change while a frame waits for admission. In revision 2, mute as it stands at the
+        admission edge refuses the frame as if it did not fit. A frame with no run never reaches
+        the admission, so mute leaves it uncounted.
         """
         fewest, count = self._candidate_counts(frame)
         if count == 0:
             frame.admitted = True
             return
+        mute = {0} if cut_off else self._mute_options(frame.cycle + ADMISSION_EDGE - 1)
+        if 1 in mute and fewest == 0:
+            raise Ambiguous(f"frame at {frame.cycle}: muted, and it may have no run")
         held = [f for f in self._frames_of(frame.epoch)
                 if f.admitted and self._candidate_counts(f)[1] and f is not frame]
-        early, _ = self._leave_times(held, longest=False)
+        early, _ = self._leave_times([f for f in held if not f.optional], longest=False)
         _, late = self._leave_times(held)
         first = frame.cycle + self.OUTPUT_EARLIEST
         last = frame.cycle + LATENCY_LIMIT
         most = sum(1 for t in late if t is None or t >= first - 2)
         least = sum(1 for t in early if t is None or t > last)
-        if most + count <= FIFO_DEPTH:
+        if mute == {1}:
+            frame.admitted = False
+            frame.muted = True
+            self._count("fifo_dropped", first, last)
+        elif most + count <= FIFO_DEPTH:
             frame.admitted = True
+            if 1 in mute:
+                frame.optional = True
+                self._count("fifo_dropped", first, last, certain=False)
         elif least + fewest > FIFO_DEPTH:
             frame.admitted = False
             self._count("fifo_dropped", first, last)

@@ -3,9 +3,9 @@
 import unittest
 
 from lauderet_model import (
-    ALL_BINS, BINS, FRAMES_ACCEPTED, FRAMES_EARLY, FRAMES_FIFO_DROPPED, FRAMES_MALFORMED, IDENT, Ambiguous,
-    Lauderet, Template, TemplateMemory, candidate_word, dead_sector_address, dead_sector_bins, dead_sector_layers,
-    find_runs, first_matches, frame_candidates)
+    ALL_BINS, BINS, CONTROL, FRAMES_ACCEPTED, FRAMES_EARLY, FRAMES_FIFO_DROPPED, FRAMES_MALFORMED, IDENT,
+    RUNS_DROPPED, Ambiguous, Lauderet, Template, TemplateMemory, candidate_word, dead_sector_address,
+    dead_sector_bins, dead_sector_layers, find_runs, first_matches, frame_candidates, template_address)
 
 
 def bits(*positions):
@@ -156,10 +156,10 @@ class Stream(unittest.TestCase):
         wide = frame(h0=sum(bits(8 * k) for k in range(6)))
         for index in range(4):
             self.send(300 + 200 * index, wide)
-        self.assertEqual([f.admitted for f in self.model.frames], [True, True, False, False])
         dropped = self.model.access(1500, FRAMES_FIFO_DROPPED)
         accepted = self.model.access(1600, FRAMES_ACCEPTED)
         self.model.finish()
+        self.assertEqual([f.admitted for f in self.model.frames], [True, True, False, False])
         self.assertEqual((dropped.data, accepted.data), (2, 4))
 
 
@@ -254,6 +254,156 @@ class DeadSectors(unittest.TestCase):
         self.model.access(210, dead_sector_address(1), True, 1, window=64)
         with self.assertRaises(Ambiguous):
             self.send(range(230, 238), frame())
+
+
+class Mute(unittest.TestCase):
+
+    def setUp(self):
+        self.model = self.make(2)
+
+    @staticmethod
+    def make(revision):
+        model = Lauderet(revision)
+        memory = model.memory
+        for word in range(256):
+            memory.words[8][word] = 0
+        marker = Template(template_class=0x11)
+        marker.entry[0] = 0x10
+        for sram, word, value in memory.template_writes(0, 2, marker):
+            memory.words[sram][word] = value
+        model.write_control(0, 1)
+        model.beat_in(150, 0, True)
+        return model
+
+    def send(self, last, data=None, model=None):
+        data = data or frame(h0=bits(9))
+        for row, cycle in enumerate(range(last - 7, last + 1)):
+            (model or self.model).beat_in(cycle, data[row], row == 7)
+
+    def read(self, cycle, address):
+        return self.model.access(cycle, address)
+
+    def test_ident_carries_revision_two(self):
+        ident = self.read(200, IDENT)
+        old = Lauderet(1)
+        old_ident = old.access(200, IDENT)
+        self.model.finish()
+        old.finish()
+        self.assertEqual(ident.data, 0x4C540122)
+        self.assertEqual(old_ident.data, 0x4C540112)
+
+    def test_control_reads_mute_in_bit_two_only_in_revision_two(self):
+        old = self.make(1)
+        for model in (self.model, old):
+            model.write_control(200, 0xFFFFFFFD)
+        reads = [model.access(300, CONTROL | 2) for model in (self.model, old)]
+        for model in (self.model, old):
+            model.finish()
+        self.assertEqual([access.data for access in reads], [5, 1])
+
+    def test_muted_frame_is_refused_whole_and_counted(self):
+        self.model.write_control(200, 5)
+        self.send(400)
+        self.model.write_control(600, 1)
+        self.send(800)
+        dropped = self.read(1000, FRAMES_FIFO_DROPPED)
+        accepted = self.read(1100, FRAMES_ACCEPTED)
+        self.model.finish()
+        self.assertEqual([f.admitted for f in self.model.frames], [False, True])
+        self.assertEqual(self.model.frames[1].candidates, [candidate_word(9, 1, 2, 0x11, 1, False)])
+        self.assertEqual((dropped.data, accepted.data), (1, 2))
+
+    def test_revision_one_ignores_bit_two(self):
+        old = self.make(1)
+        old.write_control(200, 5)
+        self.send(400, model=old)
+        old.finish()
+        self.assertTrue(old.frames[0].admitted)
+
+    def test_frame_without_run_is_not_counted_when_muted(self):
+        self.model.write_control(200, 5)
+        self.send(400, frame())
+        dropped = self.read(1000, FRAMES_FIFO_DROPPED)
+        accepted = self.read(1100, FRAMES_ACCEPTED)
+        self.model.finish()
+        self.assertEqual(self.model.frames[0].candidates, [])
+        self.assertFalse(self.model.frames[0].muted)
+        self.assertEqual((dropped.data, accepted.data), (0, 1))
+
+    def test_mute_as_it_stands_at_the_admission_edge_decides(self):
+        # Writes performed by E136 count, so a write whose window covers E136 may go either way
+        window = 20
+        for index, cycle in enumerate((400 + 136 - window, 800 + 136, 1200 + 137)):
+            self.model.write_control(cycle - 300, 1)
+            self.send(400 * (index + 1))
+            self.model.write_control(cycle, 5, window)
+        self.model.write_control(1600, 1)
+        dropped = self.read(1800, FRAMES_FIFO_DROPPED)
+        self.model.finish()
+        frames = self.model.frames
+        self.assertEqual([(f.admitted, f.optional) for f in frames], [(False, False), (True, True), (True, False)])
+        self.assertEqual((dropped.response, dropped.data), ("skipped", 1))
+
+    def test_frame_admitted_before_mute_rose_is_sent_in_full(self):
+        self.model.set_ready(160, "low")
+        wide = frame(h0=sum(bits(8 * k) for k in range(8)))
+        self.send(400, wide)
+        self.model.write_control(400 + 137, 5)
+        self.send(700, wide)
+        self.model.finish()
+        self.assertEqual([f.admitted for f in self.model.frames], [True, False])
+        self.assertEqual(len(self.model.frames[0].candidates), 8)
+
+    def test_full_queue_counts_a_muted_frame_once(self):
+        self.model.set_ready(160, "low")
+        wide = frame(h0=sum(bits(8 * k) for k in range(8)))
+        self.send(300, wide)
+        self.send(500, wide)
+        self.model.write_control(700, 5)
+        self.send(900, wide)
+        self.model.write_control(1100, 1)
+        self.send(1300, wide)
+        dropped = self.read(1500, FRAMES_FIFO_DROPPED)
+        self.model.finish()
+        self.assertEqual([(f.admitted, f.muted) for f in self.model.frames],
+                         [(True, False), (True, False), (False, True), (False, False)])
+        self.assertEqual(dropped.data, 2)
+
+    def test_matching_and_counters_go_on_while_muted(self):
+        self.model.write_control(200, 5)
+        self.send(400, frame(h0=sum(bits(4 * k) for k in range(10))))
+        runs = self.read(700, RUNS_DROPPED)
+        dropped = self.read(800, FRAMES_FIFO_DROPPED)
+        self.model.finish()
+        self.assertEqual(len(self.model.frames[0].runs), 10)
+        self.assertEqual((runs.data, dropped.data), (2, 1))
+
+    def test_mute_stays_out_of_dead_sector_and_template_reads(self):
+        mask = self.model.access(200, dead_sector_address(1), True, 0xFFFFFFFB)
+        self.model.write_control(300, 5)
+        reads = [self.read(400 + 100 * k, address)
+                 for k, address in enumerate((CONTROL, dead_sector_address(1), template_address(0, 1)))]
+        self.model.finish()
+        self.assertEqual(mask.response, "okay")
+        self.assertEqual([access.data for access in reads], [5, 0xFFFFFFFB, 0x10])
+
+    def test_core_reset_clears_mute(self):
+        self.model.write_control(200, 7)
+        self.model.core_reset(400)
+        control = self.read(500, CONTROL)
+        self.model.write_control(600, 1)
+        self.model.beat_in(700, 0, True)
+        self.send(900)
+        self.model.finish()
+        self.assertEqual(control.data, 0)
+        self.assertTrue(self.model.frames[-1].admitted)
+
+    def test_mute_with_a_frame_that_may_have_no_run_is_refused(self):
+        self.model.write_control(200, 5)
+        self.model.access(400, dead_sector_address(0), True, 0x0001, window=40)
+        with self.assertRaises(Ambiguous):
+            self.send(420, frame())
+            self.model.finish()
 
 
 if __name__ == "__main__":

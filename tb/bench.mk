@@ -11,8 +11,11 @@ BENCH_SRAM_MODEL := $(BENCH_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 BENCH_MODELS := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
   $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(BENCH_SRAM_MODEL)
-BENCH_RTL ?= rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES := tb/lauderet_tb.sv
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL ?= $(BENCH_RTL_DIR)/lauderet_pkg.sv \
+  $(filter-out $(BENCH_RTL_DIR)/lauderet_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
+BENCH_REVISION ?= b
+BENCH_SOURCES := tb/lauderet_tb_revision_$(BENCH_REVISION).sv tb/lauderet_tb.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
 BENCH_PROGRAM := $(BENCH_BUILD)/verilator/lauderet_tb
 
@@ -47,6 +50,12 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_VECTORS)
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
+
+# Revision B1's bench, on the patched copy of the RTL with its own revision package and the mute run
+.PHONY: bench-b1
+bench-b1: b1-sources
+	@$(MAKE) --no-print-directory bench BENCH_REVISION=b1 BENCH_RTL_DIR=$(B1_SOURCES)/rtl \
+	  BENCH_BUILD=$(B1_BUILD)/bench BENCH_RUNS="$(BENCH_RUNS) mute"
 
 # Regenerate the vectors from the reference model
 vectors:

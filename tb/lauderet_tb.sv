@@ -5,11 +5,12 @@
 module lauderet_tb;
 
   import lauderet_pkg::*;
+  import lauderet_tb_revision::*;
 
   // Vector records
   localparam int STREAM_RECORDS = 8192;
   localparam int EXPECT_RECORDS = 4096;
-  localparam int MAX_SEGMENTS = 16;
+  localparam int MAX_SEGMENTS = 256;
   localparam logic [7:0] BEAT = 8'h01;
   localparam logic [7:0] WRITE = 8'h02;
   localparam logic [7:0] READ = 8'h03;
@@ -20,12 +21,21 @@ module lauderet_tb;
   localparam logic [7:0] END = 8'h1F;
   localparam int TIMED_SEGMENT = 0;
   localparam int QUIET_SEGMENT = 1;
+  localparam int SWEEP_SEGMENT = 2;
   localparam int LAST = 0;
   localparam int FIRST = 1;
   localparam int TIMED_FIRST = 2;
   localparam int NUMBERED = 3;
   localparam int CHOICE = 4;
   localparam int SECOND = 5;
+  localparam int OPTIONAL = 6;
+  localparam int COUNTED = 7;
+
+  // Sweep kinds
+  localparam int MASK_SET = 1;
+  localparam int MASK_CLEAR = 2;
+  localparam int MUTE_SET = 3;
+  localparam int MUTE_CLEAR = 4;
 
   // Timing
   localparam real APB_PERIOD = 20.0;
@@ -45,7 +55,7 @@ module lauderet_tb;
   localparam logic [15:0] RUNS_DROPPED = 16'h0020;
   localparam logic [15:0] FRAMES_FIFO_DROPPED = 16'h0024;
   localparam logic [15:0] DEAD_SECTOR0 = 16'h0040;
-  localparam logic [31:0] IDENT_VALUE = 32'h4C54_0110 | LANES;
+  localparam logic [31:0] IDENT_VALUE = 32'h4C54_0100 | (32'(REVISION) << 4) | LANES;
 
   // Clocks, resets and ports
   real core_period = 9.09;
@@ -136,6 +146,8 @@ module lauderet_tb;
   logic [87:0] expect_memory [EXPECT_RECORDS];
   int segment_first [MAX_SEGMENTS];
   int segment_flags [MAX_SEGMENTS];
+  logic [31:0] segment_data [MAX_SEGMENTS];
+  bit segment_sent [MAX_SEGMENTS];
   int segments = 0;
 
   function automatic logic [7:0] kind_of(input int index);
@@ -145,8 +157,18 @@ module lauderet_tb;
   task automatic load_vectors(input string name);
     string stream_file;
     string expect_file;
-    stream_file = $sformatf("tests/cases/%s_stream.hex", name);
-    expect_file = $sformatf("tests/cases/%s_expect.hex", name);
+    int handle;
+
+    // Take this revision's own vectors where they differ from those of the run's first revision
+    stream_file = $sformatf("tests/cases/%s_rev%0d_stream.hex", name, REVISION);
+    expect_file = $sformatf("tests/cases/%s_rev%0d_expect.hex", name, REVISION);
+    handle = $fopen(stream_file, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+    end else begin
+      stream_file = $sformatf("tests/cases/%s_stream.hex", name);
+      expect_file = $sformatf("tests/cases/%s_expect.hex", name);
+    end
     for (int i = 0; i < STREAM_RECORDS; i++) begin
       stream_memory[i] = {32'd0, END, 24'd0, 128'd0};
     end
@@ -158,8 +180,14 @@ module lauderet_tb;
     segments = 0;
     for (int i = 0; i < STREAM_RECORDS && kind_of(i) != END; i++) begin
       if (kind_of(i) == SEGMENT) begin
+        if (segments == MAX_SEGMENTS) begin
+          fail($sformatf("more than %0d segments in %s", MAX_SEGMENTS, stream_file));
+          finish_run();
+        end
         segment_first[segments] = i;
         segment_flags[segments] = int'(stream_memory[i][135:128]);
+        segment_data[segments] = stream_memory[i][31:0];
+        segment_sent[segments] = 1'b0;
         segments++;
       end
     end
@@ -167,7 +195,7 @@ module lauderet_tb;
       fail($sformatf("no segment in %s", stream_file));
       finish_run();
     end
-    $display("vectors %s: %0d segments", name, segments);
+    $display("vectors %s, revision %0d: %0d segments from %s", name, REVISION, segments, stream_file);
   endtask
 
   // Candidate sink and scoreboard
@@ -193,6 +221,9 @@ module lauderet_tb;
   logic [32:0] stalled_beat = '0;
   longint back_to_back = -1;
   bit back_to_back_frame = 1'b0;
+  int optional_sent = 0;
+  int optional_refused = 0;
+  int counted_refused = 0;
 
   task automatic drop_frame_entries();
     void'(expected.pop_front());
@@ -200,6 +231,25 @@ module lauderet_tb;
       void'(expected.pop_front());
     end
   endtask
+
+  // Take the frame at the head as sent nothing, which it may do only when it is optional
+  // A COUNTED frame that sends nothing is counted in FRAMES_FIFO_DROPPED, which a later read checks.
+  task automatic refuse_optional_frame();
+    optional_refused++;
+    if (expected[0].flags[COUNTED]) begin
+      counted_refused++;
+    end
+    drop_frame_entries();
+  endtask
+
+  function automatic bit optional_waiting();
+    foreach (expected[index]) begin
+      if (expected[index].flags[OPTIONAL]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Compare the candidate with an expected entry
   function automatic bit expected_fits(input int index);
@@ -251,11 +301,18 @@ module lauderet_tb;
     if (!check_candidates) begin
       return;
     end
+    // A candidate that is not the first of an optional frame shows that frame sent nothing
+    while (expected.size() > 0 && expected[0].flags[OPTIONAL] && expected[0].flags[FIRST] && !expected_fits(0)) begin
+      refuse_optional_frame();
+    end
     if (expected.size() == 0) begin
       fail($sformatf("unexpected candidate %08h tlast %0d", cand_tdata, cand_tlast));
       return;
     end
     choose_expected_list();
+    if (expected[0].flags[OPTIONAL] && expected[0].flags[FIRST]) begin
+      optional_sent++;
+    end
     entry = expected.pop_front();
     want = entry.word;
     if (entry.flags[NUMBERED]) begin
@@ -301,6 +358,7 @@ module lauderet_tb;
         void'(expected.pop_front());
       end
       purge_edge = -1;
+      counted_refused = 0;
     end
 
     case (ready_mode)
@@ -326,9 +384,13 @@ module lauderet_tb;
       end
       if (check_candidates && expected.size() > 0 && expected[0].flags[FIRST] && expected[0].flags[TIMED_FIRST]
           && next_edge - expected[0].first_edge > LATENCY_LIMIT) begin
-        fail($sformatf("no candidate %0d cycles after the frame ending at edge %0d", LATENCY_LIMIT,
-                       expected[0].first_edge));
-        drop_frame_entries();
+        if (expected[0].flags[OPTIONAL]) begin
+          refuse_optional_frame();
+        end else begin
+          fail($sformatf("no candidate %0d cycles after the frame ending at edge %0d", LATENCY_LIMIT,
+                         expected[0].first_edge));
+          drop_frame_entries();
+        end
       end
       stalled = cand_tvalid && !ready;
       stalled_beat = {cand_tlast, cand_tdata};
@@ -347,6 +409,7 @@ module lauderet_tb;
     core_reset_edge = cycle;
     purge_before = cycle + 1;
     purge_edge = cycle + 3;
+    counted_refused = 0;
   endtask
 
   task automatic core_reset_pulse(input real length);
@@ -648,6 +711,7 @@ module lauderet_tb;
     longint window;
     logic [31:0] data;
     logic [31:0] mask;
+    logic [31:0] want;
     logic error;
     timed = segment_flags[index][TIMED_SEGMENT];
     for (int i = segment_first[index] + 1; kind_of(i) != SEGMENT && kind_of(i) != END; i++) begin
@@ -681,6 +745,17 @@ module lauderet_tb;
                fail($sformatf("read of %04h gave %08h error %0d, expected %08h mask %08h", address, data, error,
                               record[31:0], mask));
              end
+          // A counter that also counts the optional frames found refused
+          4: begin
+               if (optional_waiting()) begin
+                 fail($sformatf("read of %04h while a frame that may be refused is still queued", address));
+               end
+               want = record[31:0] + 32'(counted_refused);
+               if (error !== 1'b0 || (data & mask) !== (want & mask)) begin
+                 fail($sformatf("read of %04h gave %08h error %0d, expected %08h with %0d refused frames", address,
+                                data, error, want, counted_refused));
+               end
+             end
           default: if (error !== 1'b1) fail($sformatf("read of %04h gave %08h, expected PSLVERR", address, data));
         endcase
         if (address == FRAMES_ACCEPTED && error === 1'b0) begin
@@ -708,11 +783,55 @@ module lauderet_tb;
     end
   endtask
 
+  // Start a sweep segment where its write finds the clocks at one phase
+  // The write's setup falls 0.2 to 0.45 of a core_clk period after a rising edge, and the bridge samples it away
+  // from any rising edge, so every sweep write is performed the same number of edges after its record's cycle.
+  function automatic longint sweep_base(input int index, input longint earliest);
+    int i;
+    longint write_cycle;
+    real edge_ns;
+    real setup_ns;
+    real gap;
+    real sample;
+    i = segment_first[index] + 1;
+    while (kind_of(i) == BEAT || kind_of(i) == READY || kind_of(i) == MARK) begin
+      i++;
+    end
+    if (kind_of(i) != WRITE) begin
+      return -1;
+    end
+    write_cycle = longint'(stream_memory[i][191:160]);
+    for (longint base = earliest; base < earliest + 64; base++) begin
+      edge_ns = $realtime + real'(base + write_cycle - cycle) * core_period;
+      setup_ns = ($floor(edge_ns / APB_PERIOD) + 1.0) * APB_PERIOD;
+      gap = setup_ns - edge_ns;
+      sample = (gap + APB_PERIOD / 2.0 - core_period / 2.0) / core_period;
+      sample = sample - $floor(sample);
+      if (gap > 0.7 * core_period && gap < 0.95 * core_period && sample > 0.15 && sample < 0.85) begin
+        return base;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int sweep_offset(input int index);
+    return int'($signed(segment_data[index][31:16]));
+  endfunction
+
   task automatic play_segment(input int index);
     longint base;
     int count;
+    int seen;
+    longint last_record;
     @(negedge core_clk);
     base = cycle + 2;
+    if (segment_flags[index][SWEEP_SEGMENT]) begin
+      base = sweep_base(index, base);
+      if (base < 0) begin
+        fail($sformatf("sweep segment %0d has no write to align, or no phase to align it to", index));
+        finish_run();
+      end
+    end
     count = 0;
     for (int i = 0; i < EXPECT_RECORDS && expect_memory[i][87:72] != 16'hFFFF; i++) begin
       if (int'(expect_memory[i][87:72]) == index) begin
@@ -720,16 +839,90 @@ module lauderet_tb;
         count++;
       end
     end
-    if (segment_flags[index][TIMED_SEGMENT]) begin
+    if (segment_flags[index][SWEEP_SEGMENT]) begin
+      $display("segment %0d: sweep %0d, write at offset %0d, %0d candidates expected", index,
+               segment_data[index][7:0], sweep_offset(index), count);
+    end else if (segment_flags[index][TIMED_SEGMENT]) begin
       $display("segment %0d: timed stream, %0d candidates expected", index, count);
     end else begin
       $display("segment %0d: register accesses", index);
     end
+    seen = candidates_seen;
     fork
       drive_segment(index, base);
       access_segment(index, base);
     join
     await_candidates(index);
+
+    // Wait out the latency limit after a sweep's last record, so that its frame has sent or been refused
+    if (segment_flags[index][SWEEP_SEGMENT]) begin
+      last_record = 0;
+      for (int i = segment_first[index] + 1; kind_of(i) != SEGMENT && kind_of(i) != END; i++) begin
+        if (longint'(stream_memory[i][191:160]) > last_record) begin
+          last_record = longint'(stream_memory[i][191:160]);
+        end
+      end
+      while (cycle < base + last_record + LATENCY_LIMIT + 2) begin
+        @(negedge core_clk);
+      end
+    end
+    segment_sent[index] = candidates_seen > seen;
+  endtask
+
+  // Check that each sweep changes its outcome at one offset, the same for the mask and for mute
+  // A mask write performed at beat 0's edge or before applies to the frame, and mute performed at E136 or
+  // before refuses it, so with every sweep write performed the same number of edges after its record, both
+  // deciding edges sit at one offset. Offset t is E136 for mute, so t + 1 and t + 2 are E137 and E138.
+  task automatic check_sweeps();
+    int threshold [MUTE_CLEAR + 1];
+    int highest_new;
+    int lowest_old;
+    int played [int];
+    bit new_applies;
+    int kind;
+    int offset;
+    int failures;
+    failures = errors;
+    for (kind = MASK_SET; kind <= MUTE_CLEAR; kind++) begin
+      highest_new = -32768;
+      lowest_old = 32767;
+      played.delete();
+      for (int index = 0; index < segments; index++) begin
+        if (!segment_flags[index][SWEEP_SEGMENT] || int'(segment_data[index][7:0]) != kind) begin
+          continue;
+        end
+        offset = sweep_offset(index);
+        played[offset] = 1;
+        new_applies = segment_sent[index] ^ (kind == MASK_CLEAR || kind == MUTE_SET);
+        if (new_applies && offset > highest_new) begin
+          highest_new = offset;
+        end
+        if (!new_applies && offset < lowest_old) begin
+          lowest_old = offset;
+        end
+      end
+      threshold[kind] = highest_new;
+      if (played.num() == 0) begin
+        fail($sformatf("no sweep of kind %0d", kind));
+      end else if (highest_new == -32768 || lowest_old == 32767) begin
+        fail($sformatf("sweep %0d never changed its outcome", kind));
+      end else if (highest_new > lowest_old) begin
+        fail($sformatf("sweep %0d: the new value applied at offset %0d but not at %0d", kind, highest_new,
+                       lowest_old));
+      end else if (!played.exists(highest_new - 1) || !played.exists(highest_new + 1)
+                   || !played.exists(highest_new + 2)) begin
+        fail($sformatf("sweep %0d does not cover offsets %0d to %0d", kind, highest_new - 1, highest_new + 2));
+      end else if (threshold[kind] != threshold[MASK_SET]) begin
+        fail($sformatf("sweep %0d changes its outcome after offset %0d, the mask's sweep after %0d", kind,
+                       threshold[kind], threshold[MASK_SET]));
+      end
+      $display("sweep %0d: the new value applies up to offset %0d, over %0d offsets", kind, highest_new,
+               played.num());
+    end
+    if (errors == failures) begin
+      $display("mute set by a write performed at E136 refused the frame, at E137 or E138 it was sent");
+      $display("mute cleared by a write performed at E136 let the frame pass, at E137 or E138 it was refused");
+    end
   endtask
 
   task automatic play_all();
@@ -1300,6 +1493,31 @@ module lauderet_tb;
   endtask
 
 
+  // Vectors with the sweeps, then an apb reset that keeps mute and a core reset that clears it
+  task automatic run_mute();
+    logic [31:0] data;
+    power_on_reset();
+    expect_read(IDENT, IDENT_VALUE);
+    play_all();
+    check_sweeps();
+    $display("optional frames: %0d sent, %0d refused", optional_sent, optional_refused);
+
+    expect_write(CONTROL, 32'd5);
+    apb_reset_pulse(RESET_NS);
+    read_when_ready(CONTROL, data);
+    if (data !== 32'd5) begin
+      fail($sformatf("CONTROL is %08h after an apb reset, expected 00000005", data));
+    end
+    $display("apb reset kept mute");
+
+    core_reset_pulse(RESET_NS);
+    read_when_ready(CONTROL, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("CONTROL is %08h after a core reset", data));
+    end
+    $display("core reset cleared mute");
+  endtask
+
   initial begin
     real watchdog_ns;
     string vectors;
@@ -1313,7 +1531,7 @@ module lauderet_tb;
       "resets": watchdog_ns = 3.0e6;
       default: watchdog_ns = 2.0e6;
     endcase
-    $display("test %s, core_clk %0.3f ns, apb_clk %0.1f ns", test, core_period, APB_PERIOD);
+    $display("test %s, revision %0d, core_clk %0.3f ns, apb_clk %0.1f ns", test, REVISION, core_period, APB_PERIOD);
     fork
       begin
         #(watchdog_ns);
@@ -1329,6 +1547,13 @@ module lauderet_tb;
       "core_reset": run_core_reset();
       "resets": run_resets();
       "dead_sectors", "mask_timing": run_dead_sector_test();
+      "mute": begin
+        if (REVISION >= 2) begin
+          run_mute();
+        end else begin
+          fail($sformatf("mute is a feature of revision 2, and this bench tests revision %0d", REVISION));
+        end
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d candidates seen, worst checked latency %0d cycles over %0d frames", candidates_seen,
