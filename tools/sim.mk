@@ -10,7 +10,7 @@ SIM_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset rese
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SIM_SRAM_MODEL := $(SIM_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SIM_RTL ?= rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH := tb/lauderet_tb.sv
+SIM_BENCH := tb/lauderet_tb_revision_b.sv tb/lauderet_tb.sv
 SIM_FILES := $(SIM_BUILD)/files.f
 
 .PHONY: sim sim-random-start $(addprefix sim-,$(SIM_RUNS))
