@@ -7,6 +7,7 @@ Lauderet-TF interface
 Lauderet-TF takes hit frames from the receiver on an AXI4-Stream without backpressure, sends candidates to the global trigger on an AXI4-Stream, and is set up over APB3.
 This document gives what you see at the ports of ``lauderet`` and ``match_partition`` and at the registers.
 The function behind them (framing, match rule, merge, candidate word and cycle budget) is in the Lauderet-TF specification, section Function.
+It covers revision B (release 2.0) and revision B1 (release 2.1), which differ only in CONTROL's mute bit and IDENT's revision field.
 
 Top ports
 =========
@@ -215,6 +216,15 @@ Otherwise every candidate of the frame is dropped and FRAMES_FIFO_DROPPED counts
 Its frame number is still used, so the trigger sees a gap in the frame numbers.
 ``cand_tready`` can stay low for any time, and the hit stream is not affected.
 
+In revision B1, CONTROL bit 2 (mute) lets the trigger stop the stream at a frame boundary.
+When mute is 1 in the cycle that ends with a frame's edge E137, the frame is refused as if it did not fit.
+None of its candidates is sent, FRAMES_FIFO_DROPPED counts it once, and its frame number is still used.
+Frames admitted before that edge are sent in full, so a frame is sent whole or not at all.
+A frame with no run sends nothing and is not counted, muted or not.
+Mute acts on the admission alone.
+Framing, acceptance, matching, the template scan, the dead-sector mask and every other counter, RUNS_DROPPED included, go on as with mute 0.
+Once mute is back at 0, frames are admitted by the FIFO rule above.
+
 APB
 ===
 
@@ -293,13 +303,13 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
    * - 0x0000
      - IDENT
      - RO
-     - 0x4C54_0112
-     - [31:8] 0x4C5401, [7:4] revision (1 in revision B, 0 in releases 1.x), [3:0] ``LANES`` (0x4C54_0111 when ``LANES`` = 1)
+     - 0x4C54_0122 in revision B1, 0x4C54_0112 in revision B
+     - [31:8] 0x4C5401, [7:4] revision (2 in revision B1, 1 in revision B, 0 in releases 1.x), [3:0] ``LANES`` (0x4C54_0121 and 0x4C54_0111 when ``LANES`` = 1)
    * - 0x0004
      - CONTROL
      - RW
      - 0x0000_0000
-     - [0] run enable, [1] requested page
+     - [0] run enable, [1] requested page, [2] mute (revision B1 only, section Candidate stream)
    * - 0x0008
      - STATUS
      - RO
@@ -334,7 +344,7 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
      - FRAMES_FIFO_DROPPED
      - RO
      - 0
-     - frames not admitted to the candidate FIFO
+     - frames not admitted to the candidate FIFO, for lack of room or, in revision B1, by mute
    * - 0x000C, 0x0028 to 0x003C
      - none
      - none
@@ -381,9 +391,16 @@ STATUS bits 11:8 equal FRAMES_ACCEPTED bits 3:0, which is the frame number that 
 The latched page keeps its value while the run enable is 0.
 RUNS_DROPPED counts the runs of every frame that reaches the merge, whether or not the frame is admitted to the FIFO.
 
-Software tells revision B from releases 1.x by the revision field of IDENT.
-Every revision B part has the dead-sector mask.
+Software tells the revisions apart by the revision field of IDENT.
+Every revision B and B1 part has the dead-sector mask.
 A release 1.x part has it only in its ECO database, which answers 0x0040 with OKAY where the frozen database answers PSLVERR.
+Only a revision B1 part has mute.
+
+CONTROL's fields are cleared by ``core_rst_n`` only, and a write sets them all together at the edge at which the core starts the access (Lauderet-TF specification, section Crossings).
+To change mute alone, write CONTROL with the run enable and requested page that it already holds.
+In revision B1 a read of CONTROL returns mute in bit 2, and bits 31:3 read zero.
+Mute shows in CONTROL alone, so a read of DEAD_SECTOR1 (0x0044) or of the template memory returns its own value whatever mute is.
+In revision B, bit 2 of CONTROL reads 0 and writes to it are ignored, as for any unused bit.
 
 The four DEAD_SECTOR registers hold the dead-sector mask.
 A mask bit makes its eight bins count as hit in every frame that uses the mask, as if ``hit_tdata`` had carried ones there.
@@ -429,6 +446,7 @@ At the ports you see the following.
 * ``cand_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls, and held candidates are lost.
 * After ``core_rst_n`` the run enable is 0, so frames are dropped and counted as disabled until software sets it, and every counter and the frame number start again from 0.
 * ``core_rst_n`` also clears the dead-sector mask, so frames are unmasked until software writes it again.
+* In revision B1 ``core_rst_n`` also clears mute.
 * ``apb_pready`` and ``apb_pslverr`` are low from the second ``apb_clk`` edge after ``apb_rst_n`` falls until the bridge leaves reset at the 4th or 5th edge after ``apb_rst_n`` rises.
 * ``apb_rst_n`` has no effect on the hit and candidate streams, the registers or the counters.
 
@@ -494,6 +512,14 @@ Requests that meet
      - performed
    * - a frame whose candidates do not fit in the FIFO
      - the whole frame is dropped and counted in FRAMES_FIFO_DROPPED
+   * - CONTROL write changing mute (revision B1), and a frame's edge E137
+     - The admission reads mute as it stands just before E137, and the core writes mute at the edge at which it starts the access. A value written at edge W therefore decides every admission from edge W + 1 on. A write that the core performs at E136 or earlier decides the frame, and one performed at E137 or later applies from the next frame with runs. Seen from APB, a frame whose E137 comes after the write completes uses the new value, one whose E137 comes before the setup phase uses the old, and one in between uses either. The frame is sent whole or not at all.
+   * - mute set while candidates of admitted frames are in the FIFO or the output register
+     - they are all sent, by the usual handshake, and only frames whose E137 comes later are refused
+   * - mute 1 and a frame that would not fit, or that has more than eight runs
+     - the frame is refused and FRAMES_FIFO_DROPPED counts it once, and RUNS_DROPPED still adds the runs beyond the eighth
+   * - mute 1 and a frame dropped at acceptance (malformed, early or with the run enable 0)
+     - the frame never reaches E137 and is counted only as section Hit stream gives
    * - an early frame after an accepted frame
      - the early frame is dropped and counted in FRAMES_EARLY, and the accepted frame goes on unchanged
    * - beats in the two cycles after an accepted last beat
@@ -516,6 +542,8 @@ Requests that meet
      - as for a CONTROL write in section Resets: the reset clears the mask, so a write in progress is undone, and a write that completes after the reset ends is kept
    * - ``apb_rst_n`` and a DEAD_SECTOR write
      - as for any register write in section Resets: performed in full if the core caught the request, else not performed, and the mask is never cleared by ``apb_rst_n``
+   * - ``core_rst_n`` or ``apb_rst_n`` and a CONTROL write that changes mute (revision B1)
+     - as for any CONTROL write in section Resets, so ``core_rst_n`` clears mute and undoes a write in progress, and ``apb_rst_n`` never clears mute
 
 Partition ports
 ===============
