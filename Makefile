@@ -285,10 +285,39 @@ check-layout: $(LEVEL_DIR)/place.done
 	  $(pnr_script) scripts/check_layout.tcl
 
 # Hold the routed layout to the same targets
-.PHONY: check-layout-final
+# The chains are traced in the routed DEF. The netlist gives the starting utilization only, which is measured on the
+# synthesized netlist as the floorplan sizes the core from it, and the top's targets hold none. Another routed
+# layout of the level, such as a metal-only revision, is checked by passing its own FINAL_LAYOUT_DEF and
+# FINAL_LAYOUT_NETLIST.
+FINAL_LAYOUT_DEF = $(FINAL_DIR)/$(LEVEL).def
+FINAL_LAYOUT_NETLIST = $(NETLIST)
+final_layout_check = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_NETLIST=$(2) LAYOUT_DEF=$(1) LAYOUT_CONFIG=flow/$(LEVEL)/config.mk \
+  LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl $(pnr_script) scripts/check_layout.tcl
+
+.PHONY: check-layout-final check-layout-final-bad
 check-layout-final: $(LEVEL_DIR)/final.done
-	@LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_NETLIST=$(NETLIST) LAYOUT_DEF=$(FINAL_DIR)/$(LEVEL).def LAYOUT_CONFIG=flow/$(LEVEL)/config.mk LAYOUT_TARGETS=flow/$(LEVEL)/layout_targets.tcl \
-	  $(pnr_script) scripts/check_layout.tcl
+	@$(call final_layout_check,$(FINAL_LAYOUT_DEF),$(FINAL_LAYOUT_NETLIST))
+
+# Show the final check failing on a routed layout with one chain broken
+# One copy has a flip-flop's scan input cut and the other has an inverter put into that link. The check must fail
+# on the chain in each, and a failure for any other reason fails this target.
+FINAL_BAD_DIR = $(BUILD)/checks/layout_final_bad/$(LEVEL)
+check-layout-final-bad: $(LEVEL_DIR)/final.done
+	@mkdir -p $(FINAL_BAD_DIR)
+	@for fault in cut invert; do \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_LAYOUT_DEF) BROKEN_DEF=$(FINAL_BAD_DIR)/$$fault.def FAULT=$$fault \
+	    $(pnr_script) tests/cases/check_layout/break_chain.tcl > $(FINAL_BAD_DIR)/$$fault.log 2>&1 \
+	    || { tail -5 $(FINAL_BAD_DIR)/$$fault.log; echo "check-layout-final-bad: cannot break a chain ($$fault)"; exit 1; }; \
+	  grep -h "^break-chain:" $(FINAL_BAD_DIR)/$$fault.log; \
+	  if $(call final_layout_check,$(FINAL_BAD_DIR)/$$fault.def,$(FINAL_LAYOUT_NETLIST)) > $(FINAL_BAD_DIR)/$$fault.check.log 2>&1; then \
+	    echo "check-layout-final-bad: the check passed a broken chain ($$fault)"; exit 1; \
+	  fi; \
+	  grep -h "^check-layout: FAIL\|^check-layout: [0-9]* targets missed" $(FINAL_BAD_DIR)/$$fault.check.log || true; \
+	  expected=$$([ $$fault = cut ] && echo "ends after" || echo "inverts between"); \
+	  grep -q "^check-layout: FAIL chain [0-9]* $$expected" $(FINAL_BAD_DIR)/$$fault.check.log \
+	    || { tail -5 $(FINAL_BAD_DIR)/$$fault.check.log; echo "check-layout-final-bad: the check failed for another reason ($$fault)"; exit 1; }; \
+	  echo "check-layout-final-bad: the check failed on the broken chain ($$fault), as it must"; \
+	done
 
 # Show the check failing on flow settings that break the targets
 check-layout-bad: $(LEVEL_DIR)/place.done

@@ -32,8 +32,8 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts [format "check-layout: %s, die %.2f x %.2f um" [$block getName] \
-  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts [format "check-layout: %s, die %.2f x %.2f um, from %s" [$block getName] \
+  [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $::env(LAYOUT_DEF)]
 
 # Compare the flow settings
 dict for {name expected} [dict get $targets settings] {
@@ -318,46 +318,66 @@ foreach group [dict get $targets order] {
   set previous $height
 }
 
-# Trace each scan chain from its input port to its output port
-# A flop's output may also feed an output port, so the scan output port is preferred where a net reaches both.
-# Buffers and the delay cells of hold repair are followed.
+# Tell how a scan link passes a cell
+# Gives 0 for a buffer or delay cell, 1 for an inverter, and nothing for any other cell. Timing repair on the routed
+# layout puts inverter pairs on scan links, and bufinv inverts although its name begins like a buffer's.
+proc link_cell {master} {
+  if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]} {
+    return 1
+  }
+  if {[regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master]} {
+    return 0
+  }
+  return ""
+}
+
+# Find the next scan input from a net through buffers and inverters
+# Gives the kind of stop, its object and the number of inversions on the way. A flop's output may also feed an output
+# port, so the scan output port is preferred where a net reaches both.
 proc next_scan_flop {net} {
-  set queue [list $net]
-  set seen {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
   set ports {}
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inversions
     set queue [lrange $queue 1 end]
-    if {$net in $seen} {
+    if {[dict exists $seen "$net $inversions"]} {
       continue
     }
-    lappend seen $net
+    dict set seen "$net $inversions" 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
-        return [list flop $inst]
+        return [list flop $inst $inversions]
       }
       if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-        return [list block $inst $index]
+        return [list block [list $inst $index] $inversions]
       }
-      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+      set inverts [link_cell [[$inst getMaster] getName]]
+      if {[$iterm isInputSignal] && $inverts ne ""} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
+            lappend queue [list [$output getNet] [expr {($inversions + $inverts) % 2}]]
           }
         }
       }
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend ports [$bterm getName]
+        lappend ports [list [$bterm getName] $inversions]
       }
     }
   }
-  set scan_ports [lsearch -all -inline $ports scan_out*]
-  return [list port [lindex [concat $scan_ports $ports] 0]]
+  set scan_ports [lsearch -all -inline -index 0 $ports scan_out*]
+  set port [lindex [concat $scan_ports $ports] 0]
+  if {$port eq ""} {
+    return [list port "" 0]
+  }
+  return [list port {*}$port]
 }
+
+# Count the scan flip-flops
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -373,6 +393,10 @@ if {$plain_flops == 0} {
 } else {
   fail "$plain_flops flip-flops have no scan input"
 }
+
+# Trace each scan chain from its input port to its output port
+# A hardened block's chain is passed from its scan input to the scan output of the same index, as the block's own
+# check traces it. Every link must invert an even number of times.
 set lengths {}
 set chained 0
 for {set chain 0} {$chain < [dict get $targets chains]} {incr chain} {
@@ -385,22 +409,38 @@ for {set chain 0} {$chain < [dict get $targets chains]} {incr chain} {
   set length 0
   set blocks {}
   set end ""
+  set last "scan_in\[$chain\]"
   while {$length <= $scan_flops && [llength $blocks] <= 2 * [llength [dict get $targets block_chains]]} {
-    set hop [next_scan_flop $net]
-    if {[lindex $hop 0] eq "flop"} {
+    lassign [next_scan_flop $net] kind stop inversions
+    if {$kind eq "flop"} {
+      set name [$stop getName]
+    } elseif {$kind eq "block"} {
+      lassign $stop inst index
+      set name "[$inst getName]/scan_in\[$index\]"
+    } else {
+      set name [expr {$stop eq "" ? "nothing" : $stop}]
+    }
+    if {$inversions} {
+      fail "chain $chain inverts between $last and $name"
+    }
+    if {$kind eq "flop"} {
       incr length
-      set net [[[lindex $hop 1] findITerm Q] getNet]
-    } elseif {[lindex $hop 0] eq "block"} {
-      lassign $hop kind inst index
+      set last $name
+      set net [[$stop findITerm Q] getNet]
+    } elseif {$kind eq "block"} {
+      set last "[$inst getName]/scan_out\[$index\]"
       lappend blocks "[$inst getName]/$index"
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
     } else {
-      set end [lindex $hop 1]
+      set end $stop
+      break
+    }
+    if {$net eq "NULL"} {
       break
     }
   }
   if {$end ne "scan_out\[$chain\]"} {
-    fail "chain $chain ends after $length flip-flops at [expr {$end eq "" ? "nothing" : $end}]"
+    fail "chain $chain ends after $length flip-flops at [expr {$end eq "" ? "nothing" : $end}], after $last"
   }
 
   # Hold the chain's pass through hardened blocks to the plan
