@@ -372,6 +372,51 @@ picture-final: $(LEVEL_DIR)/final.done
 	@convert $(LEVEL_DIR)/final.png -resize 480x -colors 32 PNG8:$(LEVEL_DIR)/final_small.png
 	@echo "picture: $(LEVEL_DIR)/final.png and final_small.png"
 
+# Readable pictures of a routed layout
+# Each reads the DEF alone, so no layout stage runs. PICTURE_DEF and PICTURE_NAME name another database of the
+# level, such as an ECO's, and the congestion report is marked by default only on the level's own layout. The full
+# picture stays in the build folder, and runs/ gets a copy reduced to 32 colours.
+PICTURE_NAME ?= $(LEVEL)
+PICTURE_DEF ?= $(FINAL_DIR)/$(LEVEL).def
+PICTURE_DIR = $(BUILD)/pictures
+PICTURE_WIDTH ?= 1600
+PICTURE_AREA ?= $(if $(filter lauderet,$(LEVEL)),1040 0 1710 150)
+PICTURE_AREA_NAME ?= south_strip
+PICTURE_MARKERS ?= $(if $(filter $(FINAL_DIR)/$(LEVEL).def,$(PICTURE_DEF)),$(wildcard $(ORFS_REPORTS)/congestion.rpt))
+LAYOUT_NET ?=
+PICTURE_NET_NAME ?= $(subst .,_,$(subst [,_,$(subst ],,$(LAYOUT_NET))))
+draw_picture = test -f $(PICTURE_DEF) || { echo "picture: no layout at $(PICTURE_DEF)"; exit 1; }; \
+  mkdir -p $(PICTURE_DIR); \
+  LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE_DIR)/$(1).png LAYOUT_WIRES=1 \
+  LAYOUT_WIDTH=$(PICTURE_WIDTH) $(2) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/common/picture.tcl \
+  > $(PICTURE_DIR)/$(1).log 2>&1 || { tail $(PICTURE_DIR)/$(1).log; exit 1; }; \
+  grep -h "^picture: net\|^picture: [0-9]* markers\|^picture: wrote" $(PICTURE_DIR)/$(1).log; \
+  convert $(PICTURE_DIR)/$(1).png -colors 32 PNG8:runs/$(1).png; \
+  echo "picture: runs/$(1).png, $$(identify -format '%wx%h' runs/$(1).png), $$(stat -c %s runs/$(1).png) bytes"
+
+# Whole die, with the spare islands in blue
+.PHONY: picture-wide picture-area picture-net
+picture-wide:
+	@$(call draw_picture,$(PICTURE_NAME)_routed_wide,LAYOUT_UNITS=spare_ LAYOUT_UNITS_GROUP=7)
+
+# Close view of a box in microns, with the gcells that the global route leaves over capacity
+picture-area:
+	@test -n "$(PICTURE_AREA)" || { echo "picture: give PICTURE_AREA as x0 y0 x1 y1 in microns"; exit 1; }
+	@$(call draw_picture,$(PICTURE_NAME)_$(PICTURE_AREA_NAME),LAYOUT_AREA="$(PICTURE_AREA)" LAYOUT_MARKERS="$(PICTURE_MARKERS)")
+
+# Close view of one net's route, with its cells
+picture-net:
+	@test -n "$(LAYOUT_NET)" || { echo "picture: give LAYOUT_NET, the name of one net"; exit 1; }
+	@$(call draw_picture,$(PICTURE_NAME)_net_$(PICTURE_NET_NAME),LAYOUT_NET='$(LAYOUT_NET)')
+
+# Worst paths of a sign-off run
+# SIGNOFF_NAME names the configuration. A run kept in another folder is given as SIGNOFF_DIR.
+SIGNOFF_NAME ?= $(LEVEL)
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+.PHONY: timing-excerpts
+timing-excerpts:
+	@python3 scripts/timing_excerpts.py $(SIGNOFF_DIR) runs/excerpts $(SIGNOFF_NAME) --slow ss_100C_1v60 --fast ff_n40C_1v95
+
 # Stage times of the last runs
 .PHONY: times
 times:
