@@ -29,7 +29,7 @@ $(METAL_START_ODB): $(METAL_DIR)/start.key
 # fails on a base net with unchanged pins that moved farther than 50 um from the change.
 eco-rerouted: $(METAL_START_ODB)
 	@echo "eco: rerouted nets of $(notdir $(lastword $(METAL_CHANGE_ODBS))) against $(notdir $(METAL_BASE_ODB))"
-	@ECO_FROZEN_ODB=$(METAL_BASE_ODB) ECO_STAGE_ODBS="$(METAL_CHANGE_ODBS)" ECO_REROUTED_REPORT=$(METAL_DIR)/rerouted_nets.txt \
+	@ECO_NONE_MOVED=$(ECO_NONE_MOVED) ECO_FROZEN_ODB=$(METAL_BASE_ODB) ECO_STAGE_ODBS="$(METAL_CHANGE_ODBS)" ECO_REROUTED_REPORT=$(METAL_DIR)/rerouted_nets.txt \
 	  $(pnr_script) scripts/eco_rerouted_nets.tcl > $(METAL_DIR)/rerouted_nets.log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/rerouted_nets.log; exit 1; }
 	@grep -h "^eco-rerouted:" $(METAL_DIR)/rerouted_nets.log

@@ -692,14 +692,20 @@ foreach name [lsort $disturbed_nets] {
 # Judge the disturbed nets against the 50 um target
 # A frozen net whose pins are unchanged may move only near the change: within 50 um of an added cell or a new
 # net's wire.
+# A metal-only change holds every untouched net, so there no frozen net may move at all (ECO_NONE_MOVED=1).
 set far {}
+set none_moved [expr {[info exists ::env(ECO_NONE_MOVED)] && $::env(ECO_NONE_MOVED)}]
 foreach name [lsort $disturbed_nets] {
-  if {[dict get $final_distance $name] eq ""} {
+  if {$none_moved || [dict get $final_distance $name] eq ""} {
     lappend far [plain_name $name]
   }
 }
 puts $report ""
-if {[llength $far] > 0} {
+if {$none_moved && [llength $far] > 0} {
+  set verdict "FAIL [llength $far] frozen nets with unchanged pins moved, such as [lindex $far 0]"
+} elseif {$none_moved} {
+  set verdict "PASS no frozen net with unchanged pins moved"
+} elseif {[llength $far] > 0} {
   set verdict "FAIL [llength $far] frozen nets with unchanged pins moved farther than 50 um from any added cell or new net's wire, such as [lindex $far 0]"
 } else {
   set verdict "PASS every frozen net with unchanged pins that moved lies within 50 um of an added cell or a new net's wire"
