@@ -1,25 +1,25 @@
 {
   "top": "lauderet",
   "files": [
-    "build/b1/sources/rtl/lauderet_pkg.sv",
-    "build/b1/sources/rtl/clock_gate.sv",
-    "build/b1/sources/rtl/template_input.sv",
-    "build/b1/sources/rtl/window_shifter.sv",
-    "build/b1/sources/rtl/match_array.sv",
-    "build/b1/sources/rtl/match_accumulator.sv",
-    "build/b1/sources/rtl/match_partition.sv",
-    "build/b1/sources/rtl/sync_bit.sv",
-    "build/b1/sources/rtl/reset_sync.sv",
-    "build/b1/sources/rtl/template_sram.sv",
-    "build/b1/sources/rtl/hit_input.sv",
-    "build/b1/sources/rtl/window_buffer.sv",
-    "build/b1/sources/rtl/template_sequencer.sv",
-    "build/b1/sources/rtl/template_bank.sv",
-    "build/b1/sources/rtl/tie_cell.sv",
+    "rtl/lauderet_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/template_input.sv",
+    "rtl/window_shifter.sv",
+    "rtl/match_array.sv",
+    "rtl/match_accumulator.sv",
+    "rtl/match_partition.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/template_sram.sv",
+    "rtl/hit_input.sv",
+    "rtl/window_buffer.sv",
+    "rtl/template_sequencer.sv",
+    "rtl/template_bank.sv",
+    "rtl/tie_cell.sv",
     "build/b1/sources/rtl/register_block.sv",
-    "build/b1/sources/rtl/apb_bridge.sv",
-    "build/b1/sources/rtl/merge_slice.sv",
-    "build/b1/sources/rtl/seam_join.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/merge_slice.sv",
+    "rtl/seam_join.sv",
     "build/b1/sources/rtl/candidate_output.sv",
     "build/b1/sources/rtl/lauderet.sv"
   ],

@@ -14,7 +14,9 @@ GRID = 10
 BUCKET = 20000
 PIN_AREA = 1000
 TAP_HOLE = 700
+VIA_CLEARANCE = 550
 CUT_CLEARANCE = 300
+TAP_LAYER_COST = {"met1": 5000, "met2": 0, "met3": 0}
 CLOCK_GAP = {"met1": 340, "met2": 460, "met3": 680}
 
 
@@ -476,14 +478,37 @@ class Change:
                             reached.add((inst, pin))
                 orphans = [pin for pin in pins if pin not in added and pin not in reached]
                 added = added + orphans
-                self.adds[name] = added
                 action = "branch" if added or len(groups) > 1 else "pruned"
                 targets = []
                 for inst, pin in added + cut:
                     for layer, box in pin_rects(self.components, self.macros, inst, pin):
                         targets.append(((box[0] + box[2]) // 2, (box[1] + box[3]) // 2))
                 target = (sum(x for x, y in targets) // len(targets), sum(y for x, y in targets) // len(targets))
-                plans[name] = (net, pins, kept, action, groups, target)
+                # A piece with no room for a tap gives up its wiring, and its pins join the branch
+                taps = []
+                if action == "branch":
+                    dropped = set()
+                    for group in groups:
+                        tap = choose_tap(kept, group, target, self.clock_rects, self.tracks,
+                                         re.match(r"spare_\d+_(low|high)$", name))
+                        if tap is None:
+                            dropped.update(group)
+                        else:
+                            taps.append(tap)
+                    if dropped:
+                        lost = [element for index, element in enumerate(kept) if index in dropped]
+                        kept = [element for index, element in enumerate(kept) if index not in dropped]
+                        lost_nodes = set(node for nodes in graph(lost, self.vias) for node in nodes)
+                        for inst, pin in pins:
+                            if (inst, pin) in added:
+                                continue
+                            for rect_layer, box in pin_rects(self.components, self.macros, inst, pin):
+                                if any(layer == rect_layer and inside(point, box) for layer, point in lost_nodes):
+                                    added.append((inst, pin))
+                                    break
+                        say(f"{name}: {len(dropped)} shapes of a piece with no room for a tap routed anew")
+                self.adds[name] = added
+                plans[name] = (net, pins, kept, action, taps, target)
                 continue
             plans[name] = (net, pins, kept, action, [], None)
         for name in self.new_nets:
@@ -492,8 +517,10 @@ class Change:
 
 
 # Choose where a branch meets the base wiring
-# The tap is a short pin on the met1 to met3 wire nearest the target. In the scratch DEF the held wiring leaves a
-# hole round it, so the router meets the pin from any side, and the splice puts the wiring back whole.
+# The tap is a short pin on the met1 to met3 wire nearest the target, clear of the net's own vias. In the scratch
+# DEF the held wiring leaves a hole round it, so the router meets the pin from any side, and the splice puts the
+# wiring back whole. On an
+# island's tie nets, which run along the spares' pins, a met1 tap counts 5 um farther.
 def near_clock(clock_rects, layer, box, gap):
     grown = (box[0] - gap, box[1] - gap, box[2] + gap, box[3] + gap)
     for bucket in buckets(grown):
@@ -507,7 +534,7 @@ def buckets(box):
     return [(x, y) for x in range(box[0] // BUCKET, box[2] // BUCKET + 1) for y in range(box[1] // BUCKET, box[3] // BUCKET + 1)]
 
 
-def choose_tap(kept, indices, target, clock_rects, tracks, clear=True):
+def choose_tap(kept, indices, target, clock_rects, tracks, crowded, clear=True):
     best = None
     for index in indices:
         kind, layer, start, end = kept[index]
@@ -519,7 +546,7 @@ def choose_tap(kept, indices, target, clock_rects, tracks, clear=True):
         low, high = (min(start[0], end[0]), max(start[0], end[0])) if horizontal else \
             (min(start[1], end[1]), max(start[1], end[1]))
         # Keep the tap a track and more from every clock wire, on its own layer and the layers beside it
-        along = target[0] if horizontal else target[1]
+        along = min(max(target[0] if horizontal else target[1], low), high)
         for offset in range(0, max(high - low, GRID), 200):
             for sign in (1, -1):
                 centre = min(max(along + sign * offset, low + GRID), high - GRID) // GRID * GRID
@@ -528,7 +555,10 @@ def choose_tap(kept, indices, target, clock_rects, tracks, clear=True):
                 neighbours = [name for name in ROUTING if abs(ROUTING.index(name) - ROUTING.index(layer)) <= 1 and name in NEW_LAYERS]
                 if clear and any(near_clock(clock_rects, name, hole, PITCH[name]) for name in neighbours):
                     continue
-                distance = abs(point[0] - target[0]) + abs(point[1] - target[1])
+                clearance = (point[0] - VIA_CLEARANCE, point[1] - VIA_CLEARANCE, point[0] + VIA_CLEARANCE, point[1] + VIA_CLEARANCE)
+                if any(element[0] == "via" and inside(element[2], clearance) for element in kept):
+                    continue
+                distance = abs(point[0] - target[0]) + abs(point[1] - target[1]) + (TAP_LAYER_COST[layer] if crowded else 0)
                 if best is None or distance < best[0]:
                     best = (distance, index, point, horizontal)
                 break
@@ -536,7 +566,7 @@ def choose_tap(kept, indices, target, clock_rects, tracks, clear=True):
                 continue
             break
     if best is None:
-        return choose_tap(kept, indices, target, clock_rects, tracks, False) if clear else None
+        return choose_tap(kept, indices, target, clock_rects, tracks, crowded, False) if clear else None
     distance, index, point, horizontal = best
     layer = kept[index][1]
     half = WIDTH[layer] // 2
@@ -555,8 +585,7 @@ def held_shapes(elements, holes):
     for element in elements:
         kind, layer, point, value = element
         if kind == "via":
-            if not any(inside(point, hole) for hole in holes):
-                vias.append(element)
+            vias.append(element)
             continue
         if kind == "segment":
             box = segment_rect(element)
@@ -598,10 +627,7 @@ def scratch(args):
             added = [pin for pin in change.adds.get(name, [])]
             holes = []
             tap_pins = []
-            for group in groups:
-                tap = choose_tap(kept, group, target, change.clock_rects, change.tracks)
-                if tap is None:
-                    raise SystemExit(f"metal-only: a piece of {name} has no met1 to met3 wire for a tap")
+            for tap in groups:
                 layer, pin_box, hole, distance = tap
                 holes.append(hole)
                 tap_pins.append(("PIN", f"b1_tap_{len(taps)}"))
@@ -611,7 +637,7 @@ def scratch(args):
             vias, rects = held_shapes(kept, holes)
             special.append(special_text(f"{name}__base", [], vias, rects))
             regular.append(net_text(name, added + tap_pins, "+ USE SIGNAL", []))
-            say(f"{name}: {len(net.elements) - len(kept)} base shapes pruned, {len(groups)} pieces kept, "
+            say(f"{name}: {len(net.elements) - len(kept)} base shapes pruned, {len(groups)} pieces kept with a tap, "
                 f"branch to {len(added)} new pins")
         elif action == "whole":
             regular.append(net_text(name, pins, "+ USE SIGNAL", []))

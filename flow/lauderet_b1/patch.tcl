@@ -344,14 +344,13 @@ connect [pin_of [base_inst _21614_] B] $reply_bit
 # Refuse admission while muted
 # The frame's fit (_12609_ low, net21493 high) is the late signal, so mute joins on the frame-start side where it
 # can. admitted takes (not frame start OR mute) in place of net7104, through a mux that passes mute when it is 1.
-# fifo_dropped takes frame start AND (does not fit OR mute) from an a21oi in place of remap21725, whose output is
-# then left open.
+# fifo_dropped takes frame start AND (does not fit OR mute) from an a21oi in place of remap21725. The replaced nor2
+# keeps its place with both inputs on frame start, so that the fit's inverter drives the island alone.
 set admit_mux [take_spare mux2_1 [centre [base_inst _22400_]] "not frame start OR mute, for admitted"]
 set drop_gate [take_spare a21oi_1 [centre [base_inst remap21725]] "frame start AND (does not fit OR mute), for fifo_dropped"]
 set mute_inv [take_spare inv_1 [centroid [list $admit_mux $drop_gate]] "mute inverted"]
 set start_or_mute [new_net b1_admit_start_n]
 set mute_n [new_net b1_mute_n]
-set drop_local [new_net b1_fifo_dropped_gate]
 set drop_next [new_net b1_fifo_dropped_next]
 
 # Drive the mute net to the admission with a spare buffer and a diode at its far end
@@ -371,14 +370,9 @@ connect [pin_of $mute_inv Y] $mute_n
 connect [pin_of $drop_gate A1] [base_net net21493]
 connect [pin_of $drop_gate A2] $mute_n
 connect [pin_of $drop_gate B1] [base_net net7104]
-connect [pin_of $drop_gate Y] $drop_local
-
-# Drive fifo_dropped's next state back from the island through a spare buffer
-# The gate alone gave that path -0.008 ns at the slow corner, most of it in the setup time that its slow edge sets.
-set drop_buffer [take_spare buf_8 [centre $drop_gate] "fifo_dropped next state back to its register"]
-connect [pin_of $drop_buffer A] $drop_local
-connect [pin_of $drop_buffer X] $drop_next
+connect [pin_of $drop_gate Y] $drop_next
 connect [pin_of [base_inst u_candidate_output.fifo_dropped\$_DFF_PP0_] D] $drop_next
+connect [pin_of [base_inst remap21725] B] [base_net net7104]
 puts [format "patch: mute buffered by [$buffer getName], %.1f um from the register to the admission gates" \
   [expr {[distance [centre $flop] [centre $admit_mux]] / 1000.0}]]
 
