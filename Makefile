@@ -454,9 +454,10 @@ check-flow-bad: $(LEVEL_DIR)/final.done
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of both levels
-# The partition goes first, because the top's levels check reads the partition's own run. Only SIGNOFF PASS
-# counts: an open or failed run fails the target. A release run adds SIGNOFF_FLAGS=--release.
+# Sign-off of both levels and of revision B1
+# The partition goes first, because the top's levels check reads the partition's own run, and revision B before
+# B1, whose metal-only checks compare with it. Only SIGNOFF PASS counts: an open or failed run fails the target.
+# A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
@@ -469,8 +470,11 @@ signoff:
 	$(MAKE) final LEVEL=lauderet
 	@$(call run_signoff,signoff/lauderet.toml,lauderet)
 	$(MAKE) checks
+	$(MAKE) b1-final b1-synth
+	@$(call run_signoff,signoff/lauderet_b1.toml,lauderet_b1)
+	$(MAKE) checks-b1
 
-# Hand-off views of both levels for chip assembly
+# Hand-off views of both levels and of revision B1 for chip assembly
 # Each gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its pin
 # order. The top's timing views are written like the partition's, one corner a session, with the SRAM and
 # partition views loaded, from the final constraints less the driving cells and the overall derates. The SRAM
@@ -506,5 +510,7 @@ handoff:
 	  PIN_OUTPUT=$(HANDOFF_DIR)/match_partition/pin_order.txt $(pnr_script) scripts/pin_order.tcl \
 	  > $(HANDOFF_DIR)/match_partition/pin_order.log 2>&1 || { tail $(HANDOFF_DIR)/match_partition/pin_order.log; exit 1; }
 	@$(call handoff_top,lauderet,$(BUILD)/lauderet/final,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.sdc)
+	@$(MAKE) --no-print-directory b1-final
+	@$(call handoff_top,lauderet_b1,$(B1_FINAL_DIR),$(B1_ODB),$(HANDOFF_TOP_RESULTS)/6_final.sdc)
 	@grep -h "^handoff:" $(HANDOFF_DIR)/*/pin_order.log
-	@echo "handoff: views of the partition and the top in $(HANDOFF_DIR)"
+	@echo "handoff: views of the partition, the top and revision B1 in $(HANDOFF_DIR)"

@@ -188,10 +188,14 @@ B1_CHECK_SETTINGS = CHECKS_DIR=$(B1_CHECKS_DIR) TOP_BUILD=$(B1_DIR) TOP_CHAINS=$
   TOP_SPARES=$(B1_BASE_REPORTS)/spare_islands.txt CHECK_TOP_NAME=lauderet_b1 \
   CHECK_TOP_REPORT=$(BUILD)/signoff/lauderet-b1/report.json CHECK_TOP_ODB=$(B1_ODB) \
   CHECK_TOP_RTL_DIR=$(B1_SOURCES)/rtl CHECK_TOP_SYNTH=$(B1_NETLIST)
-.PHONY: checks-b1
-checks-b1: $(B1_DIR)/final.done
-	$(MAKE) --no-print-directory checks $(B1_CHECK_SETTINGS)
+.PHONY: checks-b1 checks-b1-layout
+checks-b1: checks-b1-layout
+	$(MAKE) --no-print-directory check-ir $(B1_CHECK_SETTINGS)
+
+# Run what needs no sign-off report, as continuous integration does
+checks-b1-layout: $(B1_DIR)/final.done
+	$(MAKE) --no-print-directory check-power-sources check-pin-order check-scan-top check-reset check-flat \
+	  check-final-layout-top check-chains-final spares $(B1_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory check-base-digest
 	$(MAKE) --no-print-directory eco-rerouted METAL_CHANGE_ODBS=$(B1_ODB) ECO_NONE_MOVED=1
 	$(MAKE) --no-print-directory eco-clock-shift METAL_CHANGE_ARRIVALS=$(B1_CHECKS_DIR)/flat/clock_arrivals_slow.txt
-	$(MAKE) --no-print-directory check-layout-final LEVEL=lauderet FINAL_LAYOUT_DEF=$(B1_FINAL_DIR)/lauderet.def

@@ -29,7 +29,7 @@ TOP_DEF := $(TOP_BUILD)/final/lauderet.def
 
 .PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
   check-flat-partition check-ir check-final-layout check-final-layout-partition check-final-layout-top
-checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout spares
+checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout check-chains-final spares
 
 # Run what the partition alone can show
 checks-partition: check-scan-partition check-reset check-flat-partition check-final-layout-partition
@@ -218,6 +218,11 @@ check-final-layout-partition:
 check-final-layout-top:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@$(call final_layout,$(TOP_DEF),scripts/lauderet_layout_targets.tcl,$(CHECK_SRAM_LEF) $(PARTITION_LEF))
+
+# Scan chains and layout targets of the top's routed layout
+.PHONY: check-chains-final
+check-chains-final:
+	@$(MAKE) --no-print-directory check-layout-final LEVEL=lauderet FINAL_LAYOUT_DEF=$(TOP_DEF)
 
 # Show each check failing on a bad input
 # Each bad input is applied to a copy, and the target passes only when the check fails on it.

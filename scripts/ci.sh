@@ -37,11 +37,14 @@ function_checks() {
 step vectors bash -c "make vectors && git diff --exit-code -- tests/cases"
 step model python3 -m unittest discover -s model
 
-# Start the function checks of both levels beside the flow
+# Start the function checks of both levels and of revision B1 beside the flow
+step b1_sources make b1-sources
 function_checks lauderet > build/ci/function_lauderet.log 2>&1 &
 top_function=$!
 function_checks match_partition > build/ci/function_match_partition.log 2>&1 &
 partition_function=$!
+function_checks lauderet_b1 > build/ci/function_lauderet_b1.log 2>&1 &
+b1_function=$!
 
 # Take the partition through the flow
 step partition_flow make final LEVEL=match_partition
@@ -56,6 +59,8 @@ step top_flow make final LEVEL=lauderet
 step top_early make early LEVEL=lauderet
 step top_placed_layout make check-layout LEVEL=lauderet
 step top_results make check-flow LEVEL=lauderet
+step top_final_layout make check-layout-final LEVEL=lauderet
+step top_final_layout_broken make check-layout-final-bad LEVEL=lauderet
 step top_equivalence make equiv LEVEL=lauderet
 
 # Run the companion checks that need no sign-off report
@@ -67,16 +72,19 @@ step flat_timing make check-flat
 step final_layouts make check-final-layout
 step spare_cells make spares
 
-# Start a metal-only change from the final top and report it against the base
+# Make revision B1 on revision B's final top and check it against the base
 step metal_only_start make eco-start
-step metal_only_rerouted make eco-rerouted
-step metal_only_clock_shift make eco-clock-shift
+step b1_base_digest make check-base-digest
+step b1_flow make b1-final
+step b1_equivalence make b1-equiv
+step b1_checks make checks-b1-layout
 
 # Collect the function checks
-for level in lauderet match_partition; do
+for level in lauderet match_partition lauderet_b1; do
   case $level in
     lauderet) job=$top_function ;;
     match_partition) job=$partition_function ;;
+    lauderet_b1) job=$b1_function ;;
   esac
   if wait "$job"; then
     passed=$((passed + 1))
