@@ -106,47 +106,26 @@ proc scan_only {net} {
 }
 
 # Tell whether a spare is free
-# A gate is free while its output drives nothing but other spares, a flip-flop while its output feeds only the
-# scan chain, and a diode while its pin sits on a net that a spare tie cell drives.
+# A spare is free while every input is still on a net that a spare tie cell drives. Scan and clock pins of the
+# flip-flops do not count, since those are stitched and clocked from the start.
 proc is_free {inst spares} {
-  set outputs 0
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "OUTPUT"} {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT" || [$mterm getName] in {CLK SCD SCE}} {
       continue
     }
-    incr outputs
+    set net [$iterm getNet]
     if {$net eq "NULL"} {
       continue
     }
-    if {[$mterm getName] eq "Q" && [$inst findITerm SCD] ne "NULL"} {
-      if {![scan_only $net]} {
-        return 0
-      }
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal] && ![dict exists $spares [[$load getInst] getName]]} {
-        return 0
-      }
-    }
-  }
-  if {$outputs > 0} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
-      continue
-    }
+    set tied 0
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && ![dict exists $spares [[$driver getInst] getName]]} {
-        return 0
+      if {[$driver isOutputSignal] && [regexp {^spare_[0-9]+_tie$} [[$driver getInst] getName]]} {
+        set tied 1
       }
+    }
+    if {!$tied} {
+      return 0
     }
   }
   return 1
@@ -196,6 +175,22 @@ foreach type $type_order {
 if {[dict size $spares] == 0} {
   fail "$level has no spare cells"
 }
+
+# List the spares put to use
+set used {}
+dict for {name entry} $spares {
+  lassign $entry inst island type
+  if {$type ne "tie" && ![is_free $inst $spares]} {
+    lappend used "$name ([string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]])"
+  }
+}
+set free_total 0
+dict for {type count} $free_counts {
+  if {$type ne "tie"} {
+    incr free_total $count
+  }
+}
+puts "spares: $level uses [llength $used] spare cells and leaves $free_total free[expr {[llength $used] ? ": [join [lsort -dictionary $used] {, }]" : ""}]"
 
 # Report each island and keep its cells in a file
 set island_file [open $::env(SPARE_ISLANDS_FILE) w]
