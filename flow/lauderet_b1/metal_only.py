@@ -14,7 +14,8 @@ GRID = 10
 BUCKET = 20000
 PIN_AREA = 1000
 TAP_HOLE = 700
-VIA_CLEARANCE = 550
+VIA_CLEARANCE = 1000
+VIA_CLEARANCE_CROWDED = 550
 CUT_CLEARANCE = 300
 TAP_LAYER_COST = {"met1": 5000, "met2": 0, "met3": 0}
 CLOCK_GAP = {"met1": 340, "met2": 460, "met3": 680}
@@ -517,10 +518,10 @@ class Change:
 
 
 # Choose where a branch meets the base wiring
-# The tap is a short pin on the met1 to met3 wire nearest the target, clear of the net's own vias. In the scratch
-# DEF the held wiring leaves a hole round it, so the router meets the pin from any side, and the splice puts the
-# wiring back whole. On an
-# island's tie nets, which run along the spares' pins, a met1 tap counts 5 um farther.
+# The tap is a short pin on the met1 to met3 wire nearest the target, 1 um clear of the net's own vias, so that the
+# router's via to it cannot come within a notch of them (0.55 um on an island's short tie wiring). In the scratch DEF
+# the held wiring leaves a hole round it, so the router meets the pin from any side, and the splice puts the wiring
+# back whole. On an island's tie nets, which run along the spares' pins, a met1 tap counts 5 um farther.
 def near_clock(clock_rects, layer, box, gap):
     grown = (box[0] - gap, box[1] - gap, box[2] + gap, box[3] + gap)
     for bucket in buckets(grown):
@@ -555,7 +556,8 @@ def choose_tap(kept, indices, target, clock_rects, tracks, crowded, clear=True):
                 neighbours = [name for name in ROUTING if abs(ROUTING.index(name) - ROUTING.index(layer)) <= 1 and name in NEW_LAYERS]
                 if clear and any(near_clock(clock_rects, name, hole, PITCH[name]) for name in neighbours):
                     continue
-                clearance = (point[0] - VIA_CLEARANCE, point[1] - VIA_CLEARANCE, point[0] + VIA_CLEARANCE, point[1] + VIA_CLEARANCE)
+                reach = VIA_CLEARANCE_CROWDED if crowded else VIA_CLEARANCE
+                clearance = (point[0] - reach, point[1] - reach, point[0] + reach, point[1] + reach)
                 if any(element[0] == "via" and inside(element[2], clearance) for element in kept):
                     continue
                 distance = abs(point[0] - target[0]) + abs(point[1] - target[1]) + (TAP_LAYER_COST[layer] if crowded else 0)
