@@ -255,12 +255,12 @@ Each finding was checked against the records, the flow scripts and the kit's vie
      - Release 1.2's route step held every frozen net by dont_touch, and the router still moved 555 of them, taking 81 met4 segments and one met5 segment. Its routed repair also added cells. A metal-only change built that way changes the via3, met4 and met5 masks and adds cells, so the frozen check on the base and kept layers fails.
      - high
      - A metal-only change is routed in a scratch session from the base's DEF, with every untouched net special, the changed nets on met1 to met3 alone, and the wiring spliced back. Repair only chooses spares.
-     - the first metal-only change, with the frozen check on the base and kept layers and ``make eco-rerouted``. Not covered yet, because that change has not been made.
+     - revision B1: sign-off's frozen check of ``lauderet-b1`` with base_layers and the layers via3, met4, via4 and met5 kept, and ``make eco-rerouted``, which finds 25 nets rerouted (8 new, 17 changed on purpose) and no base net moved
    * - H2
      - A control bit from the register block (south centre) to the hit input (north-west) runs about 2.3 mm round the west end of the partition row on met1 to met3. At the slow corner a single ``buf_4`` keeps the flow's slew margin up to about 0.085 pF, about 450 um, and a met3 run into one gate input breaks the antenna ratio beyond about 457 um, with no diode to add. Four such bits need about 20 buffers from the 8 to 10 islands on the way.
      - high
      - Top islands carry two ``buf_8``, which reach about 900 um each, and every island carries a ``diode_2``. The specification states the reach of the mix (section Metal-only changes).
-     - ``make spares``, which lists the ``buf_8`` and diodes within reach of every logic cell. The route and timing of the first metal-only change, not made yet.
+     - ``make spares``, which lists the ``buf_8`` and diodes within reach of every logic cell. Revision B1 drives its mute net about 420 um through a spare ``buf_8`` into a spare ``diode_2`` at the admission mux, with sign-off's antenna check passing
    * - H3
      - A 150 um diamond covers at most 45,000 um\ :sup:`2`. The north spine (2,740 x 208 um) alone needs at least 14 islands and the south spine with the central gap at least 21, before the row ends and the extra sites, so the 35 top islands then planned could not reach every cell. A covering layout in staggered rows needs about 56.
      - medium
@@ -277,13 +277,85 @@ Each finding was checked against the records, the flow scripts and the kit's vie
      - The island beside ``apb_bridge`` has its flip-flops on ``apb_clk``, in the APB chain, which then holds 91 flip-flops (89 and 2 spares).
      - the scan shift check through every chain, with the APB islands' flip-flops counted in the APB chain, and ``make spares`` by clock
 
-H1 and H2 rest on the first metal-only change, which has not been made yet, so neither is covered.
-Until then ``make eco-rerouted`` only compares the locked start with the base.
+H1 and H2 are covered by revision B1, the first metal-only change (next section).
 
 The review also noted that the frozen tree's earliest sink was 5.841 ns, below the 5.9 ns that the clock tree was built towards.
 Revision B's targets are insertion within 6.5 ns and skew within 0.5 ns, and the lower figure describes how the tree is built.
 
 The review found the following sound: IDENT's revision field (0x4C54_0112 fits, because bits 7:4 of 0x4C54_0102 are zero, and re-tying it to revision 2 moves two bits, each on its own tie cell, in mcon and met1), the layer names, the mask's write timing with the skid holding masked beats, scan with the top's stitcher sorting flip-flops by clock source, the top spine area with the islands, the planned spare count, the partition's reach with 12 islands, and a local change of about 10 gates and 2 flip-flops.
+
+Release 2.0 and revision B1
+===========================
+
+Rows J1 to J5 come from reading the release 2.0 records, the revision B layout and spare-cell records, the pending list, the README and the routed pictures.
+Rows K1 to K5 come from a review of the specification's revision B1 section against revision B as built, in which concrete cases were worked by reading the RTL, the constraints, the flow's spare script, the records and the kit's technology LEF, and nothing was run.
+Row L1 comes from reading revision B's sign-off timing reports while the excerpts of J2 were made.
+Each finding was checked against the lines or reports that it cites, and each fix is now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or decision
+     - covering test or run
+   * - J1
+     - ``make check-layout-final`` lost every chain of the top after 1 to 259 flip-flops on the routed layout, and continuous integration ran it on the partition alone, so the top's final chains were judged only by the scan shift simulation.
+     - not rated
+     - The cause was the check's tracer, which passed only buffers and delay cells. Timing repair in the clock-tree stage puts inverter pairs on 87 scan links of the top (178 inverters), and the tracer stopped at the first; it also took ``bufinv`` for a buffer. The tracer now passes both kinds of cell and carries the inversion through each link, failing a link that inverts. The design is unchanged.
+     - ``make check-layout-final LEVEL=lauderet``, which follows all 9 chains (9,981 flip-flops) of revision B and of B1, in continuous integration and in ``make checks`` (``check-chains-final``); ``make check-layout-final-bad`` fails on a cut scan input and on an inverter put into a link
+   * - J2
+     - No excerpt of revision B's sign-off timing was committed, and the routed pictures were 480 pixels wide, too small to see the strips, the islands or the overflow.
+     - not rated
+     - ``make timing-excerpts`` writes the worst path of each check from a sign-off run's own reports to runs/excerpts, and ``make picture-wide``, ``picture-area`` and ``picture-net`` draw 1,600-pixel pictures, close views of a box with the congestion report's gcells marked, and one net's route.
+     - runs/excerpts for the partition, revision B and B1; runs/lauderet_routed_wide.png, runs/lauderet_south_strip*.png, runs/lauderet_b1_routed_wide.png and runs/lauderet_b1_net_b1_mute_buffered.png
+   * - J3
+     - The top's thinnest setup margin was +0.009 ns and the skew through both levels 0.498 ns against 0.5 ns, so a metal-only change that loads the reset tree or couples onto a clock could break either.
+     - not rated
+     - B1 takes its register's reset from a leaf whose loads keep at least 30 ps of recovery slack, keeps new wires a track from clock wires, and reports both margins beside revision B's. A reset tree with margin belongs to the next base-layer revision.
+     - B1's sign-off and ``make eco-clock-shift``, with the figures in the README beside revision B's
+   * - J4
+     - The plan estimated about 60 top islands and 1,700 spare cells, and revision B holds 145 and 3,040, because the edge strips, the SRAM gaps and the rows' ends need islands of their own.
+     - not rated
+     - The estimate is corrected in the specification (section Revision B1). No target changes.
+     - ``make spares``
+   * - J5
+     - The top's global route still ends with 13 gcell edges over at the whole route and 200 after the repairs' incremental routes, and the chains spread 4.9%. A metal-only change can reach neither.
+     - not rated
+     - Both stay open for revision B's base layers, in the pending list and the README.
+     - the flow check and the placed-layout check, which let exactly these figures stand
+   * - K1
+     - Keeping li1 in the frozen check fails every change of a pin connection: each mcon via holds a li1 shape on its cell's pin, so re-tying an IDENT bit removes one and adds another.
+     - high
+     - The kept layers are via3, met4, via4 and met5. li1 is held by base_layers, because the cells do not change and nothing is routed on it.
+     - sign-off's frozen check of ``lauderet-b1`` (base_layers, pins, pin_order, outline; via3 to met5), with no except
+   * - K2
+     - Routing each changed net whole on met1 to met3 deletes its base wiring on via3 and met4, and a rerouted reset leaf retimes every load on it.
+     - high
+     - Every base shape of a changed net stays. Each branch is routed in the scratch session to a short pin placed on the net's own met1 to met3 wiring, 1 um clear of its vias, and only the stub to a cut pin is removed. The islands' tie nets, whose wiring runs along the spares' pins, are also cut over each used pin and joined again the same way; two short pieces of them with no room for a pin are routed anew.
+     - the frozen check, and ``make eco-rerouted`` with no base net moved
+   * - K3
+     - The plan counted empty frames as muted, though ``frame_start`` rises only for a frame with runs, so a model and testbench written from it would count frames that the netlist never sees.
+     - medium
+     - A frame with no run sends nothing and is not counted, muted or not.
+     - the top run test=mute against the model, which also kills a ``seam_join`` mutant that survives on revision B
+   * - K4
+     - In revision B, CONTROL gives a constant 0 to reply bit 2 and ``register_word`` 1 also decodes DEAD_SECTOR1 (0x0044), so mute ORed in after the mask select would show in DEAD_SECTOR1 and in template replies.
+     - medium
+     - Mute joins bit 2 of the register value ahead of the mask select: a spare ``a21oi`` takes the place of the STATUS term's nand2 in the register value's OR, with (mute, CONTROL addressed, not the mask space) from a spare ``nand2`` and ``nor2``.
+     - test=mute, which reads CONTROL, DEAD_SECTOR1 and a template word while muted, and equivalence of the patched netlist with B1's RTL
+   * - K5
+     - The spare's reset pin and a branch of up to 150 um add about 0.02 to 0.03 pF to a reset net, and a tap upstream of the worst recovery endpoint could slow every load below it.
+     - medium
+     - The patch takes the leaf of the core reset tree nearest the register whose every load keeps at least 30 ps of recovery slack and which does not feed the worst recovery endpoint: ``net9732``, 14 loads, least recovery slack 6.480 ns in revision B.
+     - B1's sign-off recovery slack beside revision B's
+   * - L1
+     - The records of release 2.0 gave the top's +0.009 ns as the recovery of the core reset at an SRAM select register. Sign-off's reports show it is setup, from SRAM 6's read data to ``u_template_bank.g_port[6].word[18]``, and that recovery is +3.243 ns at worst (to ``g_port[8].select``).
+     - not rated
+     - The README and the records now give both figures as sign-off reports them. J3 and K5 still stand: the setup margin is the thin one, and the reset tap is chosen as K5 asks.
+     - runs/excerpts (setup and recovery in ``func`` at the slow corner)
 
 Surviving mutants
 =================

@@ -86,8 +86,10 @@ Open at this release
   route is clean. Both counts stand in ``signoff/pending`` (record Revision B top layout and clock tree).
 * The top's eight ``core_clk`` scan chains spread 4.9% against the layout target of 1%, because the spares join the
   end of their stripe's chain (record Revision B spare-cell islands); in ``signoff/pending`` since commit 919fb2e.
-* The skew through both levels meets its 0.5 ns target by 2 ps, and the top's recovery slack at the slow corner is
-  +0.009 ns (core reset to an SRAM select register).
+* The skew through both levels meets its 0.5 ns target by 2 ps, and the top's setup slack at the slow corner is
+  +0.009 ns, on SRAM 6's read data to ``u_template_bank.g_port[6].word[18]``. This record first gave that figure as the
+  recovery of the core reset at an SRAM select register; sign-off's reports show recovery at +3.243 ns at worst
+  (corrected at release 2.1, design review row L1).
 * The spare cells number 3,040 against the plan's about 1,700 (record Revision B spare-cell islands).
 * The design review's rows H1 and H2 wait for the first metal-only change.
 * Every SRAM figure rests on the macro's typical view with derived derates, and the SRAM hold checks are not derated.

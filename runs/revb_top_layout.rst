@@ -130,15 +130,16 @@ insertion through both levels, fast         2.052 to 2.230 ns
 skew through both levels, slow              0.498 ns
 setup, flat across both levels, slow        +0.110 ns (SRAM 7's read data)
 hold, flat across both levels, fast         +0.100 ns
-setup, the top's sign-off                   +0.009 ns (recovery of the core reset at an SRAM select register)
+setup, the top's sign-off                   +0.009 ns (SRAM 6's read data; recovery +3.243 ns)
 hold, the top's sign-off                    +0.086 ns
 whole global route, overflow                13 gcell edges (19 tracks)
 last incremental route, overflow            200 gcell edges (208 tracks)
 detailed route                              0 violations
 ==========================================  ======================
 
-The skew meets revision B's 0.5 ns target by 2 ps, and the top's recovery slack is thin; both are left open to the
-next metal-only change to watch, not closed with margin.
+The skew meets revision B's 0.5 ns target by 2 ps, and the top's setup slack is thin; both are left open to the
+next metal-only change to watch, not closed with margin. This record first called the +0.009 ns a recovery figure;
+sign-off's reports show it is setup on SRAM 6's read data (corrected at release 2.1, design review row L1).
 
 The global route's overflow is not closed.
 The last 13 edges are one or two tracks over, in the south edge strip where the central gap meets the strips
