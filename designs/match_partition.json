@@ -38,6 +38,7 @@
       "rtl/seam_join.sv",
       "rtl/candidate_output.sv",
       "rtl/lauderet.sv",
+      "tb/lauderet_tb_revision_b.sv",
       "tb/lauderet_tb.sv"
     ],
     "inc": [],
