@@ -18,6 +18,25 @@ lauderet,setup_slack_ns,0.008987
 lauderet,synth_cells,19595
 lauderet,timed_endpoints,47468
 lauderet,wire_length_um,3.58644e+06
+lauderet-b1,bench_frame_cycles,128
+lauderet-b1,bench_latency_cycles,142
+lauderet-b1,bench_workload_end_ns,307006
+lauderet-b1,bench_workload_start_ns,232431
+lauderet-b1,cell_area_um2,500490
+lauderet-b1,core_area_um2,4.89524e+06
+lauderet-b1,die_area_um2,4.95e+06
+lauderet-b1,die_aspect,1.52778
+lauderet-b1,die_width,2750
+lauderet-b1,excepted_endpoints,2346
+lauderet-b1,exceptions,16
+lauderet-b1,hold_slack_ns,0.086176
+lauderet-b1,max_delays_ns,9
+lauderet-b1,period_ns,9.09
+lauderet-b1,power_mw,133.535
+lauderet-b1,setup_slack_ns,0.008676
+lauderet-b1,synth_cells,19563
+lauderet-b1,timed_endpoints,47472
+lauderet-b1,wire_length_um,3.58766e+06
 lauderet-eco,bench_frame_cycles,128
 lauderet-eco,bench_latency_cycles,142
 lauderet-eco,bench_workload_end_ns,307006
