@@ -1,5 +1,5 @@
 Revision B1: the first metal-only change
-=======================================
+========================================
 
 Revision B1 adds CONTROL's mute bit and sets IDENT's revision to 2 on revision B's base layers, with spare cells
 and new wiring on met1 to met3 alone (specification, section Revision B1). This record gives the netlist patch,

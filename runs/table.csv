@@ -50,3 +50,8 @@ revision B partition with spare islands (commit 70644d5),match_partition,13745,s
 revision B SRAM trim bounded by port slack (commit 70644d5),lauderet,19595,signed off (SIGNOFF PASS),0.009,0.000,0.086,13 gcell edges over free tracks at global route,0,500490,revb_top_layout.rst
 release 2.0 run of e4ba8ba,match_partition,13745,signed off (SIGNOFF PASS with the release bars),1.004,0.000,0.077,92 gcell edges at the whole global route (not held),0,167598,release_2_0.rst
 release 2.0 run of e4ba8ba,lauderet,19595,signed off (SIGNOFF PASS with the release bars),0.009,0.000,0.086,13 gcell edges at the whole global route; 200 after the incremental routes,0,500490,release_2_0.rst
+revision B1 try 1: nor2 and inverter on the fit,lauderet,,patched and routed (flow timing),-0.686,-1.282,0.100,,,,revb1_metal_only.rst
+revision B1 try 2: mux on the frame-start side and a21oi,lauderet,,patched and routed (flow timing),-0.008,-0.008,0.100,,,,revb1_metal_only.rst
+revision B1 try 3: try 2 with a buffer after the a21oi,lauderet,19563,sign-off failed (routing and parasitics at a tap; setup +0.053 ns on the path),-0.122,,0.086,,,,revb1_metal_only.rst
+revision B1 try 9: taps clear of vias and tie pieces routed anew,lauderet,19563,sign-off failed (DRC m1.2 and m2.2 at one tap),0.045,0.000,0.086,,3,,revb1_metal_only.rst
+revision B1 try 10 (commit 112afda),lauderet,19563,signed off (SIGNOFF PASS lauderet-b1),0.009,0.000,0.086,0 in the scratch route,0,500490,revb1_metal_only.rst
