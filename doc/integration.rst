@@ -3,16 +3,16 @@ Lauderet-TF integration notes
 ==============================
 
 Lauderet-TF is delivered as one hardened block, ``lauderet``, 2,750 x 1,800 um, with the four partitions and the nine SRAMs merged into its GDS.
-Release 2.0 is revision B of the block and comes as one top database.
-It contains the dead-sector mask and reads IDENT 0x4C54_0112.
-Its outline, pins, pin order, partition and SRAM placement and grid are those of releases 1.x.
+Release 2.1 delivers two top databases: revision B (IDENT 0x4C54_0112), as in release 2.0, and revision B1 (IDENT 0x4C54_0122), the same base layers with new masks from mcon to met3.
+Both contain the dead-sector mask, and B1 adds CONTROL's mute bit.
+Their outline, pins, pin order, partition and SRAM placement and grid are those of releases 1.x.
 This page tells you what the block needs from the chip and what you get to place it.
 The ports and registers are in the Lauderet-TF interface, and the design itself in the Lauderet-TF specification.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the partition and the top and writes their views to ``build/handoff``, in the folders ``lauderet`` and ``match_partition``.
+``make handoff`` builds the partition, revision B's top and revision B1 and writes their views to ``build/handoff``, in the folders ``lauderet``, ``lauderet_b1`` and ``match_partition``.
 You need only the top's views to place the block, and the partition's are there for flat timing.
 
 .. list-table::
@@ -112,11 +112,13 @@ The scan ports take 40% of the 40 ns shift period outside the block.
 Metal-only changes
 ==================
 
-A fix to release 2.0 after its base layers are made uses the spare cells and changes only met1 to met3 and the mcon, via and via2 cuts.
+A fix to revision B after its base layers are made uses the spare cells and changes only met1 to met3 and the mcon, via and via2 cuts.
 Every cell keeps its master and place, and li1, via3 and the layers above it, the grid and every pin stay as delivered.
 You then receive a new GDS, netlist, SPEF and timing views, with the outline, pins and pin order unchanged.
-The first such change re-ties IDENT's revision to 2 (0x4C54_0122).
-The specification, section Metal-only changes, gives the rules and the size of change that the spares can carry.
+Revision B1 is the first such change: it adds mute and re-ties IDENT's revision to 2, on 10 spare cells.
+``make handoff`` writes its views beside revision B's (``build/handoff/lauderet_b1``), with the same pin order, and its clock pins arrive within 5.3 ps of revision B's (5.752 to 6.252 ns at the slow corner).
+If you place B1 in place of revision B, keep the masks of revision B for li1 and every layer from via3 up, and take mcon to met3 from B1's GDS.
+The specification, sections Metal-only changes and Revision B1, gives the rules and the size of change that the spares can carry.
 
 Earlier releases
 ================
@@ -139,6 +141,9 @@ Each earlier release builds from its own commit.
    * - 1.2
      - d9df711
      - as 1.1, with the ECO database rebuilt
+   * - 2.0
+     - e4ba8ba
+     - revision B, signed off
 
 In releases 1.x IDENT reads 0x4C54_0102 in both top databases, so software tells them apart by a read of 0x0040, which only the ECO database answers with OKAY.
-Software tells release 2.0 from them by IDENT's revision field.
+Software tells revisions B and B1 from them, and from each other, by IDENT's revision field.

@@ -126,6 +126,14 @@ equivalence (``make b1-equiv``)           synthesized and patched       -
                                           netlists equal to B1's RTL
 ========================================  ============================  ============================
 
+``make check-base-digest`` fails on a DEF that is not release 2.0's, as it must. Run once by
+``make check-base-digest-bad`` on release 1.2's frozen top::
+
+  base-digest: FAIL .../release12_build/lauderet/final/lauderet.def below its header line has digest
+    3f365a075545ddc2d035f441c5e726da0ef152ceca6e276a19b3afa33934de8b, release 2.0's is
+    4218f15fb07bed9e1055de395edf160a2a4eae948bbde89a387a04ec77da7ea0
+  check-base-digest-bad: the check failed on the bad input, as it must
+
 The largest shift of a base clock pin, +5.3 ps, is that of the mute register's island neighbour
 ``spare_25_flop1``; the thin shift setup of +1.287 ns is the APB read path into ``reply_data[2]``, which now passes
 the read-back gates. The release run repeats every check (record Release 2.1).
