@@ -35,6 +35,11 @@ move, and ``make eco-clock-shift``.
 The partition's final DEF and revision B's are, line for line below the generator's header line, those of release
 2.0, and B1's is byte for byte the one of the working build that the record of revision B1 describes.
 
+A first release run, from a clean clone of commit 112afda, stopped after 5 minutes 15 seconds with make's exit
+status 2: the partition's sign-off could not build its bench, which tests the partition through the top's testbench,
+because the partition's design description did not list the testbench's new revision package
+(``Import package not found: 'lauderet_tb_revision'``). Commit eba5a61 lists it, and the run above followed.
+
 Figures against release 2.0
 ---------------------------
 
