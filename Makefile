@@ -463,15 +463,79 @@ SIGNOFF_JOBS ?= 8
 run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
   grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(2).log || { echo "signoff: $(2) is not signed off"; exit 1; }
 
+# Digest of everything that the partition's sign-off judges and the top reads of it
+# The top's levels check needs the partition's own run to have passed on the same GDS. The stamp keeps this digest
+# from the partition's last passing run, so a GDS, view, netlist, RTL or bench written again since then, even with
+# the same layout, has the partition signed off again before any top.
+PARTITION_SIGNOFF_STAMP = $(BUILD)/signoff/match_partition.signed
+PARTITION_SIGNED_GDS ?= $(BUILD)/match_partition/final/match_partition.gds
+PARTITION_SIGNOFF_INPUTS = $(PARTITION_SIGNED_GDS) $(BUILD)/match_partition/final/match_partition.def \
+  $(BUILD)/match_partition/final/match_partition.v $(BUILD)/synth/match_partition/match_partition.v \
+  $(BUILD)/views/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_slow.lib \
+  $(BUILD)/match_partition/abstract/match_partition_typical.lib $(BUILD)/match_partition/abstract/match_partition_fast.lib \
+  signoff/match_partition.toml signoff/match_partition.limits.toml signoff/match_partition.power.toml \
+  designs/match_partition.json constraints/match_partition/func.sdc constraints/match_partition/shift.sdc
+partition_signoff_digest = { sha256sum $(PARTITION_SIGNOFF_INPUTS) $$(python3 -c 'import json; design = json.load(open("designs/match_partition.json")); print(" ".join(design["files"] + design["bench"]["files"]))') tests/cases/*.hex; \
+  echo '$(SIGNOFF_FLAGS)'; } | sha256sum | cut -d ' ' -f 1
+
+# Sign off the partition unless its last passing run judged exactly these files
+.PHONY: signoff-partition
+signoff-partition:
+	$(MAKE) final abstract LEVEL=match_partition
+	@digest=$$($(partition_signoff_digest)) || { echo "signoff: cannot read the partition's files"; exit 1; }; \
+	if [ -f $(PARTITION_SIGNOFF_STAMP) ] && [ "$$(cat $(PARTITION_SIGNOFF_STAMP))" = "$$digest" ]; then \
+	  echo "signoff: match_partition passed on these files already (digest $${digest:0:12})"; exit 0; \
+	fi; \
+	rm -f $(PARTITION_SIGNOFF_STAMP); \
+	$(call run_signoff,signoff/match_partition.toml,match_partition); \
+	after=$$($(partition_signoff_digest)); \
+	test "$$after" = "$$digest" || { echo "signoff: the partition's files changed during its sign-off"; exit 1; }; \
+	echo "$$digest" > $(PARTITION_SIGNOFF_STAMP); \
+	echo "signoff: match_partition signed off, digest $${digest:0:12}"
+
+# Hold a top's sign-off to the partition's sign-off of the files that it reads
+.PHONY: check-partition-signed check-partition-signed-bad
+check-partition-signed:
+	@digest=$$($(partition_signoff_digest)) || { echo "signoff: cannot read the partition's files"; exit 1; }; \
+	test -f $(PARTITION_SIGNOFF_STAMP) || { echo "signoff: the partition has no passing sign-off"; exit 1; }; \
+	test "$$(cat $(PARTITION_SIGNOFF_STAMP))" = "$$digest" \
+	  || { echo "signoff: the partition's files changed since its sign-off (digest $${digest:0:12})"; exit 1; }; \
+	echo "signoff: the top reads the partition files that passed sign-off (digest $${digest:0:12})"
+
+# Show the hold failing on a partition GDS that differs from the signed-off one by one byte at its end
+PARTITION_SIGNED_BAD_DIR = $(BUILD)/checks/partition_signed_bad
+check-partition-signed-bad: check-partition-signed
+	@mkdir -p $(PARTITION_SIGNED_BAD_DIR)
+	@cp $(PARTITION_SIGNED_GDS) $(PARTITION_SIGNED_BAD_DIR)/match_partition.gds
+	@printf '\0' >> $(PARTITION_SIGNED_BAD_DIR)/match_partition.gds
+	@if $(MAKE) --no-print-directory check-partition-signed PARTITION_SIGNED_GDS=$(PARTITION_SIGNED_BAD_DIR)/match_partition.gds \
+	  > $(PARTITION_SIGNED_BAD_DIR)/check.log 2>&1; then \
+	  echo "check-partition-signed-bad: the hold passed a changed GDS"; exit 1; \
+	fi
+	@grep -q "^signoff: the partition's files changed since its sign-off" $(PARTITION_SIGNED_BAD_DIR)/check.log \
+	  || { cat $(PARTITION_SIGNED_BAD_DIR)/check.log; echo "check-partition-signed-bad: the hold failed for another reason"; exit 1; }
+	@echo "check-partition-signed-bad: the hold failed on the changed GDS, as it must"
+
+# Sign off revision B's top and B1, each behind the partition's sign-off of the GDS that it reads
+.PHONY: signoff-lauderet signoff-lauderet-b1
+signoff-lauderet:
+	$(MAKE) final LEVEL=lauderet
+	$(MAKE) signoff-partition
+	@$(MAKE) --no-print-directory check-partition-signed
+	@$(call run_signoff,signoff/lauderet.toml,lauderet)
+
+signoff-lauderet-b1:
+	$(MAKE) b1-final b1-synth
+	$(MAKE) signoff-partition
+	@$(MAKE) --no-print-directory check-partition-signed
+	@$(call run_signoff,signoff/lauderet_b1.toml,lauderet_b1)
+
 .PHONY: signoff
 signoff:
-	$(MAKE) final abstract LEVEL=match_partition
-	@$(call run_signoff,signoff/match_partition.toml,match_partition)
-	$(MAKE) final LEVEL=lauderet
-	@$(call run_signoff,signoff/lauderet.toml,lauderet)
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-lauderet
 	$(MAKE) checks
-	$(MAKE) b1-final b1-synth
-	@$(call run_signoff,signoff/lauderet_b1.toml,lauderet_b1)
+	$(MAKE) signoff-lauderet-b1
 	$(MAKE) checks-b1
 
 # Hand-off views of both levels and of revision B1 for chip assembly
