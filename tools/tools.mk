@@ -27,6 +27,9 @@ SYNTH_SUMMARY = \[FLOW-040\]
 ROUTE_SUMMARY = GRT-9011\|GRT-0018\|GRT-9010
 ROUTE_RESULT = DRT-0199\|ANT-0002\|ANT-0001
 
+# Log lines that count the cells each repair step inserted, by kind
+REPAIR_LOG_LINES = tools/repair_log_lines.tsv
+
 # Reader of the global router's overflow lines, and a log that overflows for the check's failing case
 ROUTE_LOG_READER = tools/route_overflow.tcl
 ROUTE_BAD_LOG = tools/cases/route_overflow_bad.log
