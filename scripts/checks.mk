@@ -285,8 +285,96 @@ spares-bad:
 	@$(call expect_failure,status=0; $(call spare_check,$(SPARES_DIR)/without_islands.def,,without_islands) exit $$status,spares-bad)
 
 # Cells of both levels' final layouts by group
-# Spares are counted apart from the logic, as the specification counts them.
-.PHONY: cell-groups
+# Spares are counted apart from the logic, as the specification counts them. Repair cells are split by kind, each
+# traced to the nets it serves, and held to what each repair step's log lines say it inserted.
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CHECK_SRAM_LEF) $(PARTITION_LEF)
+cell_groups = python3 scripts/cell_groups.py $(1) $(2) $(3) $(addprefix --lef ,$(CELL_LEFS)) --logs $(4) \
+  --log-lines $(REPAIR_LOG_LINES)
+.PHONY: cell-groups cell-groups-bad
 cell-groups:
-	@python3 scripts/cell_groups.py match_partition $(PARTITION_DEF) $(BUILD)/synth/match_partition/match_partition.v
-	@python3 scripts/cell_groups.py lauderet $(TOP_DEF) $(CHECK_TOP_SYNTH)
+	@$(call cell_groups,match_partition,$(PARTITION_DEF),$(BUILD)/synth/match_partition/match_partition.v,$(PARTITION_BUILD)/orfs/logs/sky130hd/match_partition/base)
+	@$(call cell_groups,lauderet,$(TOP_DEF),$(CHECK_TOP_SYNTH),$(TOP_BUILD)/orfs/logs/sky130hd/lauderet/base)
+
+# Show the split failing on a repair cell of no known kind
+CELL_GROUPS_BAD := $(CHECKS_DIR)/bad/match_partition_unknown_cell
+cell-groups-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed -f $(CASES)/cell_groups/unknown_repair_cell.sed $(PARTITION_DEF) > $(CELL_GROUPS_BAD).def
+	@if $(call cell_groups,match_partition,$(CELL_GROUPS_BAD).def,$(BUILD)/synth/match_partition/match_partition.v,$(PARTITION_BUILD)/orfs/logs/sky130hd/match_partition/base) \
+	  > $(CELL_GROUPS_BAD).log 2>&1; then \
+	  echo "cell-groups-bad: the split passed a repair cell of no known kind"; exit 1; \
+	fi
+	@grep "FAIL" $(CELL_GROUPS_BAD).log
+	@grep -q "^cell-groups: FAIL match_partition: repair cell of no known kind: patch3019 " $(CELL_GROUPS_BAD).log \
+	  || { echo "cell-groups-bad: the split failed for another reason"; exit 1; }
+	@echo "cell-groups-bad: the split failed on the unknown repair cell, as it must"
+
+# Endpoint timing of the flow, flat timing and sign-off side by side
+# The flow's final timing step and flat timing run again in sessions of their own on the final layouts, and each
+# flow session is timed a second time on sign-off's own extraction. Sign-off's timing facts give its slack at every
+# endpoint. Setup is compared at the slow corner and hold at the fast one, in func mode. The top keeps its own
+# endpoints of the flat session and the partition the worst of its four instances. Another layout of the top, such
+# as revision B1's, is compared under its own CORRELATION_NAME with its own database, build and sign-off run.
+CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
+CORRELATION_NAME ?= $(LEVEL)
+CORRELATION_ODB ?= $(FINAL_ODB)
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+CORRELATION_CORNER_slow := ss_100C_1v60
+CORRELATION_CORNER_fast := ff_n40C_1v95
+CORRELATION_ASKED ?= $(CORRELATION_DIR)/$(CORRELATION_NAME)_asked.txt
+CORRELATION_ASKED_lauderet := u_template_bank.g_port[6].word[18]$$_DFF_P_/D u_template_bank.g_port[7].word[10]$$_DFF_P_/D \
+  u_candidate_output.cand_tdata[16]$$_DFFE_PP0P_/D
+CORRELATION_ASKED_lauderet_b1 := $(CORRELATION_ASKED_lauderet) u_candidate_output.fifo_dropped$$_DFF_PP0_/D
+CORRELATION_ASKED_match_partition := u_window_shifter.g_lane[1].g_layer[7].window[28]$$_DFF_P_/D
+correlation_prefix = $(CORRELATION_DIR)/$(CORRELATION_NAME)
+correlation_flat_prefix = $(CORRELATION_DIR)/flat_$(notdir $(TOP_BUILD))
+correlation_flow = CORRELATION_ENGINE=flow CORRELATION_OUTPUT=$(correlation_prefix)_flow_$(1).tsv \
+  CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SIGNOFF)/parasitics/$(CORRELATION_CORNER_$(1)).spef \
+  CORRELATION_SIGNOFF_OUTPUT=$(correlation_prefix)_flow_signoff_rc_$(1).tsv \
+  CORRELATION_SIGNOFF_FACTS=$(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER_$(1))/sta.tsv \
+  LAYOUT_ODB=$(CORRELATION_ODB) LAYOUT_SDC=constraints/$(LEVEL)/func.sdc MODE=func CORNER=$(1) CORNER_LIB=$(LIB_$(1)) \
+  CORNER_MACRO_LIBS="$(call macro_libs,$(1))" CLOCK_TREE_BUILT=1 LAYOUT_PARASITICS=$(RC_$(1)) \
+  LAYOUT_SPEF=$(correlation_prefix)_flow_$(1).spef \
+  $(pnr_script) scripts/timing_correlation.tcl > $(correlation_prefix)_flow_$(1).log 2>&1 \
+  || { tail -5 $(correlation_prefix)_flow_$(1).log; exit 1; }; \
+  grep -h "^timing:\|^correlation:" $(correlation_prefix)_flow_$(1).log;
+correlation_flat = CORRELATION_ENGINE=flat CORRELATION_OUTPUT=$(correlation_flat_prefix)_$(1).tsv \
+  CORRELATION_SIGNOFF_FACTS=$(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER_$(1))/sta.tsv \
+  MODE=func CORNER=$(1) CORNER_LIB=$(LIB_$(1)) FLAT_TOP=lauderet FLAT_NETLISTS="$(FLAT_NETLISTS_lauderet)" \
+  FLAT_SPEF=$(FLAT_SPEF_lauderet)_$(1).spef FLAT_BLOCK_INSTANCES="$(FLAT_BLOCKS_lauderet)" \
+  FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(1).spef FLAT_SDC=constraints/lauderet/func.sdc \
+  FLAT_MACRO_LEFS="$(CHECK_SRAM_LEF)" FLAT_MACRO_LIBS="$(CHECK_SRAM_LIB)" \
+  $(pnr_script) scripts/timing_correlation.tcl > $(correlation_prefix)_flat_$(1).log 2>&1 \
+  || { grep "^flat: FAIL" $(correlation_prefix)_flat_$(1).log; tail -5 $(correlation_prefix)_flat_$(1).log; exit 1; }; \
+  grep -h "^flat: figure setup\|^flat: figure hold\|^correlation:" $(correlation_prefix)_flat_$(1).log;
+correlation_files = $(correlation_prefix)_flow_$(1).tsv $(correlation_prefix)_flow_signoff_rc_$(1).tsv \
+  $(correlation_flat_prefix)_$(1).tsv $(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER_$(1))/sta.tsv
+correlation_table = python3 scripts/timing_correlation.py $(LEVEL) $(CORRELATION_DIR) --name $(CORRELATION_NAME) \
+  --setup $(call correlation_files,slow) --hold $(call correlation_files,fast) --asked $(1)
+
+.PHONY: timing-correlation timing-correlation-sessions timing-correlation-bad timing-correlation-b1
+timing-correlation: timing-correlation-sessions
+	@printf '%s\n' $(foreach endpoint,$(CORRELATION_ASKED_$(CORRELATION_NAME)),'$(endpoint)') > $(CORRELATION_ASKED)
+	@$(call correlation_table,$(CORRELATION_ASKED))
+
+timing-correlation-sessions:
+	@test -f $(CORRELATION_ODB) || { echo "correlation: FAIL no final database at $(CORRELATION_ODB)"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	@echo "correlation: $(CORRELATION_NAME), flow and flat sessions at the slow and fast corners"
+	@$(foreach corner,slow fast,$(call correlation_flow,$(corner)) $(call correlation_flat,$(corner)))
+
+# Compare revision B1's final layout, with its own flat timing and sign-off run
+timing-correlation-b1:
+	@$(MAKE) --no-print-directory timing-correlation LEVEL=lauderet CORRELATION_NAME=lauderet_b1 TOP_BUILD=$(B1_DIR) \
+	  CORRELATION_ODB=$(B1_ODB) CORRELATION_SIGNOFF=$(BUILD)/signoff/lauderet-b1
+
+# Show the table failing on an endpoint that the design does not have
+timing-correlation-bad: timing-correlation-sessions
+	@if $(call correlation_table,$(CASES)/timing_correlation/$(LEVEL)_unknown_endpoint.txt) \
+	  > $(correlation_prefix)_bad.log 2>&1; then \
+	  echo "timing-correlation-bad: the table passed an unknown endpoint"; exit 1; \
+	fi
+	@grep "^correlation: FAIL" $(correlation_prefix)_bad.log
+	@grep -q "^correlation: FAIL .* has no setup path in the flow's session" $(correlation_prefix)_bad.log \
+	  || { echo "timing-correlation-bad: the table failed for another reason"; exit 1; }
+	@echo "timing-correlation-bad: the table failed on the unknown endpoint, as it must"
