@@ -429,6 +429,7 @@ clean:
 -include scripts/checks.mk
 -include formal/formal.mk
 -include $(sort $(wildcard eco/*.mk))
+-include flow/trial_c/trial.mk
 
 # Hold the routed layout to the flow's pass criteria
 # Negative slack, router rule violations and global-route overflow pass only where signoff/pending lists them.

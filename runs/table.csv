@@ -55,3 +55,5 @@ revision B1 try 2: mux on the frame-start side and a21oi,lauderet,,patched and r
 revision B1 try 3: try 2 with a buffer after the a21oi,lauderet,19563,sign-off failed (routing and parasitics at a tap; setup +0.053 ns on the path),-0.122,,0.086,,,,revb1_metal_only.rst
 revision B1 try 9: taps clear of vias and tie pieces routed anew,lauderet,19563,sign-off failed (DRC m1.2 and m2.2 at one tap),0.045,0.000,0.086,,3,,revb1_metal_only.rst
 revision B1 try 10 (commit 112afda),lauderet,19563,signed off (SIGNOFF PASS lauderet-b1),0.009,0.000,0.086,0 in the scratch route,0,500490,revb1_metal_only.rst
+revision C trial at 8.0 ns (B1's RTL),match_partition,13799,placed,0.441,0.000,0.064 ideal clock,,,163903,revision_c_trial.rst
+revision C trial at 8.0 ns (B1's RTL),lauderet,20656,placed,-0.823,-28.544,0.326 ideal clock,4921 gcell edges in routing probe,0 in routing probe,3234424,revision_c_trial.rst
