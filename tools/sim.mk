@@ -9,8 +9,11 @@ SIM_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset rese
 
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SIM_SRAM_MODEL := $(SIM_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-SIM_RTL ?= rtl/lauderet_pkg.sv $(filter-out rtl/lauderet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SIM_BENCH := tb/lauderet_tb_revision_b.sv tb/lauderet_tb.sv
+SIM_REVISION ?= b
+SIM_RTL_DIR ?= rtl
+SIM_RTL ?= $(SIM_RTL_DIR)/lauderet_pkg.sv \
+  $(filter-out $(SIM_RTL_DIR)/lauderet_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
+SIM_BENCH := tb/lauderet_tb_revision_$(SIM_REVISION).sv tb/lauderet_tb.sv
 SIM_FILES := $(SIM_BUILD)/files.f
 
 .PHONY: sim sim-random-start $(addprefix sim-,$(SIM_RUNS))
@@ -30,7 +33,7 @@ $(SIM_FILES): $(SIM_RTL) $(SIM_BENCH) $(SIM_SRAM_MODEL)
 
 # Run each test in four states from the project's root
 $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_FILES)
-	@echo "simulator run $*, seed $(SIM_SEED)"
+	@echo "simulator run $*, seed $(SIM_SEED), core_clk $(SIM_PERIOD_NS) ns"
 	@status=0; start=$$(date +%s%N); \
 	$(SIM_EXE) sim -f $(SIM_FILES) --top lauderet_tb --seed $(SIM_SEED) +test=$* +period_ns=$(SIM_PERIOD_NS) \
 	  > $(SIM_BUILD)/$*.log 2>&1 || status=$$?; \
@@ -44,12 +47,14 @@ sim: $(addprefix sim-,$(SIM_RUNS))
 
 # The reset test again with the design started from random two-state values
 sim-random-start: $(SIM_FILES)
-	@echo "simulator run resets from a random start, seed $(SIM_SEED)"
-	@status=0; \
+	@echo "simulator run resets from a random start, seed $(SIM_SEED), core_clk $(SIM_PERIOD_NS) ns"
+	@status=0; start=$$(date +%s%N); \
 	$(SIM_EXE) sim -f $(SIM_FILES) --top lauderet_tb --seed $(SIM_SEED) \
 	  --two-state=random:$(SIM_SEED) --two-state-module lauderet +test=resets +period_ns=$(SIM_PERIOD_NS) \
 	  > $(SIM_BUILD)/resets_random_start.log 2>&1 || status=$$?; \
+	end=$$(date +%s%N); \
 	grep -E '^(ERROR|BENCH)' $(SIM_BUILD)/resets_random_start.log || true; \
+	printf 'simulator run resets from a random start: %.1f s\n' $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
 	verdict=$$(awk '/^BENCH (PASS|FAIL)$$/ { line = $$0 } END { print line }' $(SIM_BUILD)/resets_random_start.log); \
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
@@ -72,7 +77,7 @@ $(SIM_PARTITION_FILES): $(SIM_PARTITION_RTL) $(SIM_PARTITION_BENCH)
 
 # Run each partition test in four states from the project's root
 $(addprefix sim-partition-,$(SIM_PARTITION_RUNS)): sim-partition-%: $(SIM_PARTITION_FILES)
-	@echo "simulator partition run $*, seed $(SIM_SEED)"
+	@echo "simulator partition run $*, seed $(SIM_SEED), core_clk $(SIM_PERIOD_NS) ns"
 	@status=0; start=$$(date +%s%N); \
 	$(SIM_EXE) sim -f $(SIM_PARTITION_FILES) --top match_partition_tb --seed $(SIM_SEED) +test=$* \
 	  +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/partition_$*.log 2>&1 || status=$$?; \
