@@ -7,7 +7,9 @@ Lauderet-TF interface
 Lauderet-TF takes hit frames from the receiver on an AXI4-Stream without backpressure, sends candidates to the global trigger on an AXI4-Stream, and is set up over APB3.
 This document gives what you see at the ports of ``lauderet`` and ``match_partition`` and at the registers.
 The function behind them (framing, match rule, merge, candidate word and cycle budget) is in the Lauderet-TF specification, section Function.
-It covers revision B (release 2.0) and revision B1 (release 2.1), which differ only in CONTROL's mute bit and IDENT's revision field.
+It covers revision B (release 2.0), revision B1 (release 2.1) and the planned revision C.
+B and B1 differ only in CONTROL's mute bit and IDENT's revision field.
+Revision C is a 125 MHz grade of B1's function, and differs from B1 only in IDENT's revision field and in the wait states that its faster ``core_clk`` gives (section Transfers and wait states).
 
 Top ports
 =========
@@ -30,7 +32,7 @@ The delays outside the block are in the Lauderet-TF specification, section Clock
      - 1
      -
      - south
-     - core clock, 110 MHz
+     - core clock, 110 MHz, or 125 MHz in the 125 MHz grade
    * - ``core_rst_n``
      - in
      - 1
@@ -216,7 +218,7 @@ Otherwise every candidate of the frame is dropped and FRAMES_FIFO_DROPPED counts
 Its frame number is still used, so the trigger sees a gap in the frame numbers.
 ``cand_tready`` can stay low for any time, and the hit stream is not affected.
 
-In revision B1, CONTROL bit 2 (mute) lets the trigger stop the stream at a frame boundary.
+In revisions B1 and C, CONTROL bit 2 (mute) lets the trigger stop the stream at a frame boundary.
 When mute is 1 in the cycle that ends with a frame's edge E137, the frame is refused as if it did not fit.
 None of its candidates is sent, FRAMES_FIFO_DROPPED counts it once, and its frame number is still used.
 Frames admitted before that edge are sent in full, so a frame is sent whole or not at all.
@@ -236,28 +238,73 @@ The bridge takes a transfer when it is idle and sees ``apb_psel`` high, in the s
 It holds ``apb_pready`` low until the transfer is complete and then drives it high for one cycle, together with ``apb_pslverr`` and, for a read without error, ``apb_prdata``.
 ``apb_prdata`` is valid only in the completion cycle of a read and is not specified in other cycles, and ``apb_pslverr`` is zero whenever ``apb_pready`` is low.
 
-The number of wait states depends on the phase between the clocks and on whether a synchronizer loses a sample to metastability.
-In simulation, where no sample is lost, a transfer that finds the handshake idle takes the lower figure or one more, depending on the phase between the clocks.
+The wait states depend on the ``core_clk`` period, on the phase between the clocks and on whether a synchronizer loses a sample to metastability.
+They are given below for each grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 50 25 25
 
    * - transfer
-     - wait states
-     - added while the previous handshake closes
-   * - register, or an error found by the core
+     - 110 MHz grade (9.09 ns)
+     - 125 MHz grade (8.0 ns)
+   * - register, or an error found by the core, handshake idle
      - 3 to 6
-     - 1 to 3
-   * - template memory
+     - 3 to 6
+   * - template memory, handshake idle
      - 6 to 9
+     - 5 to 8
+   * - added while the previous handshake closes
+     - 1 to 3
      - 1 to 3
    * - while the bridge sees the core in reset
      - 1
-     - 0
+     - 1
+   * - any transfer while the core is alive and neither reset is asserted, at most
+     - 11
+     - 10
 
-A transfer whose setup phase comes in the cycle after the end of a transfer served by the core finds that handshake still closing, and waits the cycles of the last column before the bridge takes it.
-No transfer takes more than 11 wait states while the core is alive and neither reset is asserted.
+A transfer whose setup phase comes in the cycle after the end of a transfer served by the core finds that handshake still closing, and waits the added cycles before the bridge takes it.
+In simulation, where no sample is lost, a transfer that finds the handshake idle takes the lower figure or one more, depending on the phase between the clocks.
+
+The figures follow from the handshake in the Lauderet-TF specification, section Crossings.
+Each step below is counted from the ``apb_clk`` edge that samples the setup phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - edge
+   * - the bridge raises the request
+     - the sampling edge
+   * - the core's ``sync_bit`` shows the request
+     - the second ``core_clk`` edge after it, or the third with a lost sample
+   * - the core starts the access
+     - the next ``core_clk`` edge
+   * - ``ack`` rises
+     - the start edge for a register or an error, 5 edges later for the template memory
+   * - the bridge's ``sync_bit`` shows ``ack``
+     - the second ``apb_clk`` edge after ``ack`` rises, or the third with a lost sample
+   * - ``apb_pready`` rises
+     - the next ``apb_clk`` edge
+   * - the transfer completes
+     - the next ``apb_clk`` edge
+
+With T the ``core_clk`` period, ``ack`` therefore rises (n + 1) T + p after the sampling edge, where n is 1 for a register or an error and 6 for the template memory, and p, more than 0 and at most T, is the time to the first ``core_clk`` edge.
+The transfer takes 3 wait states plus the number of whole ``apb_clk`` periods (20 ns) in that time.
+The lower figure is that of p close to 0, and the phase (p up to T) adds at most one.
+A lost sample in the bridge's ``sync_bit`` adds one wait state, and one in the core's adds T before ``ack``, which is at most one more because T is shorter than the ``apb_clk`` period.
+The upper figure of the table counts these three apart, so it is the lower figure plus 3.
+For the template memory at 125 MHz, for example, 7 x 8.0 ns holds 2 periods, which gives 5 to 8.
+Counted together they cost less than their sum: a transfer takes at most 4 plus the whole periods in (n + 3) T, which is 8 for the template memory at 110 MHz and 7 at 125 MHz.
+
+The bridge drops the request at the edge at which it raises ``apb_pready``.
+The core's ``sync_bit`` shows it low at the second ``core_clk`` edge after that, and ``ack`` falls at the next edge.
+The bridge's ``sync_bit`` shows ``ack`` low at the second ``apb_clk`` edge after it falls, and the bridge raises the next request at the edge after that.
+A setup phase in the cycle after the end is sampled two ``apb_clk`` edges after the request fell, so it waits 1 cycle plus the whole periods in 2 T + p, where p is now the time from the fall of the request to the next ``core_clk`` edge.
+With a lost sample on each side that is at most 2 plus the whole periods in 4 T.
+The last row of the table adds the most that the template memory and the closing handshake can take, each counted with every lost sample at once.
 
 Errors
 ------
@@ -303,13 +350,13 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
    * - 0x0000
      - IDENT
      - RO
-     - 0x4C54_0122 in revision B1, 0x4C54_0112 in revision B
-     - [31:8] 0x4C5401, [7:4] revision (2 in revision B1, 1 in revision B, 0 in releases 1.x), [3:0] ``LANES`` (0x4C54_0121 and 0x4C54_0111 when ``LANES`` = 1)
+     - 0x4C54_0132 in revision C, 0x4C54_0122 in revision B1, 0x4C54_0112 in revision B
+     - [31:8] 0x4C5401, [7:4] revision (3 in revision C, 2 in revision B1, 1 in revision B, 0 in releases 1.x), [3:0] ``LANES`` (0x4C54_0131, 0x4C54_0121 and 0x4C54_0111 when ``LANES`` = 1)
    * - 0x0004
      - CONTROL
      - RW
      - 0x0000_0000
-     - [0] run enable, [1] requested page, [2] mute (revision B1 only, section Candidate stream)
+     - [0] run enable, [1] requested page, [2] mute (revisions B1 and C, section Candidate stream)
    * - 0x0008
      - STATUS
      - RO
@@ -344,7 +391,7 @@ Every counter is 16 bits wide in bits 15:0, wraps, and is cleared only by ``core
      - FRAMES_FIFO_DROPPED
      - RO
      - 0
-     - frames not admitted to the candidate FIFO, for lack of room or, in revision B1, by mute
+     - frames not admitted to the candidate FIFO, for lack of room or, in revisions B1 and C, by mute
    * - 0x000C, 0x0028 to 0x003C
      - none
      - none
@@ -392,13 +439,13 @@ The latched page keeps its value while the run enable is 0.
 RUNS_DROPPED counts the runs of every frame that reaches the merge, whether or not the frame is admitted to the FIFO.
 
 Software tells the revisions apart by the revision field of IDENT.
-Every revision B and B1 part has the dead-sector mask.
+Every revision B, B1 and C part has the dead-sector mask.
 A release 1.x part has it only in its ECO database, which answers 0x0040 with OKAY where the frozen database answers PSLVERR.
-Only a revision B1 part has mute.
+Only revision B1 and C parts have mute.
 
 CONTROL's fields are cleared by ``core_rst_n`` only, and a write sets them all together at the edge at which the core starts the access (Lauderet-TF specification, section Crossings).
 To change mute alone, write CONTROL with the run enable and requested page that it already holds.
-In revision B1 a read of CONTROL returns mute in bit 2, and bits 31:3 read zero.
+In revisions B1 and C a read of CONTROL returns mute in bit 2, and bits 31:3 read zero.
 Mute shows in CONTROL alone, so a read of DEAD_SECTOR1 (0x0044) or of the template memory returns its own value whatever mute is.
 In revision B, bit 2 of CONTROL reads 0 and writes to it are ignored, as for any unused bit.
 
@@ -446,7 +493,7 @@ At the ports you see the following.
 * ``cand_tvalid`` is low from the second ``core_clk`` edge after ``core_rst_n`` falls, and held candidates are lost.
 * After ``core_rst_n`` the run enable is 0, so frames are dropped and counted as disabled until software sets it, and every counter and the frame number start again from 0.
 * ``core_rst_n`` also clears the dead-sector mask, so frames are unmasked until software writes it again.
-* In revision B1 ``core_rst_n`` also clears mute.
+* In revisions B1 and C ``core_rst_n`` also clears mute.
 * ``apb_pready`` and ``apb_pslverr`` are low from the second ``apb_clk`` edge after ``apb_rst_n`` falls until the bridge leaves reset at the 4th or 5th edge after ``apb_rst_n`` rises.
 * ``apb_rst_n`` has no effect on the hit and candidate streams, the registers or the counters.
 
@@ -482,7 +529,7 @@ No access has a side effect beyond its own write, so a transfer performed twice 
 After ``apb_rst_n`` rises, a transfer waits until the bridge leaves reset and then completes with the wait states of section APB.
 
 After ``core_rst_n`` rises, the bridge answers PSLVERR until it sees the core alive.
-The core sets ``core_alive`` at most 5 ``core_clk`` cycles (45.5 ns) after the release, before the 4th rising edge of ``apb_clk``.
+The core sets ``core_alive`` at most 5 ``core_clk`` cycles after the release (45.5 ns in the 110 MHz grade, 40 ns in the 125 MHz grade), before the 4th rising edge of ``apb_clk`` in both grades.
 The bridge's synchronizer shows it by the 6th edge, with one lost sample counted.
 Every transfer whose setup phase is sampled at the 7th rising edge of ``apb_clk`` after ``core_rst_n`` rises, or later, is served normally.
 An earlier transfer can end with PSLVERR, and is then not performed.
@@ -512,7 +559,7 @@ Requests that meet
      - performed
    * - a frame whose candidates do not fit in the FIFO
      - the whole frame is dropped and counted in FRAMES_FIFO_DROPPED
-   * - CONTROL write changing mute (revision B1), and a frame's edge E137
+   * - CONTROL write changing mute (revisions B1 and C), and a frame's edge E137
      - The admission reads mute as it stands just before E137, and the core writes mute at the edge at which it starts the access. A value written at edge W therefore decides every admission from edge W + 1 on. A write that the core performs at E136 or earlier decides the frame, and one performed at E137 or later applies from the next frame with runs. Seen from APB, a frame whose E137 comes after the write completes uses the new value, one whose E137 comes before the setup phase uses the old, and one in between uses either. The frame is sent whole or not at all.
    * - mute set while candidates of admitted frames are in the FIFO or the output register
      - they are all sent, by the usual handshake, and only frames whose E137 comes later are refused
@@ -542,7 +589,7 @@ Requests that meet
      - as for a CONTROL write in section Resets: the reset clears the mask, so a write in progress is undone, and a write that completes after the reset ends is kept
    * - ``apb_rst_n`` and a DEAD_SECTOR write
      - as for any register write in section Resets: performed in full if the core caught the request, else not performed, and the mask is never cleared by ``apb_rst_n``
-   * - ``core_rst_n`` or ``apb_rst_n`` and a CONTROL write that changes mute (revision B1)
+   * - ``core_rst_n`` or ``apb_rst_n`` and a CONTROL write that changes mute (revisions B1 and C)
      - as for any CONTROL write in section Resets, so ``core_rst_n`` clears mute and undoes a write in progress, and ``apb_rst_n`` never clears mute
 
 Partition ports

@@ -8,8 +8,8 @@ import sys
 
 from lauderet_model import (
     ADMISSION_EDGE, ALL_BINS, BINS, CONTROL, COUNTERS, DEAD_SECTOR_REGISTERS, FRAMES_ACCEPTED, FRAMES_FIFO_DROPPED,
-    IDENT, META_SRAM, PAGE_WORDS, SRAMS, STATUS, SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous, Lauderet,
-    Template, TemplateMemory, dead_sector_address, dead_sector_layers, frame_candidates, masked_frame,
+    IDENT, META_SRAM, PAGE_WORDS, REVISIONS, SRAMS, STATUS, SUPERLAYERS, TEMPLATE_BASE, TEMPLATES, Ambiguous,
+    Lauderet, Template, TemplateMemory, dead_sector_address, dead_sector_layers, frame_candidates, masked_frame,
     template_address)
 
 # Record kinds of the stream file
@@ -1414,7 +1414,6 @@ SCENARIOS = {
 }
 
 
-REVISIONS = (1, 2)
 FIRST_REVISION = {"mute": 2}
 
 

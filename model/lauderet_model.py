@@ -30,6 +30,7 @@ DEAD_SECTOR0 = 0x0040
 DEAD_SECTOR_REGISTERS = 4
 TEMPLATE_BASE = 0x4000
 REVISION = 1
+REVISIONS = (1, 2, 3)
 ADMISSION_EDGE = 137
 
 
@@ -264,6 +265,8 @@ class Lauderet:
     SCAN_CYCLES = 130
 
     def __init__(self, revision=REVISION):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
         self.revision = revision
         self.memory = TemplateMemory()
         self.epoch = 0

@@ -292,6 +292,24 @@ class Mute(unittest.TestCase):
         self.assertEqual(ident.data, 0x4C540122)
         self.assertEqual(old_ident.data, 0x4C540112)
 
+    def test_revision_three_differs_only_in_ident(self):
+        newer = self.make(3)
+        for model in (self.model, newer):
+            model.write_control(200, 5)
+            self.send(400, model=model)
+        reads = [[model.access(cycle, address) for cycle, address in ((600, IDENT), (700, CONTROL))]
+                 for model in (self.model, newer)]
+        for model in (self.model, newer):
+            model.finish()
+        self.assertEqual([[access.data for access in accesses] for accesses in reads],
+                         [[0x4C540122, 5], [0x4C540132, 5]])
+        self.assertEqual([[frame.admitted for frame in model.frames] for model in (self.model, newer)],
+                         [[False], [False]])
+
+    def test_unknown_revision_is_refused(self):
+        with self.assertRaises(ValueError):
+            Lauderet(4)
+
     def test_control_reads_mute_in_bit_two_only_in_revision_two(self):
         old = self.make(1)
         for model in (self.model, old):

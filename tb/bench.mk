@@ -3,6 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS ?= 9.09
+BENCH_LOGS ?= $(BENCH_BUILD)
 BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing
 
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref
@@ -40,13 +41,14 @@ bench-build: $(BENCH_PROGRAM)
 
 # Run each test from the project's root; a run passes when its last line is BENCH PASS
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_VECTORS)
-	@echo "bench run $*"
+	@echo "bench run $*, core_clk $(BENCH_PERIOD_NS) ns"
+	@mkdir -p $(BENCH_LOGS)
 	@status=0; start=$$(date +%s%N); \
-	$(BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$*.log 2>&1 || status=$$?; \
+	$(BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_LOGS)/$*.log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
-	grep -E '^(FIGURE|ERROR|BENCH)' $(BENCH_BUILD)/$*.log || true; \
+	grep -E '^(FIGURE|ERROR|BENCH)' $(BENCH_LOGS)/$*.log || true; \
 	printf 'bench run %s: %.1f s\n' $* $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
-	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF && !/^FIGURE / { line = $$0 } END { print line }' $(BENCH_BUILD)/$*.log); \
+	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF && !/^FIGURE / { line = $$0 } END { print line }' $(BENCH_LOGS)/$*.log); \
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
@@ -85,13 +87,37 @@ partition-bench-build: $(PARTITION_BENCH_PROGRAM)
 
 # Run each partition test from the project's root; a run passes when its last line is BENCH PASS
 $(addprefix partition-bench-,$(PARTITION_BENCH_RUNS)): partition-bench-%: $(PARTITION_BENCH_PROGRAM)
-	@echo "partition bench run $*"
+	@echo "partition bench run $*, core_clk $(BENCH_PERIOD_NS) ns"
+	@mkdir -p $(BENCH_LOGS)
 	@status=0; start=$$(date +%s%N); \
-	$(PARTITION_BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/partition_$*.log 2>&1 || status=$$?; \
+	$(PARTITION_BENCH_PROGRAM) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_LOGS)/partition_$*.log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
-	grep -E '^(ERROR|BENCH)' $(BENCH_BUILD)/partition_$*.log || true; \
+	grep -E '^(ERROR|BENCH)' $(BENCH_LOGS)/partition_$*.log || true; \
 	printf 'partition bench run %s: %.1f s\n' $* $$(awk "BEGIN { print ($$end - $$start) / 1e9 }"); \
-	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF { line = $$0 } END { print line }' $(BENCH_BUILD)/partition_$*.log); \
+	verdict=$$(awk '/^- .*Verilog [$$]finish/ { exit } NF { line = $$0 } END { print line }' $(BENCH_LOGS)/partition_$*.log); \
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 partition-bench: $(addprefix partition-bench-,$(PARTITION_BENCH_RUNS))
+
+# Check that revision 3's vectors differ from revision 2's only in IDENT's revision field
+REVISION_VECTORS_BAD := tests/cases/revision_vectors
+REVISION_VECTORS_FAULTS := ident_bit other_record missing_expect orphan stale
+
+.PHONY: check-revision-vectors check-revision-vectors-bad
+check-revision-vectors:
+	python3 scripts/compare_revision_vectors.py --cases tests/cases --old 2 --new 3
+
+# Show the check failing on a set of files that holds one fault in every run but one
+check-revision-vectors-bad:
+	@mkdir -p $(BENCH_BUILD)
+	@status=0; python3 scripts/compare_revision_vectors.py --cases $(REVISION_VECTORS_BAD) --old 2 --new 3 \
+	  > $(BENCH_BUILD)/revision_vectors_bad.log 2>&1 || status=$$?; \
+	cat $(BENCH_BUILD)/revision_vectors_bad.log; \
+	test $$status -eq 1 || { echo "check-revision-vectors-bad: the check passed a bad input"; exit 1; }; \
+	for run in $(REVISION_VECTORS_FAULTS); do \
+	  grep -q "^FAULT $$run:" $(BENCH_BUILD)/revision_vectors_bad.log \
+	    || { echo "check-revision-vectors-bad: the check missed the fault in $$run"; exit 1; }; \
+	done; \
+	! grep -q '^FAULT good:' $(BENCH_BUILD)/revision_vectors_bad.log \
+	  || { echo "check-revision-vectors-bad: the check found a fault in the good run"; exit 1; }; \
+	echo "check-revision-vectors-bad: the check failed on the bad input, as it must"

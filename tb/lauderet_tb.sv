@@ -44,6 +44,17 @@ module lauderet_tb;
   localparam int FIRST_SAMPLED = 142;
   localparam int APB_TIMEOUT = 2000;
 
+  // Handshake, in core_clk edges after the one at which the core's sync_bit shows a request
+  // The core starts the access and performs a register write at the first of them. Ack rises at that edge for a
+  // register or an error, and 5 edges later for the template memory.
+  localparam int REGISTER_EDGES = 1;
+  localparam int MEMORY_EDGES = 6;
+  localparam int REFUSED_WAIT_STATES = 1;
+  localparam int ALIVE_EDGES = 5;
+  localparam real SWEEP_MARGIN = 0.15;
+  localparam real SWEEP_CENTRE = 0.825;
+  localparam real SWEEP_WIDTH = 0.25;
+
   // Register map
   localparam logic [15:0] IDENT = 16'h0000;
   localparam logic [15:0] CONTROL = 16'h0004;
@@ -118,6 +129,121 @@ module lauderet_tb;
   // Count core edges; at a falling edge, cycle is the number of the rising edge just passed
   longint cycle = 0;
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Time the rising edges of core_clk as simulated
+  real core_rise_ns = -1.0;
+  real core_step_ns = 0.0;
+  bit edge_tie = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rise_ns >= 0.0) begin
+      core_step_ns = $realtime - core_rise_ns;
+    end
+    core_rise_ns = $realtime;
+  end
+
+  // Find the first rising edge of each clock after a time
+  // An event within 1 ps of the other clock's edge has no one outcome, so it sets edge_tie.
+  function automatic real core_edge_after(input real time_ns);
+    real edge_ns;
+    edge_ns = core_rise_ns + ($floor((time_ns - core_rise_ns) / core_step_ns) + 1.0) * core_step_ns;
+    if (edge_ns - time_ns < 0.001 || edge_ns - time_ns > core_step_ns - 0.001) begin
+      edge_tie = 1'b1;
+    end
+    return edge_ns;
+  endfunction
+
+  function automatic real apb_edge_after(input real time_ns);
+    real edge_ns;
+    edge_ns = APB_PERIOD / 2.0 + ($floor((time_ns - APB_PERIOD / 2.0) / APB_PERIOD) + 1.0) * APB_PERIOD;
+    if (edge_ns - time_ns < 0.001 || edge_ns - time_ns > APB_PERIOD - 0.001) begin
+      edge_tie = 1'b1;
+    end
+    return edge_ns;
+  endfunction
+
+  // Count whole apb_clk periods
+  function automatic int apb_periods(input real time_ns);
+    return int'($floor(time_ns / APB_PERIOD));
+  endfunction
+
+  // Wait states of a transfer that finds the handshake idle
+  // Ack rises edges + 1 core periods after the first core edge that follows the setup's sampling edge. The bridge's
+  // sync_bit shows it at the second apb_clk edge after that, PREADY rises at the next and the transfer completes at
+  // the one after. The highest figure counts the phase as one wait state, a lost sample in the bridge's sync_bit as
+  // one, and a lost sample in the core's as the apb_clk periods that one core period can span.
+  function automatic int lowest_wait_states(input int edges);
+    return apb_periods(real'(edges + 1) * core_period) + 3;
+  endfunction
+
+  function automatic int highest_wait_states(input int edges);
+    return lowest_wait_states(edges) + 2 + int'($ceil(core_period / APB_PERIOD));
+  endfunction
+
+  // Cycles added while the previous handshake closes
+  // The bridge drops the request as it raises PREADY, the core drops ack at the third core edge after that, and the
+  // bridge raises the next request at the third apb_clk edge after ack falls. The setup of the next transfer is
+  // sampled two apb_clk edges after the request falls at the earliest.
+  function automatic int lowest_closing_cycles();
+    return apb_periods(2.0 * core_period) + 1;
+  endfunction
+
+  function automatic int highest_closing_cycles();
+    return apb_periods(4.0 * core_period) + 2;
+  endfunction
+
+  // The phase and both lost samples together cost less than their sum, so the most that any transfer takes is
+  // counted from the handshake with all three at once.
+  function automatic int highest_transfer_wait_states();
+    return apb_periods(real'(MEMORY_EDGES + 3) * core_period) + 4 + highest_closing_cycles();
+  endfunction
+
+  // First apb_clk edge after a core reset ends whose setup the bridge serves
+  // core_alive rises at most 5 core edges after the release. The first apb_clk edge after the release may come at
+  // once, so the bridge samples core_alive at edge floor(5 Tcore / Tapb) + 2 at the latest, shows it two edges
+  // later with one lost sample, and serves a setup sampled at the edge after that.
+  function automatic int served_setup_edge();
+    return apb_periods(real'(ALIVE_EDGES) * core_period) + 5;
+  endfunction
+
+  // Sweep phase
+  // A sweep write's setup comes at the first apb_clk falling edge after the core falling edge of its record's cycle,
+  // and the bridge samples it half an apb_clk period later. The setup falls 0.7 to 0.95 of a core period after that
+  // falling edge and the bridge samples it SWEEP_MARGIN of a period away from any core edge, so the core performs
+  // every sweep write sweep_edges() + 3 edges after its record. The two clocks meet at phases that repeat in steps of
+  // the greatest common divisor of their periods. Where that step is wider than the band, the band widens to one
+  // step about the same centre, so that it still holds one phase.
+  function automatic int sweep_edges();
+    return int'($floor(APB_PERIOD / (2.0 * core_period) + 0.5)) + 1;
+  endfunction
+
+  function automatic real phase_step();
+    longint core_ps;
+    longint apb_ps;
+    longint rest;
+    core_ps = longint'($rtoi(core_period * 1000.0 + 0.5));
+    apb_ps = longint'($rtoi(APB_PERIOD * 1000.0 + 0.5));
+    while (apb_ps != 0) begin
+      rest = core_ps % apb_ps;
+      core_ps = apb_ps;
+      apb_ps = rest;
+    end
+    return real'(core_ps) / 1000.0;
+  endfunction
+
+  function automatic real sweep_width();
+    real width;
+    width = SWEEP_WIDTH * core_period;
+    return phase_step() > width ? phase_step() : width;
+  endfunction
+
+  function automatic real sweep_gap_lowest();
+    return SWEEP_CENTRE * core_period - sweep_width() / 2.0;
+  endfunction
+
+  function automatic real sweep_gap_highest();
+    return SWEEP_CENTRE * core_period + sweep_width() / 2.0;
+  endfunction
 
   // Verdict
   string test = "workload";
@@ -215,6 +341,7 @@ module lauderet_tb;
   int latency_checked = 0;
   int candidates_seen = 0;
   longint core_reset_edge = -1000;
+  longint core_release_edge = -1000;
   longint purge_edge = -1;
   longint purge_before = 0;
   bit stalled = 1'b0;
@@ -368,7 +495,8 @@ module lauderet_tb;
     endcase
     cand_tready = ready;
 
-    if (checks_on) begin
+    // Check the stream's protocol from the second edge of the first core reset on, whatever the start state
+    if (checks_on || (core_reset_edge >= 0 && cycle - core_reset_edge >= 2)) begin
       if ($isunknown(cand_tvalid) || (cand_tvalid && $isunknown({cand_tlast, cand_tdata}))) begin
         fail("candidate stream unknown");
       end else if (!cand_tvalid && (cand_tdata !== '0 || cand_tlast !== 1'b0)) begin
@@ -382,6 +510,17 @@ module lauderet_tb;
       if (!core_rst_n && cycle - core_reset_edge >= 2 && cand_tvalid !== 1'b0) begin
         fail("cand_tvalid high during core reset");
       end
+
+      // No frame accepted after a core reset can reach the output before E141
+      if (core_rst_n && core_release_edge >= core_reset_edge && cycle - core_release_edge < FIRST_SAMPLED
+          && cand_tvalid !== 1'b0) begin
+        fail($sformatf("cand_tvalid high %0d cycles after a core reset ended", cycle - core_release_edge));
+      end
+      stalled = cand_tvalid && !ready;
+      stalled_beat = {cand_tlast, cand_tdata};
+    end
+
+    if (checks_on) begin
       if (check_candidates && expected.size() > 0 && expected[0].flags[FIRST] && expected[0].flags[TIMED_FIRST]
           && next_edge - expected[0].first_edge > LATENCY_LIMIT) begin
         if (expected[0].flags[OPTIONAL]) begin
@@ -392,8 +531,6 @@ module lauderet_tb;
           drop_frame_entries();
         end
       end
-      stalled = cand_tvalid && !ready;
-      stalled_beat = {cand_tlast, cand_tdata};
       if (cand_tvalid === 1'b1 && ready) begin
         take_candidate(next_edge);
       end
@@ -416,6 +553,7 @@ module lauderet_tb;
     assert_core_reset();
     #(length);
     core_rst_n = 1'b1;
+    core_release_edge = cycle;
     reset_event_ns = $realtime;
   endtask
 
@@ -434,6 +572,7 @@ module lauderet_tb;
     #(RESET_NS);
     apb_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    core_release_edge = cycle;
     reset_event_ns = $realtime;
     repeat (10) @(posedge apb_clk);
     checks_on = 1'b1;
@@ -443,13 +582,43 @@ module lauderet_tb;
   // unless it is told to hold the transfer across the reset
   event apb_setup;
   bit apb_in_use = 1'b0;
+  bit apb_chain = 1'b0;
+  bit apb_selected = 1'b0;
   int apb_cycles = 0;
   int wait_states = 0;
+  real apb_done_ns = -1.0e9;
+  bit apb_done_served = 1'b0;
+  int transfers_timed = 0;
+
+  // Wait states that the handshake gives a transfer served by the core, from the edge that samples its setup
+  function automatic int handshake_wait_states(input real sample_ns, input int edges);
+    real request_ns;
+    real ack_ns;
+    bit tie;
+    request_ns = sample_ns;
+
+    // Wait for the previous handshake to close
+    if (apb_done_served) begin
+      tie = edge_tie;
+      ack_ns = core_edge_after(core_edge_after(core_edge_after(apb_done_ns - APB_PERIOD)));
+      request_ns = apb_edge_after(ack_ns) + 2.0 * APB_PERIOD;
+      if (request_ns < sample_ns) begin
+        request_ns = sample_ns;
+        edge_tie = tie;
+      end
+    end
+
+    ack_ns = core_edge_after(request_ns) + real'(edges + 1) * core_step_ns;
+    return int'($floor((apb_edge_after(ack_ns) - sample_ns) / APB_PERIOD + 0.5)) + 2;
+  endfunction
 
   task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] value,
                               input bit hold, output logic [31:0] data, output logic error, output bit completed);
     int waited;
+    int expected_waits;
     real setup_ns;
+    real done_ns;
+    bit timed;
     waited = 0;
     completed = 1'b0;
     error = 1'b1;
@@ -458,7 +627,16 @@ module lauderet_tb;
       fail("two APB transfers at once");
     end
     apb_in_use = 1'b1;
-    @(negedge apb_clk);
+
+    // Start at the next falling edge, or at once where the transfer before kept PSEL for this one
+    if (apb_selected) begin
+      apb_selected = 1'b0;
+      if (!apb_rst_n && !hold) begin
+        apb_psel = 1'b0;
+      end
+    end else begin
+      @(negedge apb_clk);
+    end
     if (apb_rst_n || hold) begin
       apb_psel = 1'b1;
       apb_penable = 1'b0;
@@ -491,6 +669,7 @@ module lauderet_tb;
             data = apb_prdata;
             error = apb_pslverr;
             completed = 1'b1;
+            done_ns = $realtime;
             if (checks_on && ($isunknown(apb_pslverr) || (!write && !apb_pslverr && $isunknown(apb_prdata)))) begin
               fail($sformatf("PSLVERR or PRDATA unknown at %04h", address));
             end
@@ -505,16 +684,40 @@ module lauderet_tb;
       apb_cycles = waited;
       wait_states = waited - 1;
 
-      // No transfer takes more than 11 wait states while the core is alive and neither reset is asserted
-      if (completed && checks_on && setup_ns - reset_event_ns > 1000.0 && wait_states > 11) begin
+      // Hold every transfer away from the resets to the handshake's timing and to the bound for any transfer
+      timed = completed && checks_on && setup_ns - reset_event_ns > 1000.0;
+      if (timed && wait_states > highest_transfer_wait_states()) begin
         fail($sformatf("transfer to %04h took %0d wait states", address, wait_states));
       end
+      if (timed && (apb_done_served || setup_ns - apb_done_ns > 200.0)) begin
+        edge_tie = 1'b0;
+        expected_waits = handshake_wait_states(setup_ns + APB_PERIOD / 2.0, address[15:14] == 2'b01 && error === 1'b0
+                                               ? MEMORY_EDGES : REGISTER_EDGES);
+        if (!edge_tie) begin
+          transfers_timed++;
+          if (wait_states != expected_waits) begin
+            fail($sformatf("%s of %04h took %0d wait states, and the handshake gives %0d at this phase",
+                           write ? "write" : "read", address, wait_states, expected_waits));
+          end
+        end
+      end
+      apb_done_served = timed;
+      if (completed) begin
+        apb_done_ns = done_ns;
+      end
+
+      // End the transfer, keeping PSEL where the next transfer follows at once
       if (completed) begin
         @(negedge apb_clk);
       end
-      apb_psel = 1'b0;
+      if (completed && apb_chain) begin
+        apb_selected = 1'b1;
+      end else begin
+        apb_psel = 1'b0;
+      end
       apb_penable = 1'b0;
     end
+    apb_chain = 1'b0;
     apb_in_use = 1'b0;
   endtask
 
@@ -784,8 +987,6 @@ module lauderet_tb;
   endtask
 
   // Start a sweep segment where its write finds the clocks at one phase
-  // The write's setup falls 0.2 to 0.45 of a core_clk period after a rising edge, and the bridge samples it away
-  // from any rising edge, so every sweep write is performed the same number of edges after its record's cycle.
   function automatic longint sweep_base(input int index, input longint earliest);
     int i;
     longint write_cycle;
@@ -807,7 +1008,7 @@ module lauderet_tb;
       gap = setup_ns - edge_ns;
       sample = (gap + APB_PERIOD / 2.0 - core_period / 2.0) / core_period;
       sample = sample - $floor(sample);
-      if (gap > 0.7 * core_period && gap < 0.95 * core_period && sample > 0.15 && sample < 0.85) begin
+      if (gap > sweep_gap_lowest() && gap < sweep_gap_highest() && sample > SWEEP_MARGIN && sample < 1.0 - SWEEP_MARGIN) begin
         return base;
       end
     end
@@ -871,8 +1072,8 @@ module lauderet_tb;
 
   // Check that each sweep changes its outcome at one offset, the same for the mask and for mute
   // A mask write performed at beat 0's edge or before applies to the frame, and mute performed at E136 or
-  // before refuses it, so with every sweep write performed the same number of edges after its record, both
-  // deciding edges sit at one offset. Offset t is E136 for mute, so t + 1 and t + 2 are E137 and E138.
+  // before refuses it. Every sweep write is performed sweep_edges() + 3 edges after its record, so the new value
+  // applies up to that offset below the deciding edge, and t + 1 and t + 2 are E137 and E138 for mute.
   task automatic check_sweeps();
     int threshold [MUTE_CLEAR + 1];
     int highest_new;
@@ -915,6 +1116,9 @@ module lauderet_tb;
       end else if (threshold[kind] != threshold[MASK_SET]) begin
         fail($sformatf("sweep %0d changes its outcome after offset %0d, the mask's sweep after %0d", kind,
                        threshold[kind], threshold[MASK_SET]));
+      end else if (highest_new != -(sweep_edges() + 3)) begin
+        fail($sformatf("sweep %0d: the new value applies up to offset %0d, not %0d", kind, highest_new,
+                       -(sweep_edges() + 3)));
       end
       $display("sweep %0d: the new value applies up to offset %0d, over %0d offsets", kind, highest_new,
                played.num());
@@ -1131,33 +1335,60 @@ module lauderet_tb;
     $display("writes held across an apb reset were served");
 
     // Wait states of a transfer that finds the handshake idle
-    check_wait_states(1'b0, IDENT, 3, 6, 1'b0);
-    check_wait_states(1'b1, CONTROL, 3, 6, 1'b0);
-    check_wait_states(1'b0, 16'h000C, 3, 6, 1'b1);
-    check_wait_states(1'b0, target, 6, 9, 1'b0);
-    check_wait_states(1'b1, target, 6, 9, 1'b0);
+    check_wait_states(1'b0, IDENT, REGISTER_EDGES, 1'b0);
+    check_wait_states(1'b1, CONTROL, REGISTER_EDGES, 1'b0);
+    check_wait_states(1'b0, 16'h000C, REGISTER_EDGES, 1'b1);
+    check_wait_states(1'b0, target, MEMORY_EDGES, 1'b0);
+    check_wait_states(1'b1, target, MEMORY_EDGES, 1'b0);
     fork
       core_reset_pulse(RESET_NS);
       begin
         #(RESET_NS / 2.0);
-        check_wait_states(1'b0, IDENT, 1, 1, 1'b1);
+        check_wait_states(1'b0, IDENT, REGISTER_EDGES, 1'b1);
       end
     join
     read_when_ready(IDENT, data);
     play_probe(1, 1'b1);
   endtask
 
-  // Measure at five phases of core_clk against apb_clk
-  task automatic check_wait_states(input bit write, input logic [15:0] address, input int lowest, input int highest,
-                                   input bit refused);
+  // Wait for the apb_clk edge whose sampling edge lies nearest a phase of core_clk, within 50 cycles
+  // The transfer that starts after this samples its setup at the second rising edge from now.
+  task automatic align_setup(input real phase);
+    real sample_ns;
+    real offset;
+    real best;
+    int chosen;
+    best = 2.0;
+    chosen = 0;
+    for (int step = 0; step < 50; step++) begin
+      sample_ns = $realtime + APB_PERIOD * real'(step + 1);
+      offset = (core_edge_after(sample_ns) - sample_ns) / core_step_ns - phase;
+      offset = offset < 0.0 ? -offset : offset;
+      if (offset < best) begin
+        best = offset;
+        chosen = step;
+      end
+    end
+    repeat (chosen) @(posedge apb_clk);
+  endtask
+
+  // Measure at five phases of core_clk against apb_clk, then with the setup in the cycle after another transfer
+  task automatic check_wait_states(input bit write, input logic [15:0] address, input int edges, input bit refused);
     logic [31:0] data;
     logic error;
     bit completed;
+    bit in_reset;
+    int lowest;
+    int highest;
     int seen [$];
-    for (int phase = 0; phase < (refused && !core_rst_n ? 1 : 5); phase++) begin
-      if (!refused || core_rst_n) begin
+    int chained [$];
+    in_reset = refused && !core_rst_n;
+    lowest = in_reset ? REFUSED_WAIT_STATES : lowest_wait_states(edges);
+    highest = in_reset ? REFUSED_WAIT_STATES : highest_wait_states(edges);
+    for (int phase = 0; phase < (in_reset ? 1 : 5); phase++) begin
+      if (!in_reset) begin
         repeat (12) @(posedge apb_clk);
-        #(phase * 1.9);
+        align_setup((real'(phase) + 0.5) / 5.0);
       end
       apb_access(write, address, write ? 32'd2 : 32'd0, data, error, completed);
       seen.push_back(wait_states);
@@ -1173,6 +1404,29 @@ module lauderet_tb;
       end
     end
     $display("%s of %04h: wait states %p", access_name(write), address, seen);
+    if (in_reset) begin
+      return;
+    end
+
+    // Keep PSEL high after a transfer, so that the next setup meets the closing handshake
+    lowest += lowest_closing_cycles();
+    highest += highest_closing_cycles();
+    for (int phase = 0; phase < 5; phase++) begin
+      repeat (12) @(posedge apb_clk);
+      align_setup((real'(phase) + 0.5) / 5.0);
+      apb_chain = 1'b1;
+      apb_access(write, address, write ? 32'd2 : 32'd0, data, error, completed);
+      apb_access(write, address, write ? 32'd2 : 32'd0, data, error, completed);
+      chained.push_back(wait_states);
+      if (!completed || wait_states < lowest || wait_states > highest) begin
+        fail($sformatf("%s of %04h in the cycle after another took %0d wait states, outside %0d to %0d",
+                       access_name(write), address, wait_states, lowest, highest));
+      end
+      if (error !== refused) begin
+        fail($sformatf("%s of %04h ended with PSLVERR %0d", access_name(write), address, error));
+      end
+    end
+    $display("%s of %04h in the cycle after another: wait states %p", access_name(write), address, chained);
   endtask
 
   // Core reset in each core_clk cycle of a read and of a write
@@ -1212,9 +1466,9 @@ module lauderet_tb;
             #1;
             core_reset_pulse(RESET_NS);
 
-            // Start an access in the first cycle after the reset, or with its setup at the 7th apb_clk edge
+            // Start an access in the first cycle after the reset, or with its setup at the first served edge
             if (k % 2 == 1) begin
-              repeat (6) @(posedge apb_clk);
+              repeat (served_setup_edge() - 1) @(posedge apb_clk);
             end
             await_apb_idle();
             apb_access(1'b0, target, '0, after, after_error, after_completed);
@@ -1228,7 +1482,7 @@ module lauderet_tb;
         if (!after_completed) begin
           fail("read after the core reset did not end");
         end else if (k % 2 == 1 && after_error !== 1'b0) begin
-          fail("read with its setup at the 7th apb_clk edge after the core reset refused");
+          fail($sformatf("read with its setup at apb_clk edge %0d after the core reset refused", served_setup_edge()));
         end else if (after_error === 1'b0 && after !== value && !(write && after === fresh)) begin
           fail($sformatf("first read after core reset gave %08h, neither %08h nor %08h", after, value, fresh));
         end
@@ -1522,6 +1776,7 @@ module lauderet_tb;
     real watchdog_ns;
     string vectors;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
     vectors = test;
     if (test == "apb_reset" || test == "resets") begin
       vectors = "reset_probe";
@@ -1532,6 +1787,15 @@ module lauderet_tb;
       default: watchdog_ns = 2.0e6;
     endcase
     $display("test %s, revision %0d, core_clk %0.3f ns, apb_clk %0.1f ns", test, REVISION, core_period, APB_PERIOD);
+    $display("bounds: sweep setup %0.4f to %0.4f ns after a core falling edge, bridge sample %0.4f to %0.4f of a core period",
+             sweep_gap_lowest(), sweep_gap_highest(), SWEEP_MARGIN, 1.0 - SWEEP_MARGIN);
+    $display("bounds: wait states register %0d to %0d, template %0d to %0d, in core reset %0d to %0d, any transfer at most %0d",
+             lowest_wait_states(REGISTER_EDGES), highest_wait_states(REGISTER_EDGES),
+             lowest_wait_states(MEMORY_EDGES), highest_wait_states(MEMORY_EDGES), REFUSED_WAIT_STATES,
+             REFUSED_WAIT_STATES, highest_transfer_wait_states());
+    $display("bounds: served from a setup sampled at apb_clk edge %0d after a core reset", served_setup_edge());
+    $display("bounds: added while the previous handshake closes %0d to %0d, sweep writes performed %0d edges after their record",
+             lowest_closing_cycles(), highest_closing_cycles(), sweep_edges() + 3);
     fork
       begin
         #(watchdog_ns);
@@ -1558,6 +1822,7 @@ module lauderet_tb;
     endcase
     $display("%0d candidates seen, worst checked latency %0d cycles over %0d frames", candidates_seen,
              latency_worst, latency_checked);
+    $display("%0d transfers took the wait states that the handshake gives", transfers_timed);
     finish_run();
   end
 
