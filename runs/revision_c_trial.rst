@@ -191,29 +191,76 @@ middle channel and its adder 0.5 mm north of it, which costs 1.2 ns of buffers a
 and the sum fails by 0.364 ns. The APB crossing to ``reply_data[18]`` fails its 8.0 ns bound by 0.184 ns through 24
 cells, 14 of them repair buffers and inverters.
 
-Two variants of the top's placement, each in its own root against the same partition views, tell where this comes
-from (``make trial-c-variants``):
+Three variants of the top's placement, each in its own root against the same partition views, tell where this
+comes from and what holds the block in place (``make trial-c-variants``). The last two columns are the variant
+"region" described below, with the frame counters free and held in the gap.
 
-===========================  ===========  =========  =========  =============
-figure                       revision B,  B1's RTL,  trial,     trial without
-                             9.09 ns      9.09 ns    8.0 ns     timing-driven
-                                                                placement
-===========================  ===========  =========  =========  =============
-synthesized cells            19,608       19,610     20,656     20,656
-register block, mean height  234 um       259 um     1,158 um   1,233 um
-central gap utilization      23.0%        23.0%      14.7%      9.2%
-worst north spine cut        57%          57%        71%        64%
-setup, placed                +0.292 ns    +0.321 ns  -0.823 ns  -1.846 ns
-probe, gcell edges over      25           42         4,921      2,589
-probe, tracks over           30           43         6,769      4,315
-===========================  ===========  =========  =========  =============
+===========================  ===========  =========  =========  =============  ==========  ==========
+figure                       revision B,  B1's RTL,  trial,     trial without  region,     region,
+                             9.09 ns      9.09 ns    8.0 ns     timing-driven  counters    counters
+                                                                placement      free        held
+===========================  ===========  =========  =========  =============  ==========  ==========
+synthesized cells            19,608       19,610     20,656     20,656         20,656      20,656
+register block, mean height  234 um       259 um     1,158 um   1,233 um       357 um      332 um
+central gap utilization      23.0%        23.0%      14.7%      9.2%           12.3%       14.4%
+worst north spine cut        57%          57%        71%        64%            62%         61%
+worst south spine cut        43%          44%        45%        46%            60%         58%
+setup, placed                +0.292 ns    +0.321 ns  -0.823 ns  -1.846 ns      +0.045 ns   -0.083 ns
+path delay, placed           +1.752 ns    +2.490 ns  -0.184 ns  -1.255 ns      +1.743 ns   +1.270 ns
+recovery, placed             +4.102 ns    +2.626 ns  +2.973 ns  +2.481 ns      +3.305 ns   +0.103 ns
+probe, gcell edges over      25           42         4,921      2,589          1,293       1,307
+probe, tracks over           30           43         6,769      4,315          2,349       2,337
+===========================  ===========  =========  =========  =============  ==========  ==========
 
 Revision B1's RTL synthesized at 9.09 ns keeps the register block in the central gap, so neither B1's change nor
-the partition views at 8.0 ns move it. The trial's own netlist moves it with timing-driven placement and without,
-so it follows the netlist that synthesis built for 8.0 ns (5.5% more cells), not the placer's timing weights. The
-trial does not show which nets pull it north. The spread fills the north spine beyond its 60% guideline at four
-cuts (65 to 71%) and sends the register traffic through the middle channel. The probe's tightest gcell, at the north
-end of that channel, needs 140% of what detailed routing can fill, and 5.8% of the die is above 100%.
+the partition views at 8.0 ns move it. No net that synthesis made at 8.0 ns moves it either.
+``make trial-c-cause`` counts the nets that join the register block and the APB bridge to other units in both
+synthesized netlists, where each unnamed logic cell belongs to the units that its outputs reach:
+
+===========================================  ======  =======
+nets of the register block                   8.0 ns  9.09 ns
+===========================================  ======  =======
+DEAD_SECTOR copy to the hit input            128     128
+port-0 read return from the bank             65      65
+port-0 requests to the bank                  46      46
+from the APB bridge                          48      48
+to the APB bridge                            35      34
+``runs_dropped`` count from the seam join    8       8
+frame events, control and shared logic       20      25
+all                                          350     354
+===========================================  ======  =======
+
+The APB bridge has 170 and 172 such nets. The logic behind the block grew by 40 cells (635 against 595) and only 13
+of its cells are shared with another unit (18 at 9.09 ns). The 8.0 ns netlist's other added cells lie mostly in the
+hit input's own logic (+276), the merge slices (+519) and the seam join (+176), away from the block's boundary.
+
+The side is decided where global placement starts. The flow's global placement starts every cell at the middle of
+the die, which is the middle channel of the partition row. The register block leaves the row together with the
+hit input's frame control and active-mask registers and the template sequencer, which moved 0.8 to 1.1 mm with it
+between the two placements (``u_hit_input.beat_count`` from 338 to 1,318 um, the 112 active-mask registers from
+246 to 1,301 um, ``u_sequencer.read_address`` from 455 to 1,317 um). That cluster is tied north by the hit input's
+framing and by the beat-mask select, which the DEAD_SECTOR copy feeds and whose outputs enter the hit input's data
+path. It is tied south by the APB bridge's 83 nets and the APB pins, and to both SRAM rows by the port-0 bus. It
+leaves through the middle channel on the side that pulls harder at the start, and the pulls are close for both
+netlists. Placed again from the flow's own database and constraints under other seeds (seed 1 is the flow's own),
+B1's netlist at 9.09 ns goes north too:
+
+====  ==========================  ==========================
+seed  trial, 8.0 ns               B1's RTL, 9.09 ns
+====  ==========================  ==========================
+1     1,168 um                    243 um
+2     1,175 um                    211 um
+3     1,125 um                    1,176 um
+4     1,122 um                    1,160 um
+====  ==========================  ==========================
+
+The figures are the register block's mean height after global placement (``make trial-c-cause``). At seed 1 both
+land where the flow's placements did (1,158 and 259 um after repair and legalization). The 8.0 ns netlist went
+north at all four seeds and B1's at two, so its added logic and tighter clock tip a balance that was already
+close at 9.09 ns. Synthesis made no bus that could be removed, and the block stays in the gap only where placement
+holds it there. In the trial the spread fills the north spine beyond its 60% guideline at four cuts (65 to 71%)
+and sends the register traffic through the middle channel. The probe's tightest gcell, at the north end of that
+channel, needs 140% of what detailed routing can fill, and 5.8% of the die is above 100%.
 
 Fix: hold the register block, the APB bridge and the reset synchronizers in the central gap, where the floorplan
 puts them, with a placement region drawn by the top's floorplan script from the south SRAM row's gap. The frame
@@ -222,6 +269,32 @@ so about +0.46 ns at 8.0 ns. The ``runs_dropped`` sum still needs work: at revis
 from ``seam_join``, which leaves about -0.2 ns at 8.0 ns. Adding the 7-bit count to the low 7 bits while the upper
 9 bits are incremented in parallel, and selecting the upper half by the carry, shortens the carry path to the low
 seven bits and one select, without changing the cycle.
+
+The variant "region" tries this fix (``make trial-c-region``). A hook of its own, run before global placement, draws
+a region over the central gap between ``u_mask_sram5`` and ``u_mask_sram6``, level with the SRAMs, and puts into it
+the register block, the APB bridge, both reset synchronizers and the logic that only they feed or that only they
+drive (318 named and 517 logic cells). Global placement keeps every other cell out of a region, so the region stops
+at the SRAMs' south edge and leaves the edge strip to the buffers of the APB, scan, clock and reset pins. A first
+region that reached the core's edge pushed those buffers out under ``u_mask_sram5``. The frame counters and
+``runs_dropped`` stay free and settle in the south spine just above the gap (mean heights 449 to 492 um), beside the
+hit input's frame control and active mask, which follow the block south.
+
+At placement the top then has no failing endpoint. The APB crossing keeps +1.743 ns (``reply_data[10]``), the
+``runs_dropped`` sum +0.940 ns (``runs_dropped[0]`` to ``runs_dropped[14]``) and its valid from the seam join
++0.434 ns, and the frame counters +0.574 ns (``input_last`` to ``frames_accepted[15]``, +0.732 ns in the trial).
+``cand_tready`` passes by 45 ps in ``core_clk``, but against the neighbour clock it still fails by 0.455 ns at the
+mean insertion, so its own fix stands. Routing improves without coming back to revision B's figures. The active
+mask and the frame control now sit in the south spine, their nets to the hit input cross the partition row in the
+west channel, and the probe's tightest gcell lies at the north end of that channel (814 to 842 um, 1,118 to 1,145
+um) at 147%. One north spine cut stays at 62%, and the south spine rises to 60%.
+
+Holding the frame counters in the gap as well puts them about 2 mm from the hit input's framing logic
+(``make trial-c-region TRIAL_GAP_KEPT_OUT=``). The worst of them then keeps only +0.035 ns (``input_last`` to
+``frames_early[15]``), one seam-join path fails by 83 ps, and recovery to ``u_template_bank.g_port[0]`` drops to
++0.103 ns. With the core reset synchronizer also left out of the region, the same counters fail by 0.470 ns at 12
+endpoints (the same command with ``TRIAL_GAP_UNITS="u_register_block u_apb_bridge u_apb_reset"``). The estimate
+of +0.46 ns above does not hold, so the frame counters belong beside the hit input and the region holds the rest
+of the block.
 
 Merge and seam join
 ~~~~~~~~~~~~~~~~~~~
@@ -382,9 +455,12 @@ What was not run
 
 The top's clock tree, routing and final timing were not run, so its hold, its recovery after the tree, the flat
 timing across both levels and sign-off at 8.0 ns are unknown. The routing probe routes the placed top with the
-clock still ideal and none of the later repair; its detailed route ended with no violation on all four placements,
+clock still ideal and none of the later repair; its detailed route ended with no violation on all five placements,
 so it says where the top is crowded, not that the final route will fail. The ``shift`` mode and the fast corner
 were read only from the flow's one-line summaries (top setup at the fast corner +1.521 ns, partition +2.319 ns).
 Revision B1 has no placed layout of its own, so its 9.09 ns placed figures come from the "standard" variant above.
-The nets that pull the register block north were not found. The projections to routed figures above take
-revision B's differences between placement and routing, and are no more than that.
+The seed runs of the cause are global placement alone, at the slow corner, without the flow's repair and
+legalization. The mean positions of single register groups and the ``runs_dropped`` sum in the region variant
+(+0.940 ns) were read from the placed databases by one-off queries, not by a make target. The probe overflow that
+remains with the region was not traced net by net. The projections to routed figures above take revision B's
+differences between placement and routing, and are no more than that.

@@ -32,6 +32,7 @@ trial-c:
 	@$(MAKE) --no-print-directory trial-c-report
 	@$(MAKE) --no-print-directory trial-c-probe
 	@$(MAKE) --no-print-directory trial-c-variants
+	@$(MAKE) --no-print-directory trial-c-cause
 	@$(MAKE) --no-print-directory trial-c-pictures
 	@echo "trial-c: done, reports in $(TRIAL_REPORTS)"
 
@@ -114,21 +115,35 @@ trial-c-probe:
 	@$(call trial_probe,revb_route_probe,$(call REVB_RESULTS,lauderet)/3_place.odb)
 
 # Place the top again as a variant
-# Two variants tell where the trial's placement comes from: "untimed" places the trial's netlist without
-# timing-driven global placement, and "standard" synthesizes and places revision B1's RTL with the committed
-# constraints at 9.09 ns. Each has a root of its own, because the flow's work folder follows the root, and reads
-# the trial's partition views through links, so that only the top differs. The partition is never built there.
-TRIAL_VARIANTS := untimed standard
+# Three variants tell where the trial's placement comes from and what holds it: "untimed" places the trial's
+# netlist without timing-driven global placement, "standard" synthesizes and places revision B1's RTL with the
+# committed constraints at 9.09 ns, and "region" places the trial's netlist with the register block, the APB
+# bridge and the reset synchronizers held in the central gap by a region that a hook of its own draws before
+# global placement. Each has a root of its own, because the flow's work folder follows the root, and reads the
+# trial's partition views through links, so that only the top differs. The partition is never built there.
+TRIAL_VARIANTS := untimed standard region
 TRIAL_CONSTRAINTS_untimed := $(CURDIR)/$(TRIAL_ROOT)/constraints
 TRIAL_CONSTRAINTS_standard := $(CURDIR)/constraints
+TRIAL_CONSTRAINTS_region := $(CURDIR)/$(TRIAL_ROOT)/constraints
 TRIAL_SHARED_untimed := synth views match_partition
 TRIAL_SHARED_standard := views match_partition
+TRIAL_SHARED_region := synth views match_partition
 TRIAL_SETTINGS_untimed := GPL_TIMING_DRIVEN=0
 TRIAL_SETTINGS_standard :=
+TRIAL_HOOK_region := flow/trial_c/central_gap.tcl
+TRIAL_GAP_UNITS ?= u_register_block u_apb_bridge u_core_reset u_apb_reset
+# The frame counters and runs_dropped stay out of the region. Held in the gap, they lie about 2 mm from the hit
+# input's framing logic that enables them, and those paths fail at 8.0 ns.
+TRIAL_GAP_KEPT_OUT ?= ^u_register_block\.(frames_|runs_dropped)
+TRIAL_SETTINGS_region := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/$(TRIAL_HOOK_region) CENTRAL_GAP_UNITS="$(TRIAL_GAP_UNITS)" \
+  CENTRAL_GAP_KEPT_OUT="$(TRIAL_GAP_KEPT_OUT)"
 variant_results = $(TRIAL_DIR)/root_$(1)/build/lauderet/orfs/results/sky130hd/lauderet/base
+variant_key = $(TRIAL_DIR)/root_$(1)/build/lauderet/keys/variant.key
 .PHONY: trial-c-variants $(addprefix trial-c-,$(TRIAL_VARIANTS))
 trial-c-variants: $(addprefix trial-c-,$(TRIAL_VARIANTS))
 
+# The flow's stage keys cover neither a hook outside its own folders nor a setting given here, so each variant
+# keeps a key of its own on both and places again when that key changes.
 $(addprefix trial-c-,$(TRIAL_VARIANTS)): trial-c-%: trial-c-top
 	@echo "trial-c: top placed as variant $*"
 	@mkdir -p $(TRIAL_DIR)/root_$*/build
@@ -136,11 +151,47 @@ $(addprefix trial-c-,$(TRIAL_VARIANTS)): trial-c-%: trial-c-top
 	@ln -sfn $(CURDIR)/$(TRIAL_ROOT)/rtl $(TRIAL_DIR)/root_$*/rtl
 	@ln -sfn $(TRIAL_CONSTRAINTS_$*) $(TRIAL_DIR)/root_$*/constraints
 	@for name in $(TRIAL_SHARED_$*); do ln -sfn $(CURDIR)/$(TRIAL_BUILD)/$$name $(TRIAL_DIR)/root_$*/build/$$name; done
+	@$(call update_key,$(call variant_key,$*),$(TRIAL_HOOK_$*),$(TRIAL_SETTINGS_$*)) | grep -q changed \
+	  && rm -f $(TRIAL_DIR)/root_$*/build/lauderet/place.done || true
 	@$(MAKE) --no-print-directory -C $(TRIAL_DIR)/root_$* place LEVEL=lauderet NUM_CORES=$(NUM_CORES) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) $(TRIAL_SETTINGS_$*) -o partition-view
 	@$(call trial_paths,lauderet,$*_lauderet,$(call variant_results,$*)/3_place.odb,\
 	$(TRIAL_CONSTRAINTS_$*)/lauderet/func.sdc,$(TRIAL_TOP_VIEWS),$(TRIAL_TOP_SETTINGS))
+	@$(call trial_units,$*_units,$(call variant_results,$*)/3_place.odb)
 	@$(call trial_probe,$*_route_probe,$(call variant_results,$*)/3_place.odb)
+
+# Count the nets of the register block and the APB bridge in one database
+# Words: report name and database.
+TRIAL_CAUSE_UNITS := u_register_block u_apb_bridge
+trial_units = echo "trial-c: nets of the register block and the APB bridge, $(1)"; mkdir -p $(TRIAL_REPORTS); \
+  LAYOUT_ODB=$(2) UNITS="$(TRIAL_CAUSE_UNITS)" REPORT=$(TRIAL_REPORTS)/$(1).txt $(pnr_script) flow/trial_c/unit_nets.tcl \
+  > $(TRIAL_REPORTS)/$(1).log 2>&1 || { tail -20 $(TRIAL_REPORTS)/$(1).log; exit 1; }; \
+  grep -h "^unit-nets: unit" $(TRIAL_REPORTS)/$(1).log
+
+# Place one netlist globally again under another seed
+# Words: report name, flow results folder and seed. The flow's own database and constraints before global
+# placement are read, so that only the seed differs from the flow's run.
+trial_seed = LAYOUT_ODB=$(2)/3_2_place_iop.odb LAYOUT_SDC=$(2)/2_floorplan.sdc CORNER_LIB=$(SLOW_LIB) \
+  CORNER_MACRO_LIBS="$(TRIAL_TOP_VIEWS)" SEED=$(3) NAME=$(1) UNITS="$(TRIAL_CAUSE_UNITS)" \
+  $(pnr_script) flow/trial_c/seeds.tcl > $(TRIAL_REPORTS)/seeds_$(1)_$(3).log 2>&1 \
+  || { tail -20 $(TRIAL_REPORTS)/seeds_$(1)_$(3).log; exit 1; }; \
+  grep -h "^seeds: .* seed [0-9]*:" $(TRIAL_REPORTS)/seeds_$(1)_$(3).log | tee -a $(TRIAL_REPORTS)/seeds.txt
+
+# Find what moves the register block
+# Both units' nets are counted in the trial's netlist and in B1's netlist at 9.09 ns, and both netlists are
+# placed again under other seeds.
+TRIAL_SEEDS := 1 2 3 4
+.PHONY: trial-c-cause
+trial-c-cause:
+	@test -f $(call TRIAL_RESULTS,lauderet)/3_2_place_iop.odb -a -f $(call variant_results,standard)/3_2_place_iop.odb \
+	  || { echo "trial-c: no placed top of the trial or of variant standard, run make trial-c"; exit 1; }
+	@$(call trial_units,trial_synth_units,$(call TRIAL_RESULTS,lauderet)/1_synth.odb)
+	@$(call trial_units,standard_synth_units,$(call variant_results,standard)/1_synth.odb)
+	@rm -f $(TRIAL_REPORTS)/seeds.txt
+	@$(foreach seed,$(TRIAL_SEEDS),echo "trial-c: global placement of the trial's netlist, seed $(seed)"; \
+	  $(call trial_seed,trial,$(call TRIAL_RESULTS,lauderet),$(seed));)
+	@$(foreach seed,$(TRIAL_SEEDS),echo "trial-c: global placement of B1's netlist at $(REVB_PERIOD) ns, seed $(seed)"; \
+	  $(call trial_seed,standard,$(call variant_results,standard),$(seed));)
 
 # Pictures of both placed levels
 # The top colours the units whose paths the trial reads, and the spare islands in blue.
