@@ -357,6 +357,72 @@ Each finding was checked against the lines or reports that it cites, and each fi
      - The README and the records now give both figures as sign-off reports them. J3 and K5 still stand: the setup margin is the thin one, and the reset tap is chosen as K5 asks.
      - runs/excerpts (setup and recovery in ``func`` at the slow corner)
 
+Release 2.1 and revision C
+==========================
+
+Rows M1 to M4 come from reading the release 2.1 record, the revision B1 record and patch script, B1's configuration, the committed worst-path excerpts, the pending list, the README and the wide pictures, and nothing was run for them.
+Rows N1 to N5 come from a review of the specification's revision C section against the project as built, in which concrete cases were worked by reading the RTL, the testbench, the constraints, the records and the sign-off excerpts, with small calculations, and no flow or simulation was run.
+Each finding was checked against the lines or reports that it cites.
+Where the covering run belongs to revision C, whose RTL and layout are not built yet, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or decision
+     - covering test or run
+   * - M1
+     - The top's thinnest setup is a port-0 read: SRAM 6's ``dout0[18]`` reaches ``g_port[6].word[18]`` through eight repeaters (3.05 ns) on a half-cycle path. The edge strips hold registers out, so each south SRAM's pin and capture registers sit in the central gap and about 150 port-0 nets funnel into it at the strips' inner ends, where the 13 overflow edges lie. The specification's read margin (1.86 ns on port 1) does not hold on port 0.
+     - not rated
+     - Revision C puts each SRAM's port-0 pin registers and read capture register in a group at its west end, with the request bus and the OR chain in the spines (row N1). The placed trial at 8.0 ns of B1's RTL on revision B's floorplan measured the reads as they stand: port 0 +0.454 ns at worst with 63 of 288 bits under the 1.0 ns that revision C keeps, and port 1 at least +1.478 ns (estimates).
+     - runs/revision_c_trial.rst for today's paths; revision C's read-path slack and overflow figures will cover the fix
+   * - M2
+     - One path's slack differs by 0.1 to 0.24 ns between the flow's own timing, flat timing and sign-off (SRAM 6's read +0.009 ns at sign-off against +0.110 ns as flat timing's worst; ``fifo_dropped`` +0.051 ns in the flow and about +0.2 ns at sign-off on B1), so a flow that closes to its own figure has no known margin at a faster clock.
+     - not rated
+     - ``make timing-correlation`` times the worst endpoints of each final layout in the three engines, and the flow's session again on sign-off's extraction. At revision B's top the flow reads at most 0.123 ns above sign-off, all of it extraction (the two extractors differ, and sign-off sets via resistances); the reference register of the port budgets and the partition's view against its netlist explain the rest. Revision C's flow closes the top's setup to +0.13 ns in its own timing until the same comparison on its own layout gives a figure.
+     - runs/timing_correlation.rst on the partition, revision B and B1 (release 2.1's build); the same comparison on revision C's final layout
+   * - M3
+     - The top holds 23,240 repair cells beside 18,798 logic cells, and nothing split them by kind or named the nets that take most.
+     - not rated
+     - ``make cell-groups`` splits the repair cells by the step that inserted them, holds each count to the step's own log lines, fails on a repair cell of no known kind, and names the largest shares: timing buffers 42.5% (the template broadcast takes 1,702), slew buffers 26.9%, hold buffers 21.2% (the partition results and the window rows).
+     - ``make cell-groups`` and ``make cell-groups-bad``; runs/repair_cells.rst
+   * - M4
+     - In the working build of B1 the partition's GDS was written again after its sign-off, and the top's levels and LVS checks failed until the partition was signed off again, because nothing tied the top's sign-off to the partition files that the partition's run had judged.
+     - not rated
+     - ``make signoff-partition`` keeps a digest of every file that the partition's sign-off judges and the top reads, and signs the partition off again when any of them differs; each top's sign-off runs it and then ``make check-partition-signed`` before its own run. A GDS streamed again from the same layout differs in its time stamp, and the hold catches it.
+     - ``make check-partition-signed`` and ``check-partition-signed-bad``; runs/partition_signoff_hold.rst
+   * - N1
+     - Port-0 registers in the edge strips would repeat a placement that already overflowed: the frozen top and revision B's first layouts overflowed by 31 to 190 gcell edges in the strips, and 75 port-0 nets are about 60% of a 31 um strip's tracks before clock, scan and repair wiring.
+     - high
+     - Register groups at each SRAM's west end (row ends, gaps), strips closed to registers, request bus and OR chain in the spines and dropped through the gaps (specification, section Revision C).
+     - revision C's placed and whole global-route overflow against revision B's 13 edges, and its port-0 read slack; the trial gives the placed figures of today's placement at 8.0 ns
+   * - N2
+     - The testbench could not pass at 8.0 ns: every mute sweep failed with "no phase to align it to", because the sweep window held no phase of the two clocks, and a template access can take 5 wait states at 8.0 ns against the 6 to 9 that the bench and the interface required.
+     - high
+     - The interface gives the wait states of each grade with their derivation from both clocks, and the testbench derives its wait-state bounds and sweep window from both periods. At 9.09 ns every bound and the window equal the earlier ones, printed by a run before and after the change, and every sweep starts at the cycle that it started at before. The bench also holds each transfer to the exact wait states of its phase, with back-to-back transfers and five real phases, checks each sweep's deciding offset on its own, and checks the candidate stream from the first core reset on and ``cand_tvalid`` low for 142 cycles after each.
+     - revision B's 11 runs and B1's 12 at 9.09 ns and B1's 12 at 8.0 ns, in the Verilator build and the four-state simulator, and the partition's 6 at both periods; sign-off's bench, coverage and mutant checks on the partition, revision B and B1 with the release 2.1 figures
+   * - N3
+     - ``cand_tready`` has the same 5.0 ns outside as the candidate output and had +0.254 ns at sign-off at 9.09 ns, so it loses the whole 1.09 ns at 8.0 ns, and registering it or delaying the stored count would change a port cycle or which frames fit at E137.
+     - high
+     - Output and pointer registers at the east pins, two or more buffered copies of ``cand_tready``, a late select in front of each steered register behind a wrapper that synthesis keeps, flip-flops without reset for ``cand_tdata`` and ``cand_tlast`` where the reset costs (kept zero by an AND with ``cand_tvalid``), and a later clock for this stage within the skew target. The trial measured -0.823 ns at placement and -1.32 ns against the neighbour clock; synthesis had turned the select between prepared next states into six gates.
+     - the trial at 8.0 ns (runs/revision_c_trial.rst); revision C's placed and signed-off port figures
+   * - N4
+     - Both grades' tops would read one partition run: the partition's macro entry in the top's shared configuration part names no report, so ``lauderet_c`` would pass its levels check on the 110 MHz partition run, and the shared part fixes the partition's power at 9.85 mW (about 11.2 mW at 8.0 ns).
+     - medium
+     - A configuration part per grade naming that grade's partition run and power, and each grade's partition signed off before its top (specification, section Revision C). The hold of row M4 already makes the 110 MHz top wait for the partition's sign-off of the files that it reads.
+     - ``lauderet_c``'s levels check on ``match_partition_c``'s run, and the summed drop at each grade, once revision C's configurations exist
+   * - N5
+     - Revision 3's vectors could not equal revision 2's: the frames and mute runs read IDENT and expect 0x4C54_0122, and without revision 3 files the bench falls back to revision 1's, which expect 0x4C54_0112 and a CONTROL read of 1.
+     - low
+     - The model and the vector generator take revision 3 (0x4C54_0132), and its files differ from revision 2's only in the IDENT replies, in bits 7:4. Revision 3's testbench package is a new file.
+     - ``make check-revision-vectors`` (11 runs compared, 3 IDENT replies differ) and ``check-revision-vectors-bad``, which finds a fault planted in each of five runs and none in the good one
+
+The review also found sound: the ``win_hits`` paths inside the partition at 8.0 ns, the SRAM read budget with the capture register beside the pins, the fixed four-stage port-0 pipeline, recovery at both levels, the broadcast, results and port registers, register-space wait states, scan shift and latency in cycles, the 110 MHz grade on the same database, the insertion and skew targets, and the summed drop.
+It could not check the merge and seam-join paths, the partition paths between +1.004 and +1.09 ns at 9.09 ns, or the hit input against the neighbour clock at 8.0 ns, and the trial measured them: the merge and seam-join paths pass at placement by 32 and 35 ps only, the partition paths keep +0.508 ns or more, and the hit input keeps +2.202 ns.
+
 Surviving mutants
 =================
 
