@@ -538,6 +538,10 @@ signoff:
 	$(MAKE) checks
 	$(MAKE) signoff-lauderet-b1
 	$(MAKE) checks-b1
+	$(MAKE) cell-groups
+	$(MAKE) timing-correlation LEVEL=match_partition
+	$(MAKE) timing-correlation LEVEL=lauderet
+	$(MAKE) timing-correlation-b1
 
 # Hand-off views of both levels and of revision B1 for chip assembly
 # Each gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its pin
