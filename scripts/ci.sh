@@ -36,6 +36,9 @@ function_checks() {
 # Check the vectors against their generator
 step vectors bash -c "make vectors && git diff --exit-code -- tests/cases"
 step model python3 -m unittest discover -s model
+step revision_vectors make check-revision-vectors
+step revision_vectors_broken make check-revision-vectors-bad
+step trial_constraints_broken make trial-c-constraints-bad
 
 # Start the function checks of both levels and of revision B1 beside the flow
 step b1_sources make b1-sources
@@ -71,6 +74,8 @@ step reset_unknowns make check-reset
 step flat_timing make check-flat
 step final_layouts make check-final-layout
 step spare_cells make spares
+step cell_groups make cell-groups
+step cell_groups_broken make cell-groups-bad
 
 # Make revision B1 on revision B's final top and check it against the base
 step metal_only_start make eco-start
@@ -78,6 +83,10 @@ step b1_base_digest make check-base-digest
 step b1_flow make b1-final
 step b1_equivalence make b1-equiv
 step b1_checks make checks-b1-layout
+
+# Run B1's testbench at the 125 MHz grade's period
+step b1_bench_fast make bench-b1 BENCH_PERIOD_NS=8.0 BENCH_LOGS=build/b1/bench/period_8.0
+step partition_sim_fast make sim-partition SIM_PERIOD_NS=8.0 SIM_BUILD=build/sim/period_8.0
 
 # Collect the function checks
 for level in lauderet match_partition lauderet_b1; do
