@@ -57,3 +57,4 @@ revision B1 try 9: taps clear of vias and tie pieces routed anew,lauderet,19563,
 revision B1 try 10 (commit 112afda),lauderet,19563,signed off (SIGNOFF PASS lauderet-b1),0.009,0.000,0.086,0 in the scratch route,0,500490,revb1_metal_only.rst
 revision C trial at 8.0 ns (B1's RTL),match_partition,13799,placed,0.441,0.000,0.064 ideal clock,,,163903,revision_c_trial.rst
 revision C trial at 8.0 ns (B1's RTL),lauderet,20656,placed,-0.823,-28.544,0.326 ideal clock,4921 gcell edges in routing probe,0 in routing probe,3234424,revision_c_trial.rst
+revision C trial at 8.0 ns with the central-gap region (B1's RTL),lauderet,20656,placed,0.045,0.000,,1293 gcell edges in routing probe,0 in routing probe,,revision_c_trial.rst
