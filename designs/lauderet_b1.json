@@ -70,7 +70,7 @@
       "+test=merge",
       "+test=dead_sectors",
       "+test=mask_timing",
-      "+test=mute"
+      "+test=mute +then=counters"
     ]
   },
   "macros": [

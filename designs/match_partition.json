@@ -58,7 +58,8 @@
       "+test=stream",
       "+test=merge",
       "+test=dead_sectors",
-      "+test=mask_timing"
+      "+test=mask_timing",
+      "+test=counters"
     ]
   },
   "macros": [],

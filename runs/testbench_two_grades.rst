@@ -166,3 +166,120 @@ Not checked
 The upper wait states, which need a synchronizer to lose a sample, cannot occur in simulation. The exact per-transfer
 check skips transfers within 1 us of a reset and any event within 1 ps of the other clock's edge; no such tie occurs at
 9.09 or 8.0 ns.
+
+Counter run
+-----------
+
+Revision C may restructure the status counters, and its plan gives RUNS_DROPPED a carry-select form, in which the
+low 7 bits are added and the upper 9 bits are incremented beside them and selected by the carry. The other runs take
+no counter beyond its low bits (RUNS_DROPPED reaches 60 at most, FRAMES_ACCEPTED 247, FRAMES_FIFO_DROPPED 8, and
+FRAMES_EARLY, FRAMES_MALFORMED and FRAMES_DISABLED 5 or fewer), so they would pass a counter that loses a high
+carry. The run ``counters`` takes every counter through its carries. It uses no vectors: the bench drives the hit
+stream itself and computes each value that it reads from the rules of the Lauderet-TF interface, sections Hit stream,
+Candidate stream and Registers.
+
+The run loads page 1 with one valid template, number 0 of class 0xC3, whose entry mask holds only bit 4 of
+superlayer 0, so it matches wherever superlayer 0 has a hit. Every other meta word of the page is written invalid.
+An accepted frame hits every even bin of superlayer 0, which gives 64 runs of width 1, so the frame sends eight
+candidates at positions 0 to 14, the eighth with the overflow flag, and adds 56 to RUNS_DROPPED. Between two accepted
+frames, whose last beats are 128 cycles apart, the stream carries 15 early frames with a beat in every cycle. They
+hit the odd bins of superlayer 0, so an early beat that reached the accepted frame's slice would move its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - stage
+     - hit stream
+     - counters reached
+   * - runs dropped
+     - 1,176 accepted frames with early frames between them, ``cand_tready`` high
+     - RUNS_DROPPED through its wrap (65,520 after frame 1,170, 40 after frame 1,171), FRAMES_ACCEPTED 1,176,
+       FRAMES_EARLY 17,445
+   * - FIFO
+     - 520 more such frames with ``cand_tready`` low, then ``cand_tready`` high
+     - FRAMES_FIFO_DROPPED 518, the two frames that filled the FIFO sent in full, FRAMES_EARLY 25,230
+   * - malformed
+     - 65,600 malformed frames back to back, most with ``hit_tlast`` on beat 0. In every 256, one has it on a beat
+       from 1 to 6, and one reaches beat 7 without it and is followed by two ignored beats
+     - FRAMES_MALFORMED through its wrap (65,500, then 64)
+   * - disabled
+     - 8,200 frames with the run enable 0
+     - FRAMES_DISABLED 8,200
+   * - end
+     - one accepted frame
+     - FRAMES_ACCEPTED 1,697, RUNS_DROPPED 29,496
+
+Every candidate goes through the bench's own checker: its word, order and ``cand_tlast``, and, for the 1,177 frames
+sent with ``cand_tready`` high, the first candidate sampled at E142 exactly and the others back to back. The 16
+candidates held while ``cand_tready`` is low must stay unchanged, and are checked when it rises. Because the order of
+a counter increment and an APB read of that counter is free, the bench reads only in pauses of the stream, 160 cycles
+or more after the last accepted beat. It then reads all six counters and STATUS (frame number, run enable and latched
+page) after accepted frames 1 to 5, 73, 74, 585, 586, 1,170 to 1,172 and 1,176, which cross the carries out of bits 6,
+7, 11, 14 and 15 of RUNS_DROPPED, and after each later stage.
+
+The run simulates 3.26 ms at 9.09 ns (about 359,000 core cycles). It passes on revision B's RTL and on revision B1's
+(``make b1-sources``), at 9.09 and 8.0 ns, in the Verilator build and in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run ``counters``
+     - 9.09 ns
+     - 8.0 ns
+   * - revision B, Verilator build
+     - pass, 12.4 to 14.0 s
+     - pass, 11.6 to 13.8 s
+   * - revision B1, Verilator build
+     - pass, 12.2 to 14.9 s
+     - pass, 11.5 to 13.9 s
+   * - revision B, four-state simulator
+     - pass, 4.6 s
+     - pass, 5.0 s
+   * - revision B1, four-state simulator
+     - pass, 5.0 s
+     - pass, 4.9 s
+
+The times are wall times of single runs on a shared machine, including the four-state simulator's compile. With the
+run added, every other log of revision B's 11 runs and B1's 12 runs at 9.09 ns equals that of the bench before it,
+apart from the simulator's wall-time lines, and all of them pass at 8.0 ns.
+
+On a copy of B1's RTL in which RUNS_DROPPED takes the carry-select form with its upper incrementer one bit short, so
+that bit 15 is never set, every run but ``counters`` passes, and ``counters`` fails in both simulators::
+
+  ERROR at 721800.0 ns, core cycle 79406: RUNS_DROPPED read 48 error 0, expected 32816 of 32816 counted
+  ERROR at 1402680.0 ns, core cycle 154310: RUNS_DROPPED read 32752 error 0, expected 65520 of 65520 counted
+  BENCH FAIL
+
+Copies with one other fault each failed the run in the four-state simulator at these reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - fault
+     - first failing read
+   * - RUNS_DROPPED loses the carry out of bit 6
+     - after frame 3, 40 against 168
+   * - FRAMES_ACCEPTED loses the carry out of bit 9
+     - after frame 1,170, 146 against 1,170
+   * - FRAMES_EARLY loses the carry out of bit 12
+     - after frame 585, 463 against 8,655
+   * - FRAMES_FIFO_DROPPED loses the carry out of bit 8
+     - with ``cand_tready`` low, 6 against 518
+   * - FRAMES_MALFORMED is 15 bits wide
+     - before the wrap, 32,732 against 65,500
+   * - FRAMES_DISABLED loses the carry out of bit 12
+     - after the disabled frames, 8 against 8,200
+
+None of these copies is committed. The run is part of ``make bench``, ``make bench-b1`` and ``make sim``, and of the
+bench lists of the sign-off configurations: ``+test=counters`` for the partition and revision B. B1's list already
+held twelve runs, the most that the sign-off command takes, so there the run follows ``mute`` in the same simulation
+(``+test=mute +then=counters``), after a power-on reset of its own. A list of revision C can take it the same way.
+
+FRAMES_ACCEPTED stops at 1,697, FRAMES_EARLY at 25,230, FRAMES_DISABLED at 8,200 and FRAMES_FIFO_DROPPED at 518.
+The run therefore never takes FRAMES_ACCEPTED through the carry out of bit 10, FRAMES_EARLY out of bit 14,
+FRAMES_DISABLED out of bit 13 or FRAMES_FIFO_DROPPED out of bit 9, and none of these four wraps. A wrap of
+FRAMES_EARLY or FRAMES_DISABLED takes 524,288 cycles, and one of FRAMES_ACCEPTED 8.4 million. No counter is read while
+it changes.

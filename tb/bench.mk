@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS ?= 9.09
 BENCH_LOGS ?= $(BENCH_BUILD)
-BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing
+BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing counters
 
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref
 KIT_SRAM_MODEL := $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v

@@ -1772,10 +1772,242 @@ module lauderet_tb;
     $display("core reset cleared mute");
   endtask
 
+  // Counter run
+  localparam int COUNTER_PAGE = 1;
+  localparam logic [7:0] COUNTER_CLASS = 8'hC3;
+  localparam int CANDIDATE_LIMIT = 8;
+  localparam int FIFO_DEPTH = 16;
+  localparam int EARLY_PER_WINDOW = 15;
+  localparam int EVEN_RUNS = 64;
+  localparam logic [127:0] EVEN_BINS = {32{4'h5}};
+
+  // Early frames carry the odd bins in superlayer 0, so that a beat of theirs that reached an accepted frame's
+  // slice would move its runs to odd positions.
+  localparam logic [127:0] ODD_BINS = {32{4'hA}};
+
+  longint count_accepted = 0;
+  longint count_malformed = 0;
+  longint count_early = 0;
+  longint count_disabled = 0;
+  longint count_runs_dropped = 0;
+  longint count_fifo_dropped = 0;
+  int fifo_held = 0;
+  bit counter_run_enable = 1'b0;
+
+  task automatic send_beat(input logic [127:0] data, input bit last, output longint sample_edge);
+    @(negedge core_clk);
+    hit_tvalid = 1'b1;
+    hit_tdata = data;
+    hit_tlast = last;
+    sample_edge = cycle + 1;
+  endtask
+
+  task automatic idle_until(input longint edge_number);
+    do begin
+      @(negedge core_clk);
+      drive_idle(1'b0);
+    end while (cycle + 1 < edge_number);
+  endtask
+
+  function automatic logic [127:0] random_bins();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Send a well-formed frame whose superlayer 0 carries the given bins
+  task automatic send_frame(input logic [127:0] layer0, output longint last_edge);
+    for (int beat = 0; beat < 8; beat++) begin
+      send_beat(beat == 0 ? layer0 : random_bins(), beat == 7, last_edge);
+    end
+  endtask
+
+  // Queue the eight candidates of a frame whose superlayer 0 hits every even bin
+  // Its 64 runs of width 1 start at the even positions, and the eighth candidate carries the overflow flag.
+  task automatic expect_even_bins(input longint last_edge, input bit timed);
+    logic [31:0] word;
+    logic [7:0] flags;
+    for (int index = 0; index < CANDIDATE_LIMIT; index++) begin
+      word = {index == CANDIDATE_LIMIT - 1, 4'(count_accepted), COUNTER_CLASS, 8'd0, 4'd0, 7'(2 * index)};
+      flags = '0;
+      flags[FIRST] = index == 0;
+      flags[TIMED_FIRST] = index == 0 && timed;
+      flags[LAST] = index == CANDIDATE_LIMIT - 1;
+      expected.push_back('{last_edge, flags, word});
+    end
+  endtask
+
+  // Send accepted frames 128 cycles apart, with early frames in every cycle between them
+  // The pause after the last frame lets its candidates leave and every counter settle before the reads.
+  task automatic send_accepted_frames(input int count);
+    longint last_edge;
+    longint early_edge;
+    for (int frame = 0; frame < count; frame++) begin
+      send_frame(EVEN_BINS, last_edge);
+      if (fifo_held + CANDIDATE_LIMIT <= FIFO_DEPTH) begin
+        expect_even_bins(last_edge, ready_mode == 1);
+        if (ready_mode == 0) begin
+          fifo_held += CANDIDATE_LIMIT;
+        end
+      end else begin
+        count_fifo_dropped++;
+      end
+      count_runs_dropped += EVEN_RUNS - CANDIDATE_LIMIT;
+      count_accepted++;
+      if (frame < count - 1) begin
+        for (int early = 0; early < EARLY_PER_WINDOW; early++) begin
+          send_frame(ODD_BINS, early_edge);
+          count_early++;
+        end
+      end
+    end
+    idle_until(last_edge + LATENCY_LIMIT + 10);
+    if (ready_mode == 1 && expected.size() > 0) begin
+      fail($sformatf("%0d candidates missing after the frame ending at edge %0d", expected.size(), last_edge));
+      expected.delete();
+    end
+  endtask
+
+  // Send malformed frames back to back, most with hit_tlast on beat 0
+  // One frame in 256 has it on a beat from 1 to 6, and one reaches beat 7 without it, after which the input ignores
+  // the beats up to and including the next hit_tlast.
+  task automatic send_malformed_frames(input int count);
+    longint last_edge;
+    int length;
+    for (int frame = 0; frame < count; frame++) begin
+      if (count_malformed % 256 == 255) begin
+        for (int beat = 0; beat < 8; beat++) begin
+          send_beat(random_bins(), 1'b0, last_edge);
+        end
+        send_beat(random_bins(), 1'b0, last_edge);
+        send_beat(random_bins(), 1'b1, last_edge);
+      end else begin
+        length = count_malformed % 256 == 127 ? 2 + int'(count_malformed / 256) % 6 : 1;
+        for (int beat = 0; beat < length; beat++) begin
+          send_beat(random_bins(), beat == length - 1, last_edge);
+        end
+      end
+      count_malformed++;
+      if (count_malformed % 64 == 0) begin
+        @(negedge core_clk);
+        drive_idle(1'b0);
+      end
+    end
+    idle_until(last_edge + 10);
+  endtask
+
+  task automatic send_disabled_frames(input int count);
+    longint last_edge;
+    for (int frame = 0; frame < count; frame++) begin
+      send_frame(random_bins(), last_edge);
+      count_disabled++;
+    end
+    idle_until(last_edge + 10);
+  endtask
+
+  task automatic write_counter_control(input bit run_enable);
+    counter_run_enable = run_enable;
+    expect_write(CONTROL, {30'd0, 1'(COUNTER_PAGE), run_enable});
+  endtask
+
+  task automatic check_counter(input logic [15:0] address, input string name, input longint count,
+                               output logic [31:0] data);
+    logic error;
+    apb_read(address, data, error);
+    if (error !== 1'b0 || data !== 32'(count % 65536)) begin
+      fail($sformatf("%s read %0d error %0d, expected %0d of %0d counted", name, data, error, count % 65536,
+                     count));
+    end
+  endtask
+
+  // Read every counter and STATUS with no frame in flight
+  task automatic check_counter_values(input string stage);
+    logic [31:0] value [6];
+    logic [31:0] status;
+    check_counter(RUNS_DROPPED, "RUNS_DROPPED", count_runs_dropped, value[0]);
+    check_counter(FRAMES_ACCEPTED, "FRAMES_ACCEPTED", count_accepted, value[1]);
+    check_counter(FRAMES_EARLY, "FRAMES_EARLY", count_early, value[2]);
+    check_counter(FRAMES_MALFORMED, "FRAMES_MALFORMED", count_malformed, value[3]);
+    check_counter(FRAMES_DISABLED, "FRAMES_DISABLED", count_disabled, value[4]);
+    check_counter(FRAMES_FIFO_DROPPED, "FRAMES_FIFO_DROPPED", count_fifo_dropped, value[5]);
+    status = {20'd0, 4'(count_accepted), 5'd0, counter_run_enable, 1'b0,
+              count_accepted > 0 ? 1'(COUNTER_PAGE) : 1'b0};
+    expect_read(STATUS, status);
+    $display("%s: RUNS_DROPPED %0d, FRAMES_ACCEPTED %0d, FRAMES_EARLY %0d, FRAMES_MALFORMED %0d,", stage, value[0],
+             value[1], value[2], value[3]);
+    $display("  FRAMES_DISABLED %0d, FRAMES_FIFO_DROPPED %0d", value[4], value[5]);
+  endtask
+
+  // Take each counter through its carries, with every candidate checked
+  task automatic run_counters();
+    int points [13] = '{1, 2, 3, 4, 5, 73, 74, 585, 586, 1170, 1171, 1172, 1176};
+    longint edge_number;
+    ready_mode = 1;
+    power_on_reset();
+    expect_read(IDENT, IDENT_VALUE);
+    check_counters_clear();
+
+    // End the input's seek with a lone last beat, which is ignored
+    send_beat(random_bins(), 1'b1, edge_number);
+    idle_until(edge_number + 4);
+
+    // Load the page: template 0 matches where superlayer 0 has a hit, and every other template is invalid
+    for (int word = 0; word < 128; word++) begin
+      expect_write(template_address(8, COUNTER_PAGE * 128 + word),
+                   word == 0 ? {16'd0, 1'b1, 3'd0, COUNTER_CLASS, 4'd0} : 32'd0);
+    end
+    expect_write(template_address(0, COUNTER_PAGE * 128), 32'h0000_0010);
+    for (int sram = 1; sram < 4; sram++) begin
+      expect_write(template_address(sram, COUNTER_PAGE * 128), '0);
+    end
+    write_counter_control(1'b1);
+    $display("page %0d loaded, run enabled", COUNTER_PAGE);
+
+    // Take RUNS_DROPPED, 56 a frame, past the carries out of bits 6, 7, 11, 14 and 15
+    foreach (points[index]) begin
+      send_accepted_frames(points[index] - int'(count_accepted));
+      check_counter_values($sformatf("after accepted frame %0d", count_accepted));
+    end
+
+    // Hold cand_tready low, so that two frames fill the FIFO and FRAMES_FIFO_DROPPED counts the rest past bit 8
+    ready_mode = 0;
+    send_accepted_frames(520);
+    check_counter_values("with cand_tready low");
+    ready_mode = 1;
+    idle_until(cycle + 40);
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d held candidates missing after cand_tready rose", expected.size()));
+      expected.delete();
+    end
+    fifo_held = 0;
+    check_counter_values("after the FIFO drained");
+
+    // Take FRAMES_MALFORMED through its wrap
+    send_malformed_frames(300);
+    check_counter_values("after 300 malformed frames");
+    send_malformed_frames(65500 - 300);
+    check_counter_values("before FRAMES_MALFORMED wraps");
+    send_malformed_frames(100);
+    check_counter_values("after FRAMES_MALFORMED wrapped");
+
+    // Take FRAMES_DISABLED past bit 13
+    write_counter_control(1'b0);
+    send_disabled_frames(8200);
+    check_counter_values("after 8200 disabled frames");
+
+    // Send one more accepted frame, numbered on from FRAMES_ACCEPTED
+    write_counter_control(1'b1);
+    send_accepted_frames(1);
+    check_counter_values("at the end");
+  endtask
+
+  // Run a second test in the same simulation after the first (+then=NAME)
+  // The sign-off command takes at most twelve runs, so a list that is full can still carry the counter run.
+  string next_test = "";
+
   initial begin
     real watchdog_ns;
     string vectors;
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("then=%s", next_test));
     void'($value$plusargs("period_ns=%f", core_period));
     vectors = test;
     if (test == "apb_reset" || test == "resets") begin
@@ -1784,8 +2016,12 @@ module lauderet_tb;
     case (test)
       "workload": watchdog_ns = 3.0e6;
       "resets": watchdog_ns = 3.0e6;
+      "counters": watchdog_ns = 8.0e6;
       default: watchdog_ns = 2.0e6;
     endcase
+    if (next_test == "counters") begin
+      watchdog_ns = watchdog_ns + 8.0e6;
+    end
     $display("test %s, revision %0d, core_clk %0.3f ns, apb_clk %0.1f ns", test, REVISION, core_period, APB_PERIOD);
     $display("bounds: sweep setup %0.4f to %0.4f ns after a core falling edge, bridge sample %0.4f to %0.4f of a core period",
              sweep_gap_lowest(), sweep_gap_highest(), SWEEP_MARGIN, 1.0 - SWEEP_MARGIN);
@@ -1803,7 +2039,9 @@ module lauderet_tb;
         finish_run();
       end
     join_none
-    load_vectors(vectors);
+    if (test != "counters") begin
+      load_vectors(vectors);
+    end
     case (test)
       "workload": run_workload();
       "frames", "spacing", "pages", "stream", "merge": run_stream_test();
@@ -1811,6 +2049,7 @@ module lauderet_tb;
       "core_reset": run_core_reset();
       "resets": run_resets();
       "dead_sectors", "mask_timing": run_dead_sector_test();
+      "counters": run_counters();
       "mute": begin
         if (REVISION >= 2) begin
           run_mute();
@@ -1820,6 +2059,12 @@ module lauderet_tb;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (next_test == "counters") begin
+      $display("test %s follows", next_test);
+      run_counters();
+    end else if (next_test != "") begin
+      fail($sformatf("unknown test %s to follow", next_test));
+    end
     $display("%0d candidates seen, worst checked latency %0d cycles over %0d frames", candidates_seen,
              latency_worst, latency_checked);
     $display("%0d transfers took the wait states that the handshake gives", transfers_timed);
