@@ -402,8 +402,8 @@ Where the covering run belongs to revision C, whose RTL and layout are not built
    * - N2
      - The testbench could not pass at 8.0 ns: every mute sweep failed with "no phase to align it to", because the sweep window held no phase of the two clocks, and a template access can take 5 wait states at 8.0 ns against the 6 to 9 that the bench and the interface required.
      - high
-     - The interface gives the wait states of each grade with their derivation from both clocks, and the testbench derives its wait-state bounds and sweep window from both periods. At 9.09 ns every bound and the window equal the earlier ones, printed by a run before and after the change, and every sweep starts at the cycle that it started at before. The bench also holds each transfer to the exact wait states of its phase, with back-to-back transfers and five real phases, checks each sweep's deciding offset on its own, and checks the candidate stream from the first core reset on and ``cand_tvalid`` low for 142 cycles after each.
-     - revision B's 11 runs and B1's 12 at 9.09 ns and B1's 12 at 8.0 ns, in the Verilator build and the four-state simulator, and the partition's 6 at both periods; sign-off's bench, coverage and mutant checks on the partition, revision B and B1 with the release 2.1 figures
+     - The interface gives the wait states of each grade with their derivation from both clocks, and the testbench derives its wait-state bounds and sweep window from both periods. At 9.09 ns every bound and the window equal the earlier ones, printed by a run before and after the change, and every sweep starts at the cycle that it started at before. The bench also holds each transfer to the exact wait states of its phase, with back-to-back transfers and five real phases, checks each sweep's deciding offset on its own, and checks the candidate stream from the first core reset on and ``cand_tvalid`` low for 142 cycles after each. A run of its own takes every status counter through its carries, since revision C may restructure them.
+     - revision B's 12 runs and B1's 13 at 9.09 ns and at 8.0 ns, in the Verilator build and the four-state simulator, and the partition's 6 at both periods; sign-off's bench, coverage and mutant checks on the partition, revision B and B1 with the release 2.1 figures (runs/testbench_two_grades.rst)
    * - N3
      - ``cand_tready`` has the same 5.0 ns outside as the candidate output and had +0.254 ns at sign-off at 9.09 ns, so it loses the whole 1.09 ns at 8.0 ns, and registering it or delaying the stored count would change a port cycle or which frames fit at E137.
      - high
