@@ -49,12 +49,23 @@ RC_typical = $(RC_RULES).nom.calibre
 # A level's synthesis is keyed on the RTL files that its design description lists.
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
 FUNC_SDC = constraints/$(LEVEL)/func.sdc
-FLOW_SDC = $(firstword $(wildcard constraints/$(LEVEL)/flow.sdc) $(FUNC_SDC))
-MODES = $(sort $(basename $(notdir $(FUNC_SDC) $(filter-out $(FLOW_SDC),$(CONSTRAINTS)))))
+FLOW_SDC = constraints/$(LEVEL)/flow.sdc
 CONSTRAINTS = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+GRADE_FILES = $(wildcard constraints/$(LEVEL)/grade_*.sdc)
+MODES = $(sort $(basename $(notdir $(FUNC_SDC) $(filter-out $(FLOW_SDC) $(GRADE_FILES),$(CONSTRAINTS)))))
 REPORT_SCRIPTS = $(addprefix flow/common/,abstract.tcl clock_summary.tcl gds_pins.py picture.tcl report_timing.tcl route_probe.tcl \
   sram_views.tcl)
 FLOW_FILES = $(filter-out $(REPORT_SCRIPTS),$(sort $(wildcard flow/$(LEVEL)/* flow/common/*)))
+
+# Speed grades
+# The layout closes at the fast grade, and sign-off and the checks judge the same databases at both. Each mode's
+# constraints read the grade's period and bounds first. A tool that takes one file gets both joined in the build
+# folder: grade_sdc names that file for a grade, level and mode, and join_grade_sdc writes it.
+LAYOUT_GRADE := 125
+GRADE ?= $(LAYOUT_GRADE)
+grade_sdc = $(BUILD)/constraints/grade_$(1)/$(2)/$(3).sdc
+join_grade_sdc = mkdir -p $(BUILD)/constraints/grade_$(1)/$(2) \
+  && cat constraints/$(2)/grade_$(1).sdc constraints/$(2)/$(3).sdc > $(call grade_sdc,$(1),$(2),$(3))
 
 # Level specifics
 # The top reads the partition as a black box with its timing view, and the SRAMs through run-time views.
@@ -90,8 +101,8 @@ macro_libs = $(if $(filter lauderet,$(LEVEL)),$(SRAM_LIB) $(BUILD)/match_partiti
 
 # Report the timing of a layout in each mode and corner
 # Words: stage, database, modes, corners, and parasitics (placement, or extracted by each corner's rules).
-layout_timing = $(foreach mode,$(3),$(foreach corner,$(4),\
-  LAYOUT_ODB=$(2) LAYOUT_SDC=constraints/$(LEVEL)/$(mode).sdc MODE=$(mode) CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
+layout_timing = $(foreach mode,$(3),$(call join_grade_sdc,$(LAYOUT_GRADE),$(LEVEL),$(mode)); $(foreach corner,$(4),\
+  LAYOUT_ODB=$(2) LAYOUT_SDC=$(call grade_sdc,$(LAYOUT_GRADE),$(LEVEL),$(mode)) MODE=$(mode) CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
   CORNER_MACRO_LIBS="$(call macro_libs,$(corner))" \
   CLOCK_TREE_BUILT=$(if $(filter place,$(1)),0,1) LAYOUT_PARASITICS=$(if $(filter extracted,$(5)),$(RC_$(corner)),placement) \
   LAYOUT_SPEF=$(LEVEL_DIR)/$(1)_$(corner).spef \
@@ -118,12 +129,13 @@ synth-top:
 	$(MAKE) synth LEVEL=lauderet
 
 $(SYNTH_DIR)/synth.key: $(LEVEL_PREREQUISITES) FORCE
-	@$(call update_key,$@,$(sort $(DESIGN_FILES)) tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(LEVEL_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
+	@$(call update_key,$@,$(sort $(DESIGN_FILES)) tools/synth.tcl tools/tools.mk $(FUNC_SDC) constraints/$(LEVEL)/grade_$(LAYOUT_GRADE).sdc $(LEVEL_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/synth.key
 	@echo "synth: $(LEVEL)"
 	@mkdir -p $(SYNTH_DIR) $(LEVEL_DIR)
-	@$(call timed,synth) $(call synthesize,$(LEVEL),rtl,rtl/lauderet_pkg.sv,$(FUNC_SDC),$(SYNTH_DIR))
+	@$(call join_grade_sdc,$(LAYOUT_GRADE),$(LEVEL),func)
+	@$(call timed,synth) $(call synthesize,$(LEVEL),rtl,rtl/lauderet_pkg.sv,$(call grade_sdc,$(LAYOUT_GRADE),$(LEVEL),func),$(SYNTH_DIR))
 	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log || true
 
 # Run-time views of the SRAM
@@ -154,7 +166,7 @@ cell-counts: $(NETLIST)
 	@sed -e 's/parameter int LANES = 2;/parameter int LANES = 1;/' rtl/lauderet_pkg.sv > $(LANES1_DIR)/lauderet_pkg.sv
 	@grep -q "LANES = 1;" $(LANES1_DIR)/lauderet_pkg.sv || { echo "cell-counts: LANES not found in the package"; exit 1; }
 	@SYNTH_MACRO_LIBS="$(filter-out %/$(notdir $(PARTITION_LIB)),$(SYNTH_MACRO_LIBS))" \
-	  $(call synthesize,$(LEVEL),rtl,$(LANES1_DIR)/lauderet_pkg.sv,$(FUNC_SDC),$(LANES1_DIR)/$(LEVEL))
+	  $(call synthesize,$(LEVEL),rtl,$(LANES1_DIR)/lauderet_pkg.sv,$(call grade_sdc,$(LAYOUT_GRADE),$(LEVEL),func),$(LANES1_DIR)/$(LEVEL))
 	@for lanes in 2 1; do \
 	  folder=$$([ $$lanes = 2 ] && echo $(SYNTH_DIR) || echo $(LANES1_DIR)/$(LEVEL)); \
 	  grep -h "$(SYNTH_SUMMARY)" $$folder/synth.log | sed "s/^/cell-counts: $(LEVEL) LANES = $$lanes: /"; \

@@ -80,6 +80,7 @@
   "flow": {
     "config": "flow/lauderet/config.mk",
     "sdc": [
+      "constraints/lauderet/grade_110.sdc",
       "constraints/lauderet/func.sdc"
     ]
   },

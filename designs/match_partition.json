@@ -66,6 +66,7 @@
   "flow": {
     "config": "flow/match_partition/config.mk",
     "sdc": [
+      "constraints/match_partition/grade_110.sdc",
       "constraints/match_partition/func.sdc"
     ]
   },

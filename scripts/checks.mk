@@ -103,6 +103,10 @@ flat_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(LIB_$(2)) FLAT_TOP=$(3) FLAT_N
   grep -q "^flat: all figures met" $(flat_log) || status=1;
 CHECK_CLOCK_LIMITS := CLOCK_INSERTION_NS=6.5 CLOCK_SKEW_NS=0.5
 
+# Constraints of the checked grade, both modes joined with the grade's file
+grade_dir = $(BUILD)/constraints/grade_$(GRADE)/$(1)
+join_grade_modes = $(call join_grade_sdc,$(GRADE),$(1),func) && $(call join_grade_sdc,$(GRADE),$(1),shift)
+
 # Clock the neighbours 6.5 ns late at the slow corner
 # The chip's tree is balanced to this figure at the slow corner. At the fast corner it is scaled by the block's
 # own mean insertion there and at the slow corner, since both trees are built of the same cells.
@@ -113,31 +117,34 @@ CHECK_CLOCK_ARRIVALS := $(CHECKS_DIR)/flat/clock_arrivals_slow.txt
 
 check-flat:
 	@mkdir -p $(CHECKS_DIR)/flat
+	@$(call join_grade_modes,lauderet)
 	@rm -f $(CHECK_CLOCK_MEAN)
 	@status=0; \
-	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_slow) \
+	$(call flat_session,func,slow,lauderet,$(call grade_dir,lauderet),$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_slow) \
 	  CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
-	$(call flat_session,func,fast,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_fast)) \
-	$(call flat_session,shift,slow,lauderet,constraints/lauderet,) \
-	$(call flat_session,shift,fast,lauderet,constraints/lauderet,) \
+	$(call flat_session,func,fast,lauderet,$(call grade_dir,lauderet),$(CHECK_CLOCK_LIMITS) $(CHECK_NEIGHBOUR_fast)) \
+	$(call flat_session,shift,slow,lauderet,$(call grade_dir,lauderet),) \
+	$(call flat_session,shift,fast,lauderet,$(call grade_dir,lauderet),) \
 	exit $$status
 
 # Clock arrival at every pin through both levels, slow corner
 .PHONY: clock-arrivals
 clock-arrivals:
 	@mkdir -p $(CHECKS_DIR)/flat
+	@$(call join_grade_modes,lauderet)
 	@status=0; \
-	$(call flat_session,func,slow,lauderet,constraints/lauderet,$(CHECK_CLOCK_LIMITS) CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
+	$(call flat_session,func,slow,lauderet,$(call grade_dir,lauderet),$(CHECK_CLOCK_LIMITS) CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
 	exit $$status
 
 # Time the partition alone with the same script
 check-flat-partition:
 	@mkdir -p $(CHECKS_DIR)/flat
+	@$(call join_grade_modes,match_partition)
 	@status=0; \
-	$(call flat_session,func,slow,match_partition,constraints/match_partition,$(CHECK_CLOCK_LIMITS)) \
-	$(call flat_session,func,fast,match_partition,constraints/match_partition,) \
-	$(call flat_session,shift,slow,match_partition,constraints/match_partition,) \
-	$(call flat_session,shift,fast,match_partition,constraints/match_partition,) \
+	$(call flat_session,func,slow,match_partition,$(call grade_dir,match_partition),$(CHECK_CLOCK_LIMITS)) \
+	$(call flat_session,func,fast,match_partition,$(call grade_dir,match_partition),) \
+	$(call flat_session,shift,slow,match_partition,$(call grade_dir,match_partition),) \
+	$(call flat_session,shift,fast,match_partition,$(call grade_dir,match_partition),) \
 	exit $$status
 
 # Static IR drop of both levels added at each partition, and supply current against the technology's limits
@@ -168,8 +175,9 @@ check-pin-order:
 .PHONY: sram-margin
 sram-margin:
 	@mkdir -p $(CHECKS_DIR)/margin
+	@$(call join_grade_modes,lauderet)
 	@MARGIN_LIBS="$(LIB_slow) $(SRAM_LIB) $(PARTITION_BUILD)/abstract/match_partition_slow.lib" LAYOUT_ODB=$(CHECK_TOP_ODB) \
-	  LAYOUT_SDC=constraints/lauderet/func.sdc LAYOUT_SPEF=$(TOP_BUILD)/final_slow.spef \
+	  LAYOUT_SDC=$(call grade_sdc,$(GRADE),lauderet,func) LAYOUT_SPEF=$(TOP_BUILD)/final_slow.spef \
 	  $(pnr_script) scripts/sram_read_margin.tcl > $(CHECKS_DIR)/margin/margin.log 2>&1 \
 	  || { tail $(CHECKS_DIR)/margin/margin.log; exit 1; }
 	@grep -h "^margin:" $(CHECKS_DIR)/margin/margin.log
@@ -332,7 +340,7 @@ correlation_flow = CORRELATION_ENGINE=flow CORRELATION_OUTPUT=$(correlation_pref
   CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SIGNOFF)/parasitics/$(CORRELATION_CORNER_$(1)).spef \
   CORRELATION_SIGNOFF_OUTPUT=$(correlation_prefix)_flow_signoff_rc_$(1).tsv \
   CORRELATION_SIGNOFF_FACTS=$(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER_$(1))/sta.tsv \
-  LAYOUT_ODB=$(CORRELATION_ODB) LAYOUT_SDC=constraints/$(LEVEL)/func.sdc MODE=func CORNER=$(1) CORNER_LIB=$(LIB_$(1)) \
+  LAYOUT_ODB=$(CORRELATION_ODB) LAYOUT_SDC=$(call grade_sdc,$(GRADE),$(LEVEL),func) MODE=func CORNER=$(1) CORNER_LIB=$(LIB_$(1)) \
   CORNER_MACRO_LIBS="$(call macro_libs,$(1))" CLOCK_TREE_BUILT=1 LAYOUT_PARASITICS=$(RC_$(1)) \
   LAYOUT_SPEF=$(correlation_prefix)_flow_$(1).spef \
   $(pnr_script) scripts/timing_correlation.tcl > $(correlation_prefix)_flow_$(1).log 2>&1 \
@@ -342,7 +350,7 @@ correlation_flat = CORRELATION_ENGINE=flat CORRELATION_OUTPUT=$(correlation_flat
   CORRELATION_SIGNOFF_FACTS=$(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER_$(1))/sta.tsv \
   MODE=func CORNER=$(1) CORNER_LIB=$(LIB_$(1)) FLAT_TOP=lauderet FLAT_NETLISTS="$(FLAT_NETLISTS_lauderet)" \
   FLAT_SPEF=$(FLAT_SPEF_lauderet)_$(1).spef FLAT_BLOCK_INSTANCES="$(FLAT_BLOCKS_lauderet)" \
-  FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(1).spef FLAT_SDC=constraints/lauderet/func.sdc \
+  FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(1).spef FLAT_SDC=$(call grade_sdc,$(GRADE),lauderet,func) \
   FLAT_MACRO_LEFS="$(CHECK_SRAM_LEF)" FLAT_MACRO_LIBS="$(CHECK_SRAM_LIB)" \
   $(pnr_script) scripts/timing_correlation.tcl > $(correlation_prefix)_flat_$(1).log 2>&1 \
   || { grep "^flat: FAIL" $(correlation_prefix)_flat_$(1).log; tail -5 $(correlation_prefix)_flat_$(1).log; exit 1; }; \
@@ -360,6 +368,7 @@ timing-correlation: timing-correlation-sessions
 timing-correlation-sessions:
 	@test -f $(CORRELATION_ODB) || { echo "correlation: FAIL no final database at $(CORRELATION_ODB)"; exit 1; }
 	@mkdir -p $(CORRELATION_DIR)
+	@$(call join_grade_modes,$(LEVEL)) && $(call join_grade_modes,lauderet)
 	@echo "correlation: $(CORRELATION_NAME), flow and flat sessions at the slow and fast corners"
 	@$(foreach corner,slow fast,$(call correlation_flow,$(corner)) $(call correlation_flat,$(corner)))
 

@@ -1,25 +1,10 @@
-# Lauderet top-level sign-off settings of the frozen and the ECO database
+# Lauderet top-level sign-off settings of both grades
 
 # Macros
-# Both LEFs are the layout's run-time copies, which give every input pin a gate area for antenna repair.
+# The LEF is the layout's run-time copy, which gives every input pin a gate area for antenna repair.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "match_partition"
-lef = "build/views/match_partition.lef"
-gds = "build/match_partition/final/match_partition.gds"
-lib = { slow = "build/match_partition/abstract/match_partition_slow.lib", typical = "build/match_partition/abstract/match_partition_typical.lib", fast = "build/match_partition/abstract/match_partition_fast.lib" }
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/lauderet/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lauderet/shift.sdc"]
 
 # Clocks and resets
 [[timing.port]]
@@ -102,10 +87,3 @@ reason = "held request fields, stable while the request is high; the core copies
 scheme = "qualified"
 from = ["u_register_block.reply_data", "u_register_block.reply_error"]
 reason = "held reply fields, written before ack rises; the bridge takes them only after its sync_bit shows ack"
-
-# Partition power in the top's power and drop analysis
-# The partition's timing view carries no power, so each instance is loaded with the power of the partition's own
-# sign-off run on the testbench's workload (9.85 mW). The summed drop check fails when this figure falls below
-# that run's.
-[power]
-macro_mw.match_partition = 9.85

@@ -1,5 +1,5 @@
-# Lauderet-TF top-level sign-off configuration, frozen database
-include = ["signoff/lauderet.limits.toml", "signoff/lauderet.power.toml", "signoff/lauderet.common.toml"]
+# Lauderet-TF top-level sign-off, revision C, standard grade (110 MHz)
+include = ["signoff/lauderet.limits.toml", "signoff/lauderet.power.toml", "signoff/lauderet.common.toml", "signoff/lauderet.grade_110.toml"]
 design = "designs/lauderet.json"
 
 [files]

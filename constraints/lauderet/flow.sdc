@@ -1,5 +1,8 @@
 # Lauderet layout flow
 
+# Lay out at the fast grade
+# The layout closes at 125 MHz, so that the same database serves both grades.
+source [file join [file dirname [info script]] grade_125.sdc]
 source [file join [file dirname [info script]] func.sdc]
 
 # Free the scan controls

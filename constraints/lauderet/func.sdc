@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Define the clocks
-create_clock -name core_clk -period 9.09 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.27 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -72,9 +72,9 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 # clock's period as in shift.
 set core_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_in[%d]} $chain }]]
 set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7} { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core -max 3.64 $core_scan_in
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max 3.64 $core_scan_out
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$apb -max 8.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
@@ -83,18 +83,18 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
 
 # Bound the resets
 # Both resets assert asynchronously and are released through their own synchronizers. The path from each pin is
-# bounded to 9.0 ns, about one core clock period.
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# bounded to the grade's crossing bound, about one core clock period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # An asynchronous assertion has no hold check to meet.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Bound the clock domain crossings
 # The APB bridge and the register block meet only through two-flop synchronizers and through fields that are held
-# stable while the handshake moves. Each crossing is bounded to 9.0 ns, about one core clock period, well inside the
-# two synchronizer cycles that pass before a held field is read.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# stable while the handshake moves. Each crossing is bounded to the grade's crossing bound, about one core clock
+# period, well inside the two synchronizer cycles that pass before a held field is read.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The same bound holds from the APB side to the core side.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The synchronizers and held fields need no hold check across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The same holds from the APB side to the core side.

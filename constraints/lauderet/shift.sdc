@@ -76,17 +76,17 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Bound the resets
 # Both resets assert asynchronously. In this mode they reach every register directly, and the path from each pin is
-# bounded to 9.0 ns.
-set_max_delay 9.0 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# bounded to the grade's crossing bound.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # An asynchronous assertion has no hold check to meet.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # Bound the clock domain crossings
 # The APB bridge and the register block meet only through two-flop synchronizers and through fields that are held
-# stable while the handshake moves. Each crossing is bounded to 9.0 ns, as in functional mode.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# stable while the handshake moves. Each crossing is bounded as in functional mode.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The same bound holds from the APB side to the core side.
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The synchronizers and held fields need no hold check across the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The same holds from the APB side to the core side.

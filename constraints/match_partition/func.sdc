@@ -1,7 +1,7 @@
 # Match partition, functional mode
 
 # Core clock
-set period 9.09
+set period $core_period
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 0.27 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]

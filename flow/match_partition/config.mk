@@ -10,7 +10,7 @@ COMMON = $(PROJECT_ROOT)/flow/common
 
 # Synthesis
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/match_partition/match_partition.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/match_partition/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/match_partition/flow.sdc
 
 # Corners
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

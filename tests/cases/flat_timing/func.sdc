@@ -1,5 +1,6 @@
 # Partition constraints with a late clock
 
+source [file join [file dirname [info script]] ../../../constraints/match_partition/grade_125.sdc]
 source [file join [file dirname [info script]] ../../../constraints/match_partition/func.sdc]
 
 # Delay the clock source
