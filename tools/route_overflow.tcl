@@ -1,10 +1,12 @@
 # Reader of the global router's overflow lines
 #
 # route_overflow LOG returns one entry for each global route that the log shows, in order: the whole route first,
-# then each incremental route after repair. An entry is {name tracks edges short}: the tracks and gcell edges over
-# the capacity that the router leaves the detailed router, and the edges with more wires than physical tracks.
-# A figure that the router's line does not give is "unknown". The proc raises an error on an overflow line that it
-# cannot read and on a route that ends without an overflow line, so that no route passes unread.
+# then each incremental route after repair and each whole route run again. An entry is {name tracks edges short}:
+# the tracks and gcell edges over the capacity that the router leaves the detailed router, and the edges with more
+# wires than physical tracks. A whole route closes with the router's congestion table, whose total row gives its
+# final overflow. A figure that the router's lines do not give is "unknown", and so is every figure of an
+# incremental route that prints no overflow line, since the router prints none when it ends clean. The proc raises
+# an error on an overflow line that it cannot read and on a whole route that ends without its table.
 
 proc route_overflow {path} {
   set handle [open $path r]
@@ -13,6 +15,8 @@ proc route_overflow {path} {
   set routes {}
   set name ""
   set state ""
+  set table ""
+  set whole 0
   set count 0
   foreach line $lines {
     # A routing command starts a new route, and so does the line that opens an incremental route where the flow
@@ -23,16 +27,25 @@ proc route_overflow {path} {
     }
     if {$opens} {
       if {$name ne ""} {
-        if {$state eq ""} {
-          error "the $name ends without an overflow line"
-        }
-        lappend routes [concat [list $name] $state]
+        lappend routes [close_route $name $state $whole $table]
       }
       incr count
-      set name [expr {$count == 1 ? "whole global route" : "incremental global route [expr {$count - 1}]"}]
+      set whole [expr {[regexp {^global_route(\s|$)} $line] && ![string match "*-end_incremental*" $line]}]
+      if {$count == 1} {
+        set name "whole global route"
+      } elseif {$whole} {
+        set name "whole global route again ([expr {$count - 1}])"
+      } else {
+        set name "incremental global route [expr {$count - 1}]"
+      }
       set state ""
+      set table ""
     }
     if {[regexp {^global_route(\s|$)} $line]} {
+      continue
+    }
+    if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $line -> total]} {
+      set table $total
       continue
     }
     if {![regexp {GRT-[0-9]+\]} $line] || ![regexp -nocase {overflow|exceed|short of tracks|free tracks} $line]} {
@@ -60,9 +73,26 @@ proc route_overflow {path} {
   if {$name eq ""} {
     error "no global route in $path"
   }
-  if {$state eq ""} {
-    error "the $name ends without an overflow line"
-  }
-  lappend routes [concat [list $name] $state]
+  lappend routes [close_route $name $state $whole $table]
   return $routes
+}
+
+# Entry of one route from its last overflow line and the total of its congestion table
+proc close_route {name state whole table} {
+  if {$whole} {
+    if {$table eq ""} {
+      error "the $name ends without the router's congestion table"
+    }
+    if {$table == 0} {
+      return [list $name 0 0 0]
+    }
+    if {$state ne "" && [lindex $state 0] == $table} {
+      return [concat [list $name] $state]
+    }
+    return [list $name $table unknown unknown]
+  }
+  if {$state eq ""} {
+    return [list $name unknown unknown unknown]
+  }
+  return [concat [list $name] $state]
 }

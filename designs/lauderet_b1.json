@@ -1,98 +1,0 @@
-{
-  "top": "lauderet",
-  "files": [
-    "rtl/lauderet_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/template_input.sv",
-    "rtl/window_shifter.sv",
-    "rtl/match_array.sv",
-    "rtl/match_accumulator.sv",
-    "rtl/match_partition.sv",
-    "rtl/sync_bit.sv",
-    "rtl/reset_sync.sv",
-    "rtl/template_sram.sv",
-    "rtl/hit_input.sv",
-    "rtl/window_buffer.sv",
-    "rtl/template_sequencer.sv",
-    "rtl/template_bank.sv",
-    "rtl/tie_cell.sv",
-    "build/b1/sources/rtl/register_block.sv",
-    "rtl/apb_bridge.sv",
-    "rtl/merge_slice.sv",
-    "rtl/seam_join.sv",
-    "build/b1/sources/rtl/candidate_output.sv",
-    "build/b1/sources/rtl/lauderet.sv"
-  ],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 9.09,
-      "target_ns": 9.09
-    },
-    {
-      "port": "apb_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "apb_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "lauderet_tb",
-    "files": [
-      "tb/lauderet_tb_revision_b1.sv",
-      "tb/lauderet_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=frames",
-      "+test=spacing",
-      "+test=pages",
-      "+test=apb_reset",
-      "+test=core_reset",
-      "+test=resets",
-      "+test=stream",
-      "+test=merge",
-      "+test=dead_sectors",
-      "+test=mask_timing",
-      "+test=mute +then=counters"
-    ]
-  },
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "match_partition"
-  ],
-  "flow": {
-    "config": "flow/lauderet/config.mk",
-    "sdc": [
-      "constraints/lauderet/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "die_area_um2",
-    "claimed": null
-  },
-  "inc": [],
-  "spec": "doc/specification.rst",
-  "model": "model/lauderet_model.py",
-  "platform": "sky130hd",
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,1 +1,0 @@
-4218f15fb07bed9e1055de395edf160a2a4eae948bbde89a387a04ec77da7ea0
