@@ -72,6 +72,6 @@ export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/match_partition/flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing and antennas
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON)/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(COMMON)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/post_global_route.tcl
