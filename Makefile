@@ -440,13 +440,11 @@ clean:
 
 -include scripts/checks.mk
 -include formal/formal.mk
--include $(sort $(wildcard eco/*.mk))
--include flow/trial_c/trial.mk
 
 # Hold the routed layout to the flow's pass criteria
 # Negative slack, router rule violations and global-route overflow pass only where signoff/pending lists them.
 .PHONY: check-flow check-flow-bad
-ROUTE_OVERFLOW_LOG = $(if $(filter lauderet,$(LEVEL)),$(ORFS_WORK)/logs/sky130hd/$(LEVEL)/base/5_1_grt.log)
+ROUTE_OVERFLOW_LOG = $(ORFS_WORK)/logs/sky130hd/$(LEVEL)/base/5_1_grt.log
 check-flow: $(LEVEL_DIR)/final.done
 	@LEVEL=$(LEVEL) TIMING_DIR=$(LEVEL_DIR) ROUTE_DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt LAYOUT_ODB=$(FINAL_ODB) \
 	  ROUTE_LOG=$(ROUTE_OVERFLOW_LOG) ROUTE_LOG_READER=$(ROUTE_LOG_READER) \
@@ -467,53 +465,56 @@ check-flow-bad: $(LEVEL_DIR)/final.done
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of both levels and of revision B1
-# The partition goes first, because the top's levels check reads the partition's own run, and revision B before
-# B1, whose metal-only checks compare with it. Only SIGNOFF PASS counts: an open or failed run fails the target.
-# A release run adds SIGNOFF_FLAGS=--release.
+# Sign-off of both levels at both grades
+# Each grade's partition goes first, because its top's levels check reads the partition's own run of that grade.
+# Only SIGNOFF PASS counts: an open or failed run fails the target. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
+GRADE_SUFFIX = $(if $(filter 125,$(GRADE)),_c,)
+PARTITION_CONFIG = match_partition$(GRADE_SUFFIX)
+TOP_CONFIG = lauderet$(GRADE_SUFFIX)
 run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
   grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(2).log || { echo "signoff: $(2) is not signed off"; exit 1; }
 
-# Digest of everything that the partition's sign-off judges and the top reads of it
-# The top's levels check needs the partition's own run to have passed on the same GDS. The stamp keeps this digest
-# from the partition's last passing run, so a GDS, view, netlist, RTL or bench written again since then, even with
-# the same layout, has the partition signed off again before any top.
-PARTITION_SIGNOFF_STAMP = $(BUILD)/signoff/match_partition.signed
+# Digest of everything that a grade's partition sign-off judges and the top reads of it
+# The top's levels check needs the partition's own run of its grade to have passed on the same GDS. The stamp
+# keeps this digest from that run's last pass, so a GDS, view, netlist, RTL or bench written again since then, even
+# with the same layout, has the partition signed off again before any top of that grade.
+PARTITION_SIGNOFF_STAMP = $(BUILD)/signoff/$(PARTITION_CONFIG).signed
 PARTITION_SIGNED_GDS ?= $(BUILD)/match_partition/final/match_partition.gds
 PARTITION_SIGNOFF_INPUTS = $(PARTITION_SIGNED_GDS) $(BUILD)/match_partition/final/match_partition.def \
   $(BUILD)/match_partition/final/match_partition.v $(BUILD)/synth/match_partition/match_partition.v \
   $(BUILD)/views/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_slow.lib \
   $(BUILD)/match_partition/abstract/match_partition_typical.lib $(BUILD)/match_partition/abstract/match_partition_fast.lib \
-  signoff/match_partition.toml signoff/match_partition.limits.toml signoff/match_partition.power.toml \
-  designs/match_partition.json constraints/match_partition/func.sdc constraints/match_partition/shift.sdc
-partition_signoff_digest = { sha256sum $(PARTITION_SIGNOFF_INPUTS) $$(python3 -c 'import json; design = json.load(open("designs/match_partition.json")); print(" ".join(design["files"] + design["bench"]["files"]))') tests/cases/*.hex; \
+  signoff/$(PARTITION_CONFIG).toml signoff/$(PARTITION_CONFIG).limits.toml signoff/match_partition.common.toml \
+  signoff/match_partition.power.toml designs/$(PARTITION_CONFIG).json constraints/match_partition/grade_$(GRADE).sdc \
+  constraints/match_partition/func.sdc constraints/match_partition/shift.sdc
+partition_signoff_digest = { sha256sum $(PARTITION_SIGNOFF_INPUTS) $$(python3 -c 'import json; design = json.load(open("designs/$(PARTITION_CONFIG).json")); print(" ".join(design["files"] + design["bench"]["files"]))') tests/cases/*.hex; \
   echo '$(SIGNOFF_FLAGS)'; } | sha256sum | cut -d ' ' -f 1
 
-# Sign off the partition unless its last passing run judged exactly these files
+# Sign off the partition at one grade unless its last passing run judged exactly these files
 .PHONY: signoff-partition
 signoff-partition:
 	$(MAKE) final abstract LEVEL=match_partition
 	@digest=$$($(partition_signoff_digest)) || { echo "signoff: cannot read the partition's files"; exit 1; }; \
 	if [ -f $(PARTITION_SIGNOFF_STAMP) ] && [ "$$(cat $(PARTITION_SIGNOFF_STAMP))" = "$$digest" ]; then \
-	  echo "signoff: match_partition passed on these files already (digest $${digest:0:12})"; exit 0; \
+	  echo "signoff: $(PARTITION_CONFIG) passed on these files already (digest $${digest:0:12})"; exit 0; \
 	fi; \
 	rm -f $(PARTITION_SIGNOFF_STAMP); \
-	$(call run_signoff,signoff/match_partition.toml,match_partition); \
+	$(call run_signoff,signoff/$(PARTITION_CONFIG).toml,$(PARTITION_CONFIG)); \
 	after=$$($(partition_signoff_digest)); \
 	test "$$after" = "$$digest" || { echo "signoff: the partition's files changed during its sign-off"; exit 1; }; \
 	echo "$$digest" > $(PARTITION_SIGNOFF_STAMP); \
-	echo "signoff: match_partition signed off, digest $${digest:0:12}"
+	echo "signoff: $(PARTITION_CONFIG) signed off, digest $${digest:0:12}"
 
-# Hold a top's sign-off to the partition's sign-off of the files that it reads
+# Hold a top's sign-off to the partition's sign-off of the same grade on the files that it reads
 .PHONY: check-partition-signed check-partition-signed-bad
 check-partition-signed:
 	@digest=$$($(partition_signoff_digest)) || { echo "signoff: cannot read the partition's files"; exit 1; }; \
-	test -f $(PARTITION_SIGNOFF_STAMP) || { echo "signoff: the partition has no passing sign-off"; exit 1; }; \
+	test -f $(PARTITION_SIGNOFF_STAMP) || { echo "signoff: $(PARTITION_CONFIG) has no passing sign-off"; exit 1; }; \
 	test "$$(cat $(PARTITION_SIGNOFF_STAMP))" = "$$digest" \
-	  || { echo "signoff: the partition's files changed since its sign-off (digest $${digest:0:12})"; exit 1; }; \
-	echo "signoff: the top reads the partition files that passed sign-off (digest $${digest:0:12})"
+	  || { echo "signoff: the partition's files changed since the sign-off of $(PARTITION_CONFIG) (digest $${digest:0:12})"; exit 1; }; \
+	echo "signoff: the top reads the partition files that passed $(PARTITION_CONFIG) (digest $${digest:0:12})"
 
 # Show the hold failing on a partition GDS that differs from the signed-off one by one byte at its end
 PARTITION_SIGNED_BAD_DIR = $(BUILD)/checks/partition_signed_bad
@@ -521,77 +522,79 @@ check-partition-signed-bad: check-partition-signed
 	@mkdir -p $(PARTITION_SIGNED_BAD_DIR)
 	@cp $(PARTITION_SIGNED_GDS) $(PARTITION_SIGNED_BAD_DIR)/match_partition.gds
 	@printf '\0' >> $(PARTITION_SIGNED_BAD_DIR)/match_partition.gds
-	@if $(MAKE) --no-print-directory check-partition-signed PARTITION_SIGNED_GDS=$(PARTITION_SIGNED_BAD_DIR)/match_partition.gds \
+	@if $(MAKE) --no-print-directory check-partition-signed GRADE=$(GRADE) PARTITION_SIGNED_GDS=$(PARTITION_SIGNED_BAD_DIR)/match_partition.gds \
 	  > $(PARTITION_SIGNED_BAD_DIR)/check.log 2>&1; then \
 	  echo "check-partition-signed-bad: the hold passed a changed GDS"; exit 1; \
 	fi
-	@grep -q "^signoff: the partition's files changed since its sign-off" $(PARTITION_SIGNED_BAD_DIR)/check.log \
+	@grep -q "^signoff: the partition's files changed since the sign-off" $(PARTITION_SIGNED_BAD_DIR)/check.log \
 	  || { cat $(PARTITION_SIGNED_BAD_DIR)/check.log; echo "check-partition-signed-bad: the hold failed for another reason"; exit 1; }
 	@echo "check-partition-signed-bad: the hold failed on the changed GDS, as it must"
 
-# Sign off revision B's top and B1, each behind the partition's sign-off of the GDS that it reads
-.PHONY: signoff-lauderet signoff-lauderet-b1
+# Sign off the top at one grade, behind the partition's sign-off of that grade on the GDS that it reads
+.PHONY: signoff-lauderet
 signoff-lauderet:
 	$(MAKE) final LEVEL=lauderet
-	$(MAKE) signoff-partition
-	@$(MAKE) --no-print-directory check-partition-signed
-	@$(call run_signoff,signoff/lauderet.toml,lauderet)
+	$(MAKE) signoff-partition GRADE=$(GRADE)
+	@$(MAKE) --no-print-directory check-partition-signed GRADE=$(GRADE)
+	@$(call run_signoff,signoff/$(TOP_CONFIG).toml,$(TOP_CONFIG))
 
-signoff-lauderet-b1:
-	$(MAKE) b1-final b1-synth
-	$(MAKE) signoff-partition
-	@$(MAKE) --no-print-directory check-partition-signed
-	@$(call run_signoff,signoff/lauderet_b1.toml,lauderet_b1)
-
+# Both levels once, signed off at both grades with every companion check
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-partition
-	$(MAKE) signoff-lauderet
+	$(MAKE) final LEVEL=match_partition
+	$(MAKE) final LEVEL=lauderet
+	$(MAKE) signoff-partition GRADE=125
+	$(MAKE) signoff-partition GRADE=110
+	$(MAKE) signoff-lauderet GRADE=125
+	$(MAKE) signoff-lauderet GRADE=110
 	$(MAKE) checks
-	$(MAKE) signoff-lauderet-b1
-	$(MAKE) checks-b1
+	$(MAKE) checks-grade GRADE=125
+	$(MAKE) checks-grade GRADE=110
 	$(MAKE) cell-groups
-	$(MAKE) timing-correlation LEVEL=match_partition
-	$(MAKE) timing-correlation LEVEL=lauderet
-	$(MAKE) timing-correlation-b1
+	$(MAKE) timing-correlation LEVEL=match_partition GRADE=125
+	$(MAKE) timing-correlation LEVEL=lauderet GRADE=125
+	$(MAKE) timing-correlation LEVEL=match_partition GRADE=110
+	$(MAKE) timing-correlation LEVEL=lauderet GRADE=110
 
-# Hand-off views of both levels and of revision B1 for chip assembly
-# Each gets its GDS, LEF, Liberty and SPEF for each corner, its netlist, its constraints by mode and its pin
-# order. The top's timing views are written like the partition's, one corner a session, with the SRAM and
-# partition views loaded, from the final constraints less the driving cells and the overall derates. The SRAM
-# derates stay, since the view's arcs through the SRAMs rest on them.
+# Hand-off views of both levels for chip assembly
+# Each level gets its GDS, LEF, netlist, SPEF for each corner and pin order once, and for each grade its
+# constraints by mode and its Liberty for each corner. The timing views are written one corner a session, the
+# top's with the SRAM and partition views loaded, from the grade's functional constraints less the driving cells
+# and the overall derates. The SRAM derates stay, since the view's arcs through the SRAMs rest on them.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_TOP_RESULTS = $(BUILD)/lauderet/orfs/results/sky130hd/lauderet/base
-handoff_top = mkdir -p $(HANDOFF_DIR)/$(1) && \
-  cp $(2)/lauderet.gds $(2)/lauderet.v constraints/lauderet/func.sdc constraints/lauderet/shift.sdc $(HANDOFF_DIR)/$(1)/ && \
-  grep -v "^set_driving_cell" $(4) | grep -v "^set_timing_derate[^[]*$$" > $(HANDOFF_DIR)/$(1)/views.sdc && \
+HANDOFF_GRADES := 125 110
+handoff_odb = $(BUILD)/$(1)/orfs/results/sky130hd/$(1)/base/6_final.odb
+handoff_macro_libs = $(if $(filter lauderet,$(1)),$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(2).lib)
+handoff_pin_lefs = $(if $(filter lauderet,$(1)),$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef)
+handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
+  cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(HANDOFF_DIR)/$(1)/ && \
+  $(foreach grade,$(HANDOFF_GRADES),mkdir -p $(HANDOFF_DIR)/$(1)/grade_$(grade) && \
+  $(call join_grade_sdc,$(grade),$(1),func) && $(call join_grade_sdc,$(grade),$(1),shift) && \
+  cp $(call grade_sdc,$(grade),$(1),func) $(call grade_sdc,$(grade),$(1),shift) $(HANDOFF_DIR)/$(1)/grade_$(grade)/ && \
+  grep -v "^set_driving_cell" $(call grade_sdc,$(grade),$(1),func) | grep -v "^set_timing_derate[^[]*$$" \
+    > $(HANDOFF_DIR)/$(1)/grade_$(grade)/views.sdc && \
   $(foreach corner,slow fast typical,\
-  DESIGN=lauderet LAYOUT_ODB=$(3) LAYOUT_SDC=$(HANDOFF_DIR)/$(1)/views.sdc CORNER=$(corner) CORNER_LIB=$(LIB_$(corner)) \
-  CORNER_RULES=$(RC_$(corner)) CORNER_MACRO_LIBS="$(SRAM_LIB) $(BUILD)/match_partition/abstract/match_partition_$(corner).lib" \
-  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(pnr_script) scripts/handoff_views.tcl > $(HANDOFF_DIR)/$(1)/$(corner).log 2>&1 \
-  || { tail -20 $(HANDOFF_DIR)/$(1)/$(corner).log; exit 1; }; \
-  grep -h "^handoff:" $(HANDOFF_DIR)/$(1)/$(corner).log | sed "s|^handoff:|handoff: $(1),|";) \
-  PIN_LEFS="$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/match_partition.lef" \
-  PIN_DEF=$(2)/lauderet.def PIN_OUTPUT=$(HANDOFF_DIR)/$(1)/pin_order.txt \
+  DESIGN=$(1) LAYOUT_ODB=$(call handoff_odb,$(1)) LAYOUT_SDC=$(HANDOFF_DIR)/$(1)/grade_$(grade)/views.sdc CORNER=$(corner) \
+  CORNER_LIB=$(LIB_$(corner)) CORNER_RULES=$(RC_$(corner)) CORNER_MACRO_LIBS="$(call handoff_macro_libs,$(1),$(corner))" \
+  HANDOFF_DIR=$(HANDOFF_DIR)/$(1)/grade_$(grade) $(pnr_script) scripts/handoff_views.tcl \
+  > $(HANDOFF_DIR)/$(1)/grade_$(grade)/$(corner).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/$(1)/grade_$(grade)/$(corner).log; exit 1; }; \
+  grep -h "^handoff:" $(HANDOFF_DIR)/$(1)/grade_$(grade)/$(corner).log | sed "s|^handoff:|handoff: $(1) grade $(grade),|";) \
+  mv $(HANDOFF_DIR)/$(1)/grade_$(grade)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef && \
+  mv $(HANDOFF_DIR)/$(1)/grade_$(grade)/$(1)_*.spef $(HANDOFF_DIR)/$(1)/ && ) \
+  PIN_LEFS="$(call handoff_pin_lefs,$(1))" PIN_DEF=$(BUILD)/$(1)/final/$(1).def PIN_OUTPUT=$(HANDOFF_DIR)/$(1)/pin_order.txt \
   $(pnr_script) scripts/pin_order.tcl > $(HANDOFF_DIR)/$(1)/pin_order.log 2>&1 \
-  || { tail $(HANDOFF_DIR)/$(1)/pin_order.log; exit 1; }
+  || { tail $(HANDOFF_DIR)/$(1)/pin_order.log; exit 1; }; \
+  cmp -s $(HANDOFF_DIR)/$(1)/pin_order.txt doc/$(1)_pin_order.txt \
+  || { diff $(HANDOFF_DIR)/$(1)/pin_order.txt doc/$(1)_pin_order.txt | head; \
+       echo "handoff: FAIL the pin order of $(1) differs from doc/$(1)_pin_order.txt"; exit 1; }; \
+  echo "handoff: $(1) pin order equals doc/$(1)_pin_order.txt, revision B's"
 
 .PHONY: handoff
 handoff:
 	@$(MAKE) --no-print-directory abstract LEVEL=match_partition
 	@$(MAKE) --no-print-directory final LEVEL=lauderet
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/match_partition
-	@cp $(BUILD)/match_partition/final/match_partition.gds $(BUILD)/match_partition/final/match_partition.v \
-	  $(BUILD)/match_partition/abstract/match_partition.lef $(BUILD)/match_partition/abstract/match_partition_*.lib \
-	  $(HANDOFF_DIR)/match_partition/
-	@$(foreach corner,slow fast typical,cp $(BUILD)/match_partition/abstract/$(corner).spef \
-	  $(HANDOFF_DIR)/match_partition/match_partition_$(corner).spef;)
-	@cp constraints/match_partition/func.sdc constraints/match_partition/shift.sdc $(HANDOFF_DIR)/match_partition/
-	@PIN_LEFS="" PIN_DEF=$(BUILD)/match_partition/final/match_partition.def \
-	  PIN_OUTPUT=$(HANDOFF_DIR)/match_partition/pin_order.txt $(pnr_script) scripts/pin_order.tcl \
-	  > $(HANDOFF_DIR)/match_partition/pin_order.log 2>&1 || { tail $(HANDOFF_DIR)/match_partition/pin_order.log; exit 1; }
-	@$(call handoff_top,lauderet,$(BUILD)/lauderet/final,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.sdc)
-	@$(MAKE) --no-print-directory b1-final
-	@$(call handoff_top,lauderet_b1,$(B1_FINAL_DIR),$(B1_ODB),$(HANDOFF_TOP_RESULTS)/6_final.sdc)
-	@grep -h "^handoff:" $(HANDOFF_DIR)/*/pin_order.log
-	@echo "handoff: views of the partition, the top and revision B1 in $(HANDOFF_DIR)"
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@$(call handoff_level,match_partition)
+	@$(call handoff_level,lauderet)
+	@echo "handoff: views of the partition and the top, at both grades, in $(HANDOFF_DIR)"

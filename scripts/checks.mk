@@ -19,7 +19,8 @@ PARTITION_ODB := $(PARTITION_BUILD)/orfs/results/sky130hd/match_partition/base/6
 TOP_BUILD := $(BUILD)/lauderet
 TOP_CHAINS := $(TOP_BUILD)/orfs/reports/sky130hd/lauderet/base/scan_chains.txt
 CHECK_TOP_NAME := lauderet
-CHECK_TOP_REPORT := $(BUILD)/signoff/lauderet/report.json
+CHECK_TOP_REPORT = $(BUILD)/signoff/$(TOP_CONFIG)/report.json
+CHECK_PARTITION_REPORT = $(BUILD)/signoff/$(PARTITION_CONFIG)/report.json
 CHECK_TOP_ODB := $(TOP_BUILD)/orfs/results/sky130hd/lauderet/base/6_final.odb
 CHECK_TOP_RTL_DIR := rtl
 CHECK_TOP_SYNTH := $(BUILD)/synth/lauderet/lauderet.v
@@ -29,7 +30,11 @@ TOP_DEF := $(TOP_BUILD)/final/lauderet.def
 
 .PHONY: checks checks-partition check-scan check-scan-partition check-scan-top check-reset check-flat \
   check-flat-partition check-ir check-final-layout check-final-layout-partition check-final-layout-top
-checks: check-power-sources check-pin-order check-scan check-reset check-flat check-ir check-final-layout check-chains-final spares
+checks: check-power-sources check-pin-order check-scan check-reset check-final-layout check-chains-final spares
+
+# Run what depends on the grade: flat timing, the summed drop of the grade's sign-off runs and the SRAM reads
+.PHONY: checks-grade
+checks-grade: check-flat check-ir sram-margin
 
 # Run what the partition alone can show
 checks-partition: check-scan-partition check-reset check-flat-partition check-final-layout-partition
@@ -93,7 +98,7 @@ FLAT_BLOCKS_lauderet := $(CHECK_PARTITIONS)
 FLAT_NETLISTS_match_partition := $(PARTITION_NETLIST)
 FLAT_SPEF_match_partition := $(PARTITION_BUILD)/final
 FLAT_BLOCKS_match_partition :=
-flat_log = $(CHECKS_DIR)/flat/$(notdir $(4))_$(1)_$(2).log
+flat_log = $(FLAT_DIR)/$(notdir $(4))_$(1)_$(2).log
 flat_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(LIB_$(2)) FLAT_TOP=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS_$(3))" \
   FLAT_SPEF=$(FLAT_SPEF_$(3))_$(2).spef FLAT_BLOCK_INSTANCES="$(FLAT_BLOCKS_$(3))" \
   FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(2).spef FLAT_SDC=$(4)/$(1).sdc \
@@ -110,13 +115,14 @@ join_grade_modes = $(call join_grade_sdc,$(GRADE),$(1),func) && $(call join_grad
 # Clock the neighbours 6.5 ns late at the slow corner
 # The chip's tree is balanced to this figure at the slow corner. At the fast corner it is scaled by the block's
 # own mean insertion there and at the slow corner, since both trees are built of the same cells.
-CHECK_CLOCK_MEAN := $(CHECKS_DIR)/flat/clock_mean_slow.txt
-CHECK_NEIGHBOUR_slow := NEIGHBOUR_LATENCY_NS=6.5 CLOCK_MEAN_FILE=$(CHECK_CLOCK_MEAN)
-CHECK_NEIGHBOUR_fast := NEIGHBOUR_LATENCY_NS=6.5 NEIGHBOUR_SLOW_MEAN_FILE=$(CHECK_CLOCK_MEAN)
-CHECK_CLOCK_ARRIVALS := $(CHECKS_DIR)/flat/clock_arrivals_slow.txt
+FLAT_DIR = $(CHECKS_DIR)/flat/grade_$(GRADE)
+CHECK_CLOCK_MEAN = $(FLAT_DIR)/clock_mean_slow.txt
+CHECK_NEIGHBOUR_slow = NEIGHBOUR_LATENCY_NS=6.5 CLOCK_MEAN_FILE=$(CHECK_CLOCK_MEAN)
+CHECK_NEIGHBOUR_fast = NEIGHBOUR_LATENCY_NS=6.5 NEIGHBOUR_SLOW_MEAN_FILE=$(CHECK_CLOCK_MEAN)
+CHECK_CLOCK_ARRIVALS = $(FLAT_DIR)/clock_arrivals_slow.txt
 
 check-flat:
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@$(call join_grade_modes,lauderet)
 	@rm -f $(CHECK_CLOCK_MEAN)
 	@status=0; \
@@ -130,7 +136,7 @@ check-flat:
 # Clock arrival at every pin through both levels, slow corner
 .PHONY: clock-arrivals
 clock-arrivals:
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@$(call join_grade_modes,lauderet)
 	@status=0; \
 	$(call flat_session,func,slow,lauderet,$(call grade_dir,lauderet),$(CHECK_CLOCK_LIMITS) CLOCK_ARRIVALS_FILE=$(CHECK_CLOCK_ARRIVALS)) \
@@ -138,7 +144,7 @@ clock-arrivals:
 
 # Time the partition alone with the same script
 check-flat-partition:
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@$(call join_grade_modes,match_partition)
 	@status=0; \
 	$(call flat_session,func,slow,match_partition,$(call grade_dir,match_partition),$(CHECK_CLOCK_LIMITS)) \
@@ -206,9 +212,9 @@ check-power-sources:
 check-ir:
 	@mkdir -p $(CHECKS_DIR)/ir
 	@status=0; \
-	$(call ir_sum,$(CHECK_TOP_REPORT),$(BUILD)/signoff/match_partition/report.json) || status=1; \
-	$(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECK_TECH_LEF),$(CHECK_TOP_NAME)_current); \
-	$(call ir_current,$(PARTITION_ODB),$(BUILD)/signoff/match_partition/report.json,$(CHECK_TECH_LEF),match_partition_current); \
+	$(call ir_sum,$(CHECK_TOP_REPORT),$(CHECK_PARTITION_REPORT)) || status=1; \
+	$(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECK_TECH_LEF),$(TOP_CONFIG)_current); \
+	$(call ir_current,$(PARTITION_ODB),$(CHECK_PARTITION_REPORT),$(CHECK_TECH_LEF),$(PARTITION_CONFIG)_current); \
 	exit $$status
 
 # Utilization, channels, pins and layers of the final layouts
@@ -253,7 +259,7 @@ check-reset-bad: $(CHECK_SRAM_MODEL)
 	@$(call expect_failure,$(call reset_unknowns,bad,$(addprefix $(CHECKS_DIR)/bad/,$(CHECK_RTL))),check-reset-bad)
 
 check-flat-bad:
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@$(call expect_failure,status=0; \
 	  $(call flat_session,func,slow,match_partition,$(CASES)/flat_timing,$(CHECK_CLOCK_LIMITS)) exit $$status,check-flat-bad)
 
@@ -321,18 +327,17 @@ cell-groups-bad:
 # The flow's final timing step and flat timing run again in sessions of their own on the final layouts, and each
 # flow session is timed a second time on sign-off's own extraction. Sign-off's timing facts give its slack at every
 # endpoint. Setup is compared at the slow corner and hold at the fast one, in func mode. The top keeps its own
-# endpoints of the flat session and the partition the worst of its four instances. Another layout of the top, such
-# as revision B1's, is compared under its own CORRELATION_NAME with its own database, build and sign-off run.
-CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
+# endpoints of the flat session and the partition the worst of its four instances. Each grade is compared against
+# its own sign-off run.
+CORRELATION_DIR ?= $(CHECKS_DIR)/correlation/grade_$(GRADE)
 CORRELATION_NAME ?= $(LEVEL)
 CORRELATION_ODB ?= $(FINAL_ODB)
-CORRELATION_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)$(GRADE_SUFFIX)
 CORRELATION_CORNER_slow := ss_100C_1v60
 CORRELATION_CORNER_fast := ff_n40C_1v95
 CORRELATION_ASKED ?= $(CORRELATION_DIR)/$(CORRELATION_NAME)_asked.txt
 CORRELATION_ASKED_lauderet := u_template_bank.g_port[6].word[18]$$_DFF_P_/D u_template_bank.g_port[7].word[10]$$_DFF_P_/D \
   u_candidate_output.cand_tdata[16]$$_DFFE_PP0P_/D
-CORRELATION_ASKED_lauderet_b1 := $(CORRELATION_ASKED_lauderet) u_candidate_output.fifo_dropped$$_DFF_PP0_/D
 CORRELATION_ASKED_match_partition := u_window_shifter.g_lane[1].g_layer[7].window[28]$$_DFF_P_/D
 correlation_prefix = $(CORRELATION_DIR)/$(CORRELATION_NAME)
 correlation_flat_prefix = $(CORRELATION_DIR)/flat_$(notdir $(TOP_BUILD))
@@ -360,7 +365,7 @@ correlation_files = $(correlation_prefix)_flow_$(1).tsv $(correlation_prefix)_fl
 correlation_table = python3 scripts/timing_correlation.py $(LEVEL) $(CORRELATION_DIR) --name $(CORRELATION_NAME) \
   --setup $(call correlation_files,slow) --hold $(call correlation_files,fast) --asked $(1)
 
-.PHONY: timing-correlation timing-correlation-sessions timing-correlation-bad timing-correlation-b1
+.PHONY: timing-correlation timing-correlation-sessions timing-correlation-bad
 timing-correlation: timing-correlation-sessions
 	@printf '%s\n' $(foreach endpoint,$(CORRELATION_ASKED_$(CORRELATION_NAME)),'$(endpoint)') > $(CORRELATION_ASKED)
 	@$(call correlation_table,$(CORRELATION_ASKED))
@@ -371,11 +376,6 @@ timing-correlation-sessions:
 	@$(call join_grade_modes,$(LEVEL)) && $(call join_grade_modes,lauderet)
 	@echo "correlation: $(CORRELATION_NAME), flow and flat sessions at the slow and fast corners"
 	@$(foreach corner,slow fast,$(call correlation_flow,$(corner)) $(call correlation_flat,$(corner)))
-
-# Compare revision B1's final layout, with its own flat timing and sign-off run
-timing-correlation-b1:
-	@$(MAKE) --no-print-directory timing-correlation LEVEL=lauderet CORRELATION_NAME=lauderet_b1 TOP_BUILD=$(B1_DIR) \
-	  CORRELATION_ODB=$(B1_ODB) CORRELATION_SIGNOFF=$(BUILD)/signoff/lauderet-b1
 
 # Show the table failing on an endpoint that the design does not have
 timing-correlation-bad: timing-correlation-sessions

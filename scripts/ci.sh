@@ -30,7 +30,7 @@ step() {
 function_checks() {
   local level=$1
   signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-    --out "build/signoff/ci_${level}_function" -j 3
+    --out "build/signoff/ci_${level}_function" -j 2
 }
 
 # Check the vectors against their generator
@@ -38,16 +38,18 @@ step vectors bash -c "make vectors && git diff --exit-code -- tests/cases"
 step model python3 -m unittest discover -s model
 step revision_vectors make check-revision-vectors
 step revision_vectors_broken make check-revision-vectors-bad
-step trial_constraints_broken make trial-c-constraints-bad
 
-# Start the function checks of both levels and of revision B1 beside the flow
-step b1_sources make b1-sources
-function_checks lauderet > build/ci/function_lauderet.log 2>&1 &
-top_function=$!
-function_checks match_partition > build/ci/function_match_partition.log 2>&1 &
-partition_function=$!
-function_checks lauderet_b1 > build/ci/function_lauderet_b1.log 2>&1 &
-b1_function=$!
+# Start the function checks of both levels at both grades beside the flow
+configurations="lauderet_c match_partition_c lauderet match_partition"
+declare -A function_jobs
+for configuration in $configurations; do
+  function_checks "$configuration" > "build/ci/function_$configuration.log" 2>&1 &
+  function_jobs[$configuration]=$!
+done
+
+# Prove revision C's RTL against revision B1's
+step rtl_equivalence_b1 make equiv-b1-rtl
+step rtl_equivalence_b1_broken make equiv-b1-rtl-bad
 
 # Take the partition through the flow
 step partition_flow make final LEVEL=match_partition
@@ -55,6 +57,7 @@ step partition_early make early LEVEL=match_partition
 step partition_placed_layout make check-layout LEVEL=match_partition
 step partition_final_layout make check-layout-final LEVEL=match_partition
 step partition_results make check-flow LEVEL=match_partition
+step partition_results_broken make check-flow-bad LEVEL=match_partition
 step partition_equivalence make equiv LEVEL=match_partition
 
 # Take the top through the flow
@@ -71,39 +74,24 @@ step power_sources make check-power-sources
 step pin_order make check-pin-order
 step scan_chains make check-scan
 step reset_unknowns make check-reset
-step flat_timing make check-flat
+step flat_timing_fast_grade make check-flat GRADE=125
+step flat_timing_standard_grade make check-flat GRADE=110
 step final_layouts make check-final-layout
 step spare_cells make spares
 step cell_groups make cell-groups
 step cell_groups_broken make cell-groups-bad
 
-# Make revision B1 on revision B's final top and check it against the base
-step metal_only_start make eco-start
-step b1_base_digest make check-base-digest
-step b1_flow make b1-final
-step b1_equivalence make b1-equiv
-step b1_checks make checks-b1-layout
-
-# Run B1's testbench at the 125 MHz grade's period
-step b1_bench_fast make bench-b1 BENCH_PERIOD_NS=8.0 BENCH_LOGS=build/b1/bench/period_8.0
-step partition_sim_fast make sim-partition SIM_PERIOD_NS=8.0 SIM_BUILD=build/sim/period_8.0
-
 # Collect the function checks
-for level in lauderet match_partition lauderet_b1; do
-  case $level in
-    lauderet) job=$top_function ;;
-    match_partition) job=$partition_function ;;
-    lauderet_b1) job=$b1_function ;;
-  esac
-  if wait "$job"; then
+for configuration in $configurations; do
+  if wait "${function_jobs[$configuration]}"; then
     passed=$((passed + 1))
-    echo "ci: function_$level passed"
+    echo "ci: function_$configuration passed"
   else
     failed=$((failed + 1))
-    failures+=("function_$level")
-    echo "ci: function_$level FAILED"
+    failures+=("function_$configuration")
+    echo "ci: function_$configuration FAILED"
   fi
-  tail -20 "build/ci/function_$level.log" | sed 's/^/    /'
+  tail -20 "build/ci/function_$configuration.log" | sed 's/^/    /'
 done
 
 # Report
