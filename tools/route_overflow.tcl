@@ -4,9 +4,10 @@
 # then each incremental route after repair and each whole route run again. An entry is {name tracks edges short}:
 # the tracks and gcell edges over the capacity that the router leaves the detailed router, and the edges with more
 # wires than physical tracks. A whole route closes with the router's congestion table, whose total row gives its
-# final overflow. A figure that the router's lines do not give is "unknown", and so is every figure of an
-# incremental route that prints no overflow line, since the router prints none when it ends clean. The proc raises
-# an error on an overflow line that it cannot read and on a whole route that ends without its table.
+# final overflow, and so does an incremental route run verbose. A figure that the router's lines do not give is
+# "unknown", and so is every figure of an incremental route that prints neither an overflow line nor the table,
+# since the router prints no overflow line when it ends clean. The proc raises an error on an overflow line that it
+# cannot read and on a whole route that ends without its table.
 
 proc route_overflow {path} {
   set handle [open $path r]
@@ -61,10 +62,15 @@ proc route_overflow {path} {
     } elseif {[regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks; all have free tracks\.} \
                 $line -> edges tracks]} {
       set state [list $tracks $edges 0]
+    } elseif {[regexp {GRT-9016\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks, and ([0-9]+) have more wires than free tracks} \
+                $line -> edges tracks short]} {
+      set state [list $tracks $edges $short]
     } elseif {[regexp {GRT-1288\] Incremental routing left ([0-9]+) tracks of overflow above the least that the routes held; ([0-9]+) gcell edges have more wires than free tracks} \
                 $line -> tracks short]} {
       set state [list $tracks unknown $short]
     } elseif {[regexp {GRT-9011\] Tightest area} $line]} {
+      continue
+    } elseif {[regexp {GRT-9012\] [0-9]+% of the die asks for more than detailed routing can fill} $line]} {
       continue
     } else {
       error "cannot read this overflow line: [string trim $line]"
@@ -83,6 +89,15 @@ proc close_route {name state whole table} {
     if {$table eq ""} {
       error "the $name ends without the router's congestion table"
     }
+    if {$table == 0} {
+      return [list $name 0 0 0]
+    }
+    if {$state ne "" && [lindex $state 0] == $table} {
+      return [concat [list $name] $state]
+    }
+    return [list $name $table unknown unknown]
+  }
+  if {$table ne ""} {
     if {$table == 0} {
       return [list $name 0 0 0]
     }

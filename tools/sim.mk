@@ -5,11 +5,11 @@ SIM_EXE ?= poppy
 SIM_BUILD ?= build/bench/poppy
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 9.09
-SIM_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing counters
+SIM_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing counters mute
 
 SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref
 SIM_SRAM_MODEL := $(SIM_BUILD)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-SIM_REVISION ?= b
+SIM_REVISION ?= c
 SIM_RTL_DIR ?= rtl
 SIM_RTL ?= $(SIM_RTL_DIR)/lauderet_pkg.sv \
   $(filter-out $(SIM_RTL_DIR)/lauderet_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
