@@ -16,10 +16,12 @@
     "rtl/template_sequencer.sv",
     "rtl/template_bank.sv",
     "rtl/tie_cell.sv",
+    "rtl/late_select.sv",
     "rtl/register_block.sv",
     "rtl/apb_bridge.sv",
     "rtl/merge_slice.sv",
     "rtl/seam_join.sv",
+    "rtl/fanout_buffer.sv",
     "rtl/candidate_output.sv",
     "rtl/lauderet.sv"
   ],
@@ -50,7 +52,7 @@
   "bench": {
     "top": "lauderet_tb",
     "files": [
-      "tb/lauderet_tb_revision_b.sv",
+      "tb/lauderet_tb_revision_c.sv",
       "tb/lauderet_tb.sv"
     ],
     "inc": [],
@@ -70,7 +72,7 @@
       "+test=merge",
       "+test=dead_sectors",
       "+test=mask_timing",
-      "+test=counters"
+      "+test=mute +then=counters"
     ]
   },
   "macros": [

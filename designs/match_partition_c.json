@@ -32,13 +32,15 @@
       "rtl/template_sequencer.sv",
       "rtl/template_bank.sv",
       "rtl/tie_cell.sv",
+      "rtl/late_select.sv",
       "rtl/register_block.sv",
       "rtl/apb_bridge.sv",
       "rtl/merge_slice.sv",
       "rtl/seam_join.sv",
+      "rtl/fanout_buffer.sv",
       "rtl/candidate_output.sv",
       "rtl/lauderet.sv",
-      "tb/lauderet_tb_revision_b.sv",
+      "tb/lauderet_tb_revision_c.sv",
       "tb/lauderet_tb.sv"
     ],
     "inc": [],
@@ -59,7 +61,7 @@
       "+test=merge",
       "+test=dead_sectors",
       "+test=mask_timing",
-      "+test=counters"
+      "+test=mute +then=counters"
     ]
   },
   "macros": [],

@@ -1,8 +1,9 @@
 // Seam join equivalence under the top's frame timing
 
 // Compare the original seam join and candidate output (gold) with a copy whose seam join is mutated (gate). The
-// merge slices' capture registers are modelled here: they take res_match on res_done and hold it. Their best
-// template outputs depend on the run outputs, which are compared, so they are free inputs. Each reset is held for
+// merge slices' capture registers and run-start counts are modelled here: they take res_match on res_done and hold
+// it, and count the run starts of each quadrant in every cycle. Their best template outputs depend on the next runs,
+// which are compared, so they are free inputs. Each reset is held for
 // at least 35 core cycles, starting at power-up, and res_done pulses come at least 128 cycles apart, because
 // accepted frames do and every frame takes the same number of cycles to reach the merge.
 module seam_join_proof (
@@ -14,6 +15,7 @@ module seam_join_proof (
   input logic [3:0]   best_valid,
   input logic [31:0]  best_template,
   input logic [31:0]  best_class,
+  input logic         mute,
   input logic         cand_tready
 );
 
@@ -29,22 +31,39 @@ module seam_join_proof (
     end
   end
 
-  logic        gold_run_valid;
-  logic [6:0]  gold_run_start;
-  logic [6:0]  gold_run_end;
-  logic        gold_run_wrap;
-  logic        gold_run_all;
+  // Count each quadrant's run starts as the merge slices do
+  logic [23:0] quadrant_runs;
+  logic [5:0]  quadrant_count [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quadrant_count[q] = 6'd0;
+      for (int p = 32 * q; p < 32 * q + 32; p++) begin
+        quadrant_count[q] = quadrant_count[q] + 6'(match_bits[p] & !match_bits[(p + 127) % 128]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    quadrant_runs <= {quadrant_count[3], quadrant_count[2], quadrant_count[1], quadrant_count[0]};
+  end
+
+  logic        gold_run_valid_next;
+  logic [6:0]  gold_run_start_next;
+  logic [6:0]  gold_run_end_next;
+  logic        gold_run_wrap_next;
+  logic        gold_run_all_next;
   logic        gold_cand_tvalid;
   logic [31:0] gold_cand_tdata;
   logic        gold_cand_tlast;
   logic        gold_fifo_dropped;
   logic        gold_runs_dropped_valid;
   logic [6:0]  gold_runs_dropped_count;
-  logic        gate_run_valid;
-  logic [6:0]  gate_run_start;
-  logic [6:0]  gate_run_end;
-  logic        gate_run_wrap;
-  logic        gate_run_all;
+  logic        gate_run_valid_next;
+  logic [6:0]  gate_run_start_next;
+  logic [6:0]  gate_run_end_next;
+  logic        gate_run_wrap_next;
+  logic        gate_run_all_next;
   logic        gate_cand_tvalid;
   logic [31:0] gate_cand_tdata;
   logic        gate_cand_tlast;
@@ -57,15 +76,17 @@ module seam_join_proof (
     .core_rst_n         (core_rst_n),
     .res_done           (res_done),
     .match_bits         (match_bits),
+    .quadrant_runs      (quadrant_runs),
     .frame_number       (frame_number),
-    .run_valid          (gold_run_valid),
-    .run_start          (gold_run_start),
-    .run_end            (gold_run_end),
-    .run_wrap           (gold_run_wrap),
-    .run_all            (gold_run_all),
+    .run_valid_next     (gold_run_valid_next),
+    .run_start_next     (gold_run_start_next),
+    .run_end_next       (gold_run_end_next),
+    .run_wrap_next      (gold_run_wrap_next),
+    .run_all_next       (gold_run_all_next),
     .best_valid         (best_valid),
     .best_template      (best_template),
     .best_class         (best_class),
+    .mute               (mute),
     .cand_tready        (cand_tready),
     .cand_tvalid        (gold_cand_tvalid),
     .cand_tdata         (gold_cand_tdata),
@@ -80,15 +101,17 @@ module seam_join_proof (
     .core_rst_n         (core_rst_n),
     .res_done           (res_done),
     .match_bits         (match_bits),
+    .quadrant_runs      (quadrant_runs),
     .frame_number       (frame_number),
-    .run_valid          (gate_run_valid),
-    .run_start          (gate_run_start),
-    .run_end            (gate_run_end),
-    .run_wrap           (gate_run_wrap),
-    .run_all            (gate_run_all),
+    .run_valid_next     (gate_run_valid_next),
+    .run_start_next     (gate_run_start_next),
+    .run_end_next       (gate_run_end_next),
+    .run_wrap_next      (gate_run_wrap_next),
+    .run_all_next       (gate_run_all_next),
     .best_valid         (best_valid),
     .best_template      (best_template),
     .best_class         (best_class),
+    .mute               (mute),
     .cand_tready        (cand_tready),
     .cand_tvalid        (gate_cand_tvalid),
     .cand_tdata         (gate_cand_tdata),
@@ -133,13 +156,20 @@ module seam_join_proof (
     end
   end
 
+  // Hold mute low
+  // With mute high, a frame without a run that asks for admission is counted as dropped, so a mutant that lets such
+  // a frame ask changes fifo_dropped. The testbench's mute run covers that case at the ports.
+  always_comb begin
+    assume (!mute);
+  end
+
   // Compare every output in every cycle
   always_comb begin
-    assert (gold_run_valid == gate_run_valid);
-    assert (gold_run_start == gate_run_start);
-    assert (gold_run_end == gate_run_end);
-    assert (gold_run_wrap == gate_run_wrap);
-    assert (gold_run_all == gate_run_all);
+    assert (gold_run_valid_next == gate_run_valid_next);
+    assert (gold_run_start_next == gate_run_start_next);
+    assert (gold_run_end_next == gate_run_end_next);
+    assert (gold_run_wrap_next == gate_run_wrap_next);
+    assert (gold_run_all_next == gate_run_all_next);
     assert (gold_cand_tvalid == gate_cand_tvalid);
     assert (gold_cand_tdata == gate_cand_tdata);
     assert (gold_cand_tlast == gate_cand_tlast);

@@ -85,11 +85,12 @@ module lauderet
   logic [8*POSITIONS-1:0]             res_class [QUADRANTS];
 
   logic [BINS-1:0]                    match_bits;
-  logic                               run_valid;
-  logic [6:0]                         run_start;
-  logic [6:0]                         run_end;
-  logic                               run_wrap;
-  logic                               run_all;
+  logic [6*QUADRANTS-1:0]             quadrant_runs;
+  logic                               run_valid_next;
+  logic [6:0]                         run_start_next;
+  logic [6:0]                         run_end_next;
+  logic                               run_wrap_next;
+  logic                               run_all_next;
   logic [QUADRANTS-1:0]               best_valid;
   logic [8*QUADRANTS-1:0]             best_template;
   logic [8*QUADRANTS-1:0]             best_class;
@@ -102,6 +103,7 @@ module lauderet
   logic                               runs_dropped_valid;
   logic [6:0]                         runs_dropped_count;
   logic                               fifo_dropped;
+  logic                               mute;
   logic [127:0]                       dead_sectors;
 
   // Leave the chains to the layout
@@ -157,6 +159,7 @@ module lauderet
     .core_alive         (core_alive),
     .run_enable         (run_enable),
     .requested_page     (requested_page),
+    .mute               (mute),
     .latched_page       (latched_page),
     .scan_busy          (scan_busy),
     .frame_accept       (frame_accept),
@@ -377,85 +380,93 @@ module lauderet
   merge_slice #(
     .QUADRANT (0)
   ) u_merge0 (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .scan_en       (scan_en),
-    .res_done      (res_done[0]),
-    .res_match     (res_match[0]),
-    .res_template  (res_template[0]),
-    .res_class     (res_class[0]),
-    .match_bits    (match_bits[POSITIONS*0 +: POSITIONS]),
-    .run_valid     (run_valid),
-    .run_start     (run_start),
-    .run_end       (run_end),
-    .run_wrap      (run_wrap),
-    .run_all       (run_all),
-    .best_valid    (best_valid[0]),
-    .best_template (best_template[8*0 +: 8]),
-    .best_class    (best_class[8*0 +: 8])
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
+    .res_done       (res_done[0]),
+    .res_match      (res_match[0]),
+    .res_template   (res_template[0]),
+    .res_class      (res_class[0]),
+    .match_bits     (match_bits[POSITIONS*0 +: POSITIONS]),
+    .match_below    (match_bits[BINS - 1]),
+    .quadrant_runs  (quadrant_runs[6*0 +: 6]),
+    .run_valid_next (run_valid_next),
+    .run_start_next (run_start_next),
+    .run_end_next   (run_end_next),
+    .run_wrap_next  (run_wrap_next),
+    .run_all_next   (run_all_next),
+    .best_valid     (best_valid[0]),
+    .best_template  (best_template[8*0 +: 8]),
+    .best_class     (best_class[8*0 +: 8])
   );
 
   merge_slice #(
     .QUADRANT (1)
   ) u_merge1 (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .scan_en       (scan_en),
-    .res_done      (res_done[1]),
-    .res_match     (res_match[1]),
-    .res_template  (res_template[1]),
-    .res_class     (res_class[1]),
-    .match_bits    (match_bits[POSITIONS*1 +: POSITIONS]),
-    .run_valid     (run_valid),
-    .run_start     (run_start),
-    .run_end       (run_end),
-    .run_wrap      (run_wrap),
-    .run_all       (run_all),
-    .best_valid    (best_valid[1]),
-    .best_template (best_template[8*1 +: 8]),
-    .best_class    (best_class[8*1 +: 8])
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
+    .res_done       (res_done[1]),
+    .res_match      (res_match[1]),
+    .res_template   (res_template[1]),
+    .res_class      (res_class[1]),
+    .match_bits     (match_bits[POSITIONS*1 +: POSITIONS]),
+    .match_below    (match_bits[POSITIONS*1 - 1]),
+    .quadrant_runs  (quadrant_runs[6*1 +: 6]),
+    .run_valid_next (run_valid_next),
+    .run_start_next (run_start_next),
+    .run_end_next   (run_end_next),
+    .run_wrap_next  (run_wrap_next),
+    .run_all_next   (run_all_next),
+    .best_valid     (best_valid[1]),
+    .best_template  (best_template[8*1 +: 8]),
+    .best_class     (best_class[8*1 +: 8])
   );
 
   merge_slice #(
     .QUADRANT (2)
   ) u_merge2 (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .scan_en       (scan_en),
-    .res_done      (res_done[2]),
-    .res_match     (res_match[2]),
-    .res_template  (res_template[2]),
-    .res_class     (res_class[2]),
-    .match_bits    (match_bits[POSITIONS*2 +: POSITIONS]),
-    .run_valid     (run_valid),
-    .run_start     (run_start),
-    .run_end       (run_end),
-    .run_wrap      (run_wrap),
-    .run_all       (run_all),
-    .best_valid    (best_valid[2]),
-    .best_template (best_template[8*2 +: 8]),
-    .best_class    (best_class[8*2 +: 8])
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
+    .res_done       (res_done[2]),
+    .res_match      (res_match[2]),
+    .res_template   (res_template[2]),
+    .res_class      (res_class[2]),
+    .match_bits     (match_bits[POSITIONS*2 +: POSITIONS]),
+    .match_below    (match_bits[POSITIONS*2 - 1]),
+    .quadrant_runs  (quadrant_runs[6*2 +: 6]),
+    .run_valid_next (run_valid_next),
+    .run_start_next (run_start_next),
+    .run_end_next   (run_end_next),
+    .run_wrap_next  (run_wrap_next),
+    .run_all_next   (run_all_next),
+    .best_valid     (best_valid[2]),
+    .best_template  (best_template[8*2 +: 8]),
+    .best_class     (best_class[8*2 +: 8])
   );
 
   merge_slice #(
     .QUADRANT (3)
   ) u_merge3 (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .scan_en       (scan_en),
-    .res_done      (res_done[3]),
-    .res_match     (res_match[3]),
-    .res_template  (res_template[3]),
-    .res_class     (res_class[3]),
-    .match_bits    (match_bits[POSITIONS*3 +: POSITIONS]),
-    .run_valid     (run_valid),
-    .run_start     (run_start),
-    .run_end       (run_end),
-    .run_wrap      (run_wrap),
-    .run_all       (run_all),
-    .best_valid    (best_valid[3]),
-    .best_template (best_template[8*3 +: 8]),
-    .best_class    (best_class[8*3 +: 8])
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .scan_en        (scan_en),
+    .res_done       (res_done[3]),
+    .res_match      (res_match[3]),
+    .res_template   (res_template[3]),
+    .res_class      (res_class[3]),
+    .match_bits     (match_bits[POSITIONS*3 +: POSITIONS]),
+    .match_below    (match_bits[POSITIONS*3 - 1]),
+    .quadrant_runs  (quadrant_runs[6*3 +: 6]),
+    .run_valid_next (run_valid_next),
+    .run_start_next (run_start_next),
+    .run_end_next   (run_end_next),
+    .run_wrap_next  (run_wrap_next),
+    .run_all_next   (run_all_next),
+    .best_valid     (best_valid[3]),
+    .best_template  (best_template[8*3 +: 8]),
+    .best_class     (best_class[8*3 +: 8])
   );
 
   seam_join u_seam_join (
@@ -463,12 +474,13 @@ module lauderet
     .core_rst_n         (core_reset_n),
     .res_done           (res_done[0]),
     .match_bits         (match_bits),
+    .quadrant_runs      (quadrant_runs),
     .frame_number       (frame_number),
-    .run_valid          (run_valid),
-    .run_start          (run_start),
-    .run_end            (run_end),
-    .run_wrap           (run_wrap),
-    .run_all            (run_all),
+    .run_valid_next     (run_valid_next),
+    .run_start_next     (run_start_next),
+    .run_end_next       (run_end_next),
+    .run_wrap_next      (run_wrap_next),
+    .run_all_next       (run_all_next),
     .best_valid         (best_valid),
     .best_template      (best_template),
     .best_class         (best_class),
@@ -486,6 +498,7 @@ module lauderet
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
     .scan_en          (scan_en),
+    .mute             (mute),
     .frame_start      (frame_start),
     .frame_candidates (frame_candidates),
     .candidate_valid  (candidate_valid),

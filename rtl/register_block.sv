@@ -15,6 +15,7 @@ module register_block
   output logic        core_alive,
   output logic        run_enable,
   output logic        requested_page,
+  output logic        mute,
   input  logic        latched_page,
   input  logic        scan_busy,
   input  logic        frame_accept,
@@ -35,7 +36,7 @@ module register_block
   output logic [127:0] dead_sectors
 );
 
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd3;
 
   // Number the register words
   localparam logic [3:0] IDENT = 4'h0;
@@ -76,6 +77,9 @@ module register_block
   logic [15:0] frames_early;
   logic [15:0] frames_disabled;
   logic [15:0] runs_dropped;
+  logic [7:0]  dropped_low;
+  logic [8:0]  dropped_high;
+  logic [8:0]  dropped_upper;
   logic [15:0] frames_fifo_dropped;
 
   // Synchronize the request
@@ -125,7 +129,7 @@ module register_block
     register_value = 32'd0;
     case (register_word)
       IDENT: register_value = ident_value;
-      CONTROL: register_value = {30'd0, requested_page, run_enable};
+      CONTROL: register_value = {29'd0, mute, requested_page, run_enable};
       STATUS: register_value = {20'd0, frames_accepted[3:0], 5'd0, run_enable, scan_busy, latched_page};
       FRAMES_ACCEPTED: register_value = {16'd0, frames_accepted};
       FRAMES_MALFORMED: register_value = {16'd0, frames_malformed};
@@ -189,10 +193,30 @@ module register_block
     if (!core_rst_n) begin
       run_enable <= 1'b0;
       requested_page <= 1'b0;
+      mute <= 1'b0;
     end else if (control_write) begin
       run_enable <= request_write_data[0];
       requested_page <= request_write_data[1];
+      mute <= request_write_data[2];
     end
+  end
+
+  // Add the dropped runs by carry select
+  // The count is added to the low seven bits while the upper nine are incremented beside them, and the low carry
+  // only selects the upper half. The selects are kept cells, because synthesis otherwise folds them back into an
+  // increment that waits for the carry.
+  always_comb begin
+    dropped_low = {1'b0, runs_dropped[6:0]} + {1'b0, runs_dropped_count};
+    dropped_high = runs_dropped[15:7] + 9'd1;
+  end
+
+  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_dropped_upper
+    late_select u_carry_select (
+      .low    (runs_dropped[7 + bit_index]),
+      .high   (dropped_high[bit_index]),
+      .select (dropped_low[7]),
+      .value  (dropped_upper[bit_index])
+    );
   end
 
   // Count events
@@ -218,7 +242,7 @@ module register_block
         frames_disabled <= frames_disabled + 16'd1;
       end
       if (runs_dropped_valid) begin
-        runs_dropped <= runs_dropped + 16'(runs_dropped_count);
+        runs_dropped <= {dropped_upper, dropped_low[6:0]};
       end
       if (fifo_dropped) begin
         frames_fifo_dropped <= frames_fifo_dropped + 16'd1;

@@ -5,12 +5,13 @@ module seam_join (
   input  logic         core_rst_n,
   input  logic         res_done,
   input  logic [127:0] match_bits,
+  input  logic [23:0]  quadrant_runs,
   input  logic [3:0]   frame_number,
-  output logic         run_valid,
-  output logic [6:0]   run_start,
-  output logic [6:0]   run_end,
-  output logic         run_wrap,
-  output logic         run_all,
+  output logic         run_valid_next,
+  output logic [6:0]   run_start_next,
+  output logic [6:0]   run_end_next,
+  output logic         run_wrap_next,
+  output logic         run_all_next,
   input  logic [3:0]   best_valid,
   input  logic [31:0]  best_template,
   input  logic [31:0]  best_class,
@@ -82,20 +83,6 @@ module seam_join (
     end
   endfunction
 
-  // Ones in a quadrant, by an adder tree
-  function automatic logic [5:0] count_ones(input logic [31:0] vector);
-    logic [5:0] partial [32];
-    for (int p = 0; p < 32; p++) begin
-      partial[p] = 6'(vector[p]);
-    end
-    for (int width = 32; width > 1; width = width / 2) begin
-      for (int i = 0; i < width / 2; i++) begin
-        partial[i] = partial[2*i] + partial[2*i + 1];
-      end
-    end
-    return partial[0];
-  endfunction
-
   logic results_ready;
 
   logic [BINS-1:0] run_starts;
@@ -107,7 +94,6 @@ module seam_join (
   logic [6:0] wrap_end;
   logic       wrap_flag;
   logic       all_flag;
-  logic [5:0] quadrant_runs [QUADRANTS];
 
   logic            active;
   logic [2:0]      emitted;
@@ -126,8 +112,11 @@ module seam_join (
   logic [6:0]      frame_runs;
   logic            frame_has_runs;
 
-  logic run_last;
-  logic run_overflow;
+  logic       run_valid;
+  logic [6:0] run_start;
+  logic [6:0] run_end;
+  logic       run_last;
+  logic       run_overflow;
 
   logic       width_valid;
   logic [6:0] width_start;
@@ -167,14 +156,12 @@ module seam_join (
   end
 
   // Hold the frame's run summary
-  // The match bits stay put until the next frame, so these registers load every cycle.
+  // The match bits stay put until the next frame, so these registers load every cycle. Each merge slice counts
+  // the run starts of its own quadrant at the same edge.
   always_ff @(posedge core_clk) begin
     wrap_end <= leading_end;
     wrap_flag <= wrap_matched;
     all_flag <= all_matched;
-    for (int q = 0; q < QUADRANTS; q++) begin
-      quadrant_runs[q] <= count_ones(run_starts[32*q +: 32]);
-    end
   end
 
   // Search past the last run taken
@@ -201,7 +188,8 @@ module seam_join (
     emit = active & start_found;
     eighth = emitted == 3'(MAX_CANDIDATES - 1);
     closing = !start_several | eighth;
-    frame_runs = 7'(quadrant_runs[0]) + 7'(quadrant_runs[1]) + 7'(quadrant_runs[2]) + 7'(quadrant_runs[3]) + 7'(all_flag);
+    frame_runs = 7'(quadrant_runs[5:0]) + 7'(quadrant_runs[11:6]) + 7'(quadrant_runs[17:12]) + 7'(quadrant_runs[23:18])
+               + 7'(all_flag);
   end
 
   // Take one run a cycle
@@ -228,28 +216,31 @@ module seam_join (
     end
   end
 
-  // Send the run to the slices
+  // Send the next run to the slices
+  // Each slice registers its own copy of the run at the edge at which this unit registers it.
+  always_comb begin
+    run_valid_next = emit;
+    run_start_next = start_index;
+    run_end_next = end_found ? end_index : wrap_end;
+    run_wrap_next = wrap_flag & !end_found;
+    run_all_next = all_matched;
+  end
+
+  // Hold the run for its width
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       run_valid <= 1'b0;
     end else begin
-      run_valid <= emit;
+      run_valid <= run_valid_next;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    run_start <= start_index;
-    if (end_found) begin
-      run_end <= end_index;
-    end else begin
-      run_end <= wrap_end;
-    end
-    run_wrap <= wrap_flag & !end_found;
+    run_start <= run_start_next;
+    run_end <= run_end_next;
     run_last <= closing;
     run_overflow <= eighth & start_several;
   end
-
-  assign run_all = all_flag;
 
   // Request admission with the first run
   // The request comes from the run summary alone, so the queue decides on the same edge that
@@ -257,7 +248,7 @@ module seam_join (
   always_comb begin
     frame_has_runs = all_flag;
     for (int q = 0; q < QUADRANTS; q++) begin
-      frame_has_runs = frame_has_runs | (quadrant_runs[q] != 6'd0);
+      frame_has_runs = frame_has_runs | (quadrant_runs[6*q +: 6] != 6'd0);
     end
     frame_start = active & (emitted == 3'd0) & frame_has_runs;
     if (frame_runs > 7'(MAX_CANDIDATES)) begin

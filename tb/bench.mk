@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS ?= 9.09
 BENCH_LOGS ?= $(BENCH_BUILD)
-BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing counters
+BENCH_RUNS ?= workload frames spacing pages stream merge apb_reset core_reset resets dead_sectors mask_timing counters mute
 
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref
 KIT_SRAM_MODEL := $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -15,7 +15,7 @@ BENCH_MODELS := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
 BENCH_RTL_DIR ?= rtl
 BENCH_RTL ?= $(BENCH_RTL_DIR)/lauderet_pkg.sv \
   $(filter-out $(BENCH_RTL_DIR)/lauderet_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
-BENCH_REVISION ?= b
+BENCH_REVISION ?= c
 BENCH_SOURCES := tb/lauderet_tb_revision_$(BENCH_REVISION).sv tb/lauderet_tb.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
 BENCH_PROGRAM := $(BENCH_BUILD)/verilator/lauderet_tb
@@ -52,12 +52,6 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM) $(BENCH_VECTORS)
 	test $$status -eq 0 && test "$$verdict" = "BENCH PASS"
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
-
-# Revision B1's bench, on the patched copy of the RTL with its own revision package and the mute run
-.PHONY: bench-b1
-bench-b1: b1-sources
-	@$(MAKE) --no-print-directory bench BENCH_REVISION=b1 BENCH_RTL_DIR=$(B1_SOURCES)/rtl \
-	  BENCH_BUILD=$(B1_BUILD)/bench BENCH_RUNS="$(BENCH_RUNS) mute"
 
 # Regenerate the vectors from the reference model
 vectors:
