@@ -55,13 +55,22 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export MIN_CLK_ROUTING_LAYER = met3
 
+# Placement regions
+# The hit input, the register block with the APB bridge and the reset synchronizers, the candidate output, each
+# SRAM's port-0 group and each SRAM row's read gather are held where the data flow puts them. Each region is sized
+# for this density of its own cells, which leaves room for the repair buffers and spare islands that join it. The
+# DEAD_SECTOR copy and the frame counters stand at the partition row's west end (row_end) or the copy with the
+# register block (central_gap).
+export REGION_DENSITY = 0.4
+export DEAD_SECTOR_REGION = row_end
+
 # Placement and scan chains
 # A density of 0.45 keeps the spines' cell regions near a third full after repair, well under the 55% that the
 # late change needs.
 # The chain hook creates the spare-cell islands first, so that their flip-flops join the chains.
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_chains.tcl
-export PRE_DETAIL_PLACE_TCL = $(COMMON)/tie_padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/floorplan_report.tcl
 
 # Spare cells
@@ -95,14 +104,16 @@ export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CLOCK_TREE_OPTIONS = $(PROJECT_ROOT)/tools/clock_tree.tcl
 export CLOCK_LEAF_SLEW = 0.16
 export CLOCK_MAX_SKEW = 0.3
-# The trunk aims the middle of the spread at placement 0.7 ns below the limit: once routed, with the spares' 288
-# flip-flops among the sinks, the spread ran 0.3 ns later than the placed estimate.
-export CLOCK_INSERTION_TARGET = 5.8
+# The trunk aims the middle of the spread at placement 0.55 ns below the limit: once routed, with the spares' 288
+# flip-flops among the sinks, the spread ran 0.3 ns later than the placed estimate, and the routed spread then lies
+# within the 5.9 to 6.5 ns that the specification gives.
+export CLOCK_INSERTION_TARGET = 5.95
 # The SRAM clock pins aim this far ahead of the registers' mean, so that the routed layout can trim each one
 # later by the size of its far buffer. At 0.2 ns five pins on the strips' side still came up to 0.27 ns late.
 export SRAM_CLOCK_LEAD = 0.3
-# The routed trim keeps this much setup slack on each SRAM port's data in hand for sign-off's extraction.
-export SRAM_TRIM_SLACK = 0.1
+# The routed trim keeps this much setup slack on each SRAM port's read data, because the read time is the SRAM's
+# typical view under a derate, an estimate.
+export SRAM_TRIM_SLACK = 1.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export LAYOUT_SDC_FILE = $(PROJECT_ROOT)/constraints/lauderet/flow.sdc

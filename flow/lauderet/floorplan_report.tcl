@@ -93,7 +93,8 @@ proc free_tracks {block layer_name x low high} {
 
 # Estimate where unplaced cells will go
 # Before placement each cell is moved, forty times over, to the mean of the pins that it shares a net with, starting
-# from the macro pins and ports. Nets of more than 64 pins (clock, reset, scan enable) pull nothing.
+# from the macro pins and ports. Nets of more than 64 pins (clock, reset, scan enable) pull nothing. A member of a
+# placement region starts at its centre and is held inside its box.
 set cells {}
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -106,10 +107,16 @@ foreach inst [$block getInsts] {
   }
 }
 set position [dict create]
+set fence [dict create]
 foreach inst $cells {
   set box [$inst getBBox]
+  set group [$inst getGroup]
   if {[$inst isPlaced]} {
     dict set position $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } elseif {$group ne "NULL"} {
+    set area [lindex [[$group getRegion] getBoundaries] 0]
+    dict set fence $inst [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+    dict set position $inst [list [expr {([$area xMin] + [$area xMax]) / 2}] [expr {([$area yMin] + [$area yMax]) / 2}]]
   } else {
     dict set position $inst [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
   }
@@ -171,7 +178,14 @@ if {$unplaced > 0} {
         set sum_x [expr {$sum_x + [lindex $point 0]}]
         set sum_y [expr {$sum_y + [lindex $point 1]}]
       }
-      dict set position $inst [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+      set x [expr {$sum_x / [llength $points]}]
+      set y [expr {$sum_y / [llength $points]}]
+      if {[dict exists $fence $inst]} {
+        lassign [dict get $fence $inst] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0), $x1)}]
+        set y [expr {min(max($y, $y0), $y1)}]
+      }
+      dict set position $inst [list $x $y]
     }
   }
   say $report "$unplaced of [llength $cells] cells unplaced: net counts below rest on estimated cell positions"
@@ -217,6 +231,116 @@ foreach spine {north south} band [list $north_spine $south_spine] {
     say $report [format "%-5s  %8.1f  %4d  %4d  %4d  %4d  %6d  %4.0f%%" $spine [um $cut] $count {*}$free $usable \
       [expr {100.0 * $count / $usable}]]
   }
+}
+
+# Count the free tracks of a vertical layer across the partition row within a passage
+proc free_columns {block layer_name y low high} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set blocked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer && [$box yMin] <= $y && [$box yMax] >= $y} {
+          lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+        }
+      }
+    }
+  }
+  set free 0
+  foreach track [[$block findTrackGrid $layer] getGridX] {
+    if {$track < $low || $track > $high} {
+      continue
+    }
+    set clear 1
+    foreach span $blocked {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    incr free $clear
+  }
+  return $free
+}
+
+# Name the unit that drives a net, or logic
+proc driver_unit {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [string map {\\ ""} [[$iterm getInst] getName]]
+      if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+        return $unit
+      }
+      return logic
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return "port [regsub {\[\d+\]$} [$bterm getName] {}]"
+  }
+  return none
+}
+
+# Count the nets that cross the partition row at each row end and in each channel
+# A net crosses where it has pins both north and south of the row. It is given to the passage nearest the middle
+# of its pins on the two sides, which is where the shortest route crosses. The usable tracks are the free met2 and
+# met4 tracks across the passage at the row's middle height.
+set row_low [[lindex $partitions 0] yMin]
+set row_high [[lindex $partitions 0] yMax]
+set row_middle [expr {($row_low + $row_high) / 2}]
+set passages [list "west end" [$die xMin] [[lindex $partitions 0] xMin]]
+foreach index {0 1 2} {
+  lappend passages "channel $index-[expr {$index + 1}]" [[lindex $partitions $index] xMax] [[lindex $partitions [expr {$index + 1}]] xMin]
+}
+lappend passages "east end" [[lindex $partitions 3] xMax] [$die xMax]
+set passage_nets [dict create]
+foreach {name low high} $passages {
+  dict set passage_nets $name {}
+}
+foreach entry $nets {
+  lassign $entry net fixed movable
+  set points $fixed
+  foreach inst $movable {
+    lappend points [dict get $position $inst]
+  }
+  set north {}
+  set south {}
+  foreach point $points {
+    lassign $point x y
+    if {$y > $row_high} {
+      lappend north $x
+    } elseif {$y < $row_low} {
+      lappend south $x
+    }
+  }
+  if {[llength $north] == 0 || [llength $south] == 0} {
+    continue
+  }
+  set middle [expr {([tcl::mathop::+ {*}$north] / [llength $north] + [tcl::mathop::+ {*}$south] / [llength $south]) / 2.0}]
+  set best ""
+  foreach {name low high} $passages {
+    set distance [expr {$middle < $low ? $low - $middle : ($middle > $high ? $middle - $high : 0)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance]
+    }
+  }
+  dict lappend passage_nets [lindex $best 0] $net
+}
+say $report "passage     nets  met2  met4  usable  share  drivers"
+foreach {name low high} $passages {
+  set crossing [dict get $passage_nets $name]
+  set free [lmap layer {met2 met4} { free_columns $block $layer $row_middle $low $high }]
+  set usable [tcl::mathop::+ {*}$free]
+  set units [dict create]
+  foreach net $crossing {
+    dict incr units [driver_unit $net]
+  }
+  set drivers [lmap {unit count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $units] 0 7] { format "%s %d" $unit $count }]
+  say $report [format "%-10s  %4d  %4d  %4d  %6d  %4.0f%%  %s" $name [llength $crossing] {*}$free $usable \
+    [expr {$usable ? 100.0 * [llength $crossing] / $usable : 0}] [join $drivers {, }]]
 }
 
 # Report the utilization of the top's own cell regions

@@ -12,3 +12,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_after_repair.log
+
+# Report the routes that detailed routing takes
+source [file join $::env(PROJECT_ROOT) flow common route_report.tcl]

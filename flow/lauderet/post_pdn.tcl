@@ -6,5 +6,11 @@ source [file join [file dirname [info script]] pins.tcl]
 # Buffer the SRAM address and mask pins
 source [file join [file dirname [info script]] sram_buffers.tcl]
 
-# Print the gaps, channels and spine cuts
+# Close the narrow channels
+source [file join [file dirname [info script]] channel_blockages.tcl]
+
+# Draw the placement regions
+source [file join [file dirname [info script]] regions.tcl]
+
+# Print the gaps, channels, spine cuts and row crossings
 source [file join [file dirname [info script]] floorplan_report.tcl]

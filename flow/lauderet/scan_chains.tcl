@@ -106,9 +106,9 @@ puts "scan: [llength $core_flops] core_clk and [llength $apb_flops] apb_clk scan
 [llength $core_spares] and [llength $apb_spares] spare ones"
 
 # Order spare flops from a point, each time to the nearest one left
-# The spares join the end of their stripe's chain, so that the chain order of the design's own flops does not
-# change with the islands. Threaded through the chains by place, the islands in the edge strips and SRAM gaps
-# lengthened the links by a fifth and the global route overflowed.
+# The spares join the end of their chain, so that the chain order of the design's own flops does not change with
+# the islands. Threaded through the chains by place, the islands in the edge strips and SRAM gaps lengthened the
+# links by a fifth and the global route overflowed.
 proc nearest_first {spares x y} {
   set order {}
   while {[llength $spares] > 0} {
@@ -223,20 +223,16 @@ set band [expr {4 * $row_height}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set by_x [lsort -integer -index 1 $core_flops]
 set count [llength $by_x]
-set stripe_ends {}
-for {set chain 1} {$chain < $core_chains} {incr chain} {
-  lappend stripe_ends [lindex $by_x [expr {$chain * $count / $core_chains}] 1]
-}
+
+# Share the spare flops evenly among the chains
+# Each chain takes the next equal share of the spares from west to east, so that every chain holds the same count
+# within one or two flip-flops and takes its spares from its own stripe and the stripes beside it.
+set spares_by_x [lsort -integer -index 1 $core_spares]
+set spare_count [llength $spares_by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set stripe [lrange $by_x [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
-  set low [expr {$chain == 0 ? -1 : [lindex $stripe_ends [expr {$chain - 1}]]}]
-  set high [expr {$chain == $core_chains - 1 ? "" : [lindex $stripe_ends $chain]}]
-  set stripe_spares {}
-  foreach entry $core_spares {
-    if {[lindex $entry 1] >= $low && ($high eq "" || [lindex $entry 1] < $high)} {
-      lappend stripe_spares $entry
-    }
-  }
+  set stripe_spares [lrange $spares_by_x [expr {$chain * $spare_count / $core_chains}] \
+    [expr {($chain + 1) * $spare_count / $core_chains - 1}]]
   set south {}
   set north {}
   foreach entry $stripe {

@@ -17,6 +17,22 @@ for {set index 0} {$index < 3} {incr index} {
   set right [[unit_macro $block u_partition[expr {$index + 1}]] getBBox]
   lappend channels [list [$left xMax] [expr {[$left yMin] - $mouth}] [$right xMin] [expr {[$left yMax] + $mouth}]]
 }
+
+# Remove the rows at the spine side of each 40 um SRAM gap, with their taps
+# Repair buffers there drew the nets that pass the gap's mouth down into the gap and back, and the gaps
+# overflowed at their mouths. The rows at the row's outer edge stay for the SRAM pin buffers and the port-0 repair.
+set pin_side [expr {220 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set core [$block getCoreArea]
+foreach {west east} {u_mask_sram0 u_mask_sram1 u_mask_sram1 u_meta_sram u_meta_sram u_mask_sram2 u_mask_sram2 u_mask_sram3
+                     u_mask_sram4 u_mask_sram5 u_mask_sram6 u_mask_sram7} {
+  set left [[unit_macro $block $west] getBBox]
+  set right [[unit_macro $block $east] getBBox]
+  if {[$left yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    lappend channels [list [$left xMax] [expr {[$left yMin] - $mouth}] [$right xMin] [expr {[$left yMax] - $pin_side}]]
+  } else {
+    lappend channels [list [$left xMax] [expr {[$left yMin] + $pin_side}] [$right xMin] [expr {[$left yMax] + $mouth}]]
+  }
+}
 proc inside {box area} {
   lassign $area x0 y0 x1 y1
   expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}
@@ -37,4 +53,4 @@ foreach area $channels {
     }
   }
 }
-puts "tapcell: removed $removed_rows rows and $removed_taps taps from the partition channels"
+puts "tapcell: removed $removed_rows rows and $removed_taps taps from the partition channels and the SRAM gaps"
