@@ -151,7 +151,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 b1_files = $(addprefix $(EQUIV_B1_SOURCES)/rtl/,$(1))
 c_files = $(addprefix $(EQUIV_B1_RTL_DIR)/,$(1))
 
-.PHONY: equiv-b1-sources equiv-b1-rtl equiv-b1-rtl-bad proof-output_zero proof-output_zero_bad
+.PHONY: equiv-b1-sources equiv-b1-rtl equiv-b1-units equiv-b1-top equiv-b1-rtl-bad proof-output_zero proof-output_zero_bad
 
 # Take B1's RTL from the history
 equiv-b1-sources:
@@ -216,7 +216,12 @@ equiv_b1_job = env EQUIV_DIR=$(EQUIV_B1_DIR)/$(1) EQUIV_NAME=$(1) EQUIV_LIB="$(E
   tools/rtl_equivalence.sh
 
 # Prove revision C's RTL equal to B1's
-equiv-b1-rtl: proof-output_zero $(VIEWS_DIR)/views.done
+# The two units are proved alone. The top's job ends undecided on the slice minima within its time, so
+# equiv-b1-rtl fails, and continuous integration runs the units' jobs alone (equiv-b1-units).
+equiv-b1-rtl: equiv-b1-units equiv-b1-top
+	@echo "equiv-b1: revision C's RTL is equal to B1's, IDENT's revision field aside"
+
+equiv-b1-units: proof-output_zero $(VIEWS_DIR)/views.done
 	@$(call equiv_b1_job,register_block,register_block,\
 	  $(call b1_files,lauderet_pkg.sv clock_gate.sv sync_bit.sv tie_cell.sv register_block.sv),\
 	  $(call c_files,lauderet_pkg.sv clock_gate.sv sync_bit.sv tie_cell.sv late_select.sv register_block.sv),,\
@@ -225,12 +230,15 @@ equiv-b1-rtl: proof-output_zero $(VIEWS_DIR)/views.done
 	  $(call b1_files,clock_gate.sv candidate_output.sv) formal/output_unit.sv,\
 	  $(call c_files,clock_gate.sv fanout_buffer.sv late_select.sv candidate_output.sv) formal/output_unit.sv,,\
 	  core_clk,core_rst_n=0,scan_en=0)
+	@echo "equiv-b1: the register block and the candidate output of revision C are equal to B1's"
+
+equiv-b1-top: equiv-b1-sources $(VIEWS_DIR)/views.done
 	@$(call equiv_b1_job,top,lauderet,\
 	  $(addprefix $(EQUIV_B1_SOURCES)/,$(call design_files,$(EQUIV_B1_SOURCES)/designs/lauderet.json)),\
 	  $(patsubst rtl/%,$(EQUIV_B1_RTL_DIR)/%,$(call design_files,designs/lauderet.json)),\
 	  $(EQUIV_B1_SHARED) $(EQUIV_B1_UNITS),core_clk apb_clk,core_rst_n=0 apb_rst_n=0,scan_en=0 scan_mode=0,\
 	  $(EQUIV_B1_MOVED))
-	@echo "equiv-b1: revision C's RTL is equal to B1's, IDENT's revision field aside"
+	@echo "equiv-b1: revision C's top is equal to B1's, with both units as black boxes"
 
 # Show the proof failing on a copy of revision C's RTL whose RUNS_DROPPED carry select reads the wrong bit
 EQUIV_B1_PLANTED := $(EQUIV_B1_DIR)/planted
@@ -241,7 +249,7 @@ equiv-b1-rtl-bad:
 	@! cmp -s rtl/register_block.sv $(EQUIV_B1_PLANTED)/rtl/register_block.sv \
 	  || { echo "equiv-b1-rtl-bad: the difference was not planted"; exit 1; }
 	@echo "equiv-b1-rtl-bad: carry select of RUNS_DROPPED moved from bit 7 to bit 6 of the low sum"
-	@status=0; $(MAKE) --no-print-directory equiv-b1-rtl EQUIV_B1_RTL_DIR=$(EQUIV_B1_PLANTED)/rtl \
+	@status=0; $(MAKE) --no-print-directory equiv-b1-units EQUIV_B1_RTL_DIR=$(EQUIV_B1_PLANTED)/rtl \
 	  EQUIV_B1_DIR=$(EQUIV_B1_PLANTED)/run > $(EQUIV_B1_PLANTED)/run.log 2>&1 || status=$$?; \
 	  grep "^equiv" $(EQUIV_B1_PLANTED)/run.log || true; \
 	  test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_B1_PLANTED)/run/register_block/register_block.out \

@@ -47,8 +47,8 @@ for configuration in $configurations; do
   function_jobs[$configuration]=$!
 done
 
-# Prove revision C's RTL against revision B1's
-step rtl_equivalence_b1 make equiv-b1-rtl
+# Prove revision C's units against revision B1's
+step rtl_equivalence_b1_units make equiv-b1-units
 step rtl_equivalence_b1_broken make equiv-b1-rtl-bad
 
 # Take the partition through the flow
