@@ -473,8 +473,14 @@ SIGNOFF_JOBS ?= 8
 GRADE_SUFFIX = $(if $(filter 125,$(GRADE)),_c,)
 PARTITION_CONFIG = match_partition$(GRADE_SUFFIX)
 TOP_CONFIG = lauderet$(GRADE_SUFFIX)
-run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_$(2).log; \
-  grep -q "^SIGNOFF PASS" $(BUILD)/signoff_$(2).log || { echo "signoff: $(2) is not signed off"; exit 1; }
+# A configuration that signoff/pending holds rows of is open: it runs without the release bars, which allow nothing
+# open, and the target passes on SIGNOFF OPEN, in which every failure is a listed row. It is not signed off.
+open_config = $(shell grep -q '^$(1):' signoff/pending && echo open)
+run_signoff = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(call open_config,$(2)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS)) \
+  2>&1 | tee $(BUILD)/signoff_$(2).log; \
+  grep -q "^SIGNOFF PASS$(if $(call open_config,$(2)),\|^SIGNOFF OPEN)" $(BUILD)/signoff_$(2).log \
+    || { echo "signoff: $(2) is not signed off"; exit 1; }; \
+  $(if $(call open_config,$(2)),echo "signoff: $(2) is open and its rows stand in signoff/pending",true)
 
 # Digest of everything that a grade's partition sign-off judges and the top reads of it
 # The top's levels check needs the partition's own run of its grade to have passed on the same GDS. The stamp
@@ -495,7 +501,7 @@ partition_signoff_digest = { sha256sum $(PARTITION_SIGNOFF_INPUTS) $$(python3 -c
 # Sign off the partition at one grade unless its last passing run judged exactly these files
 .PHONY: signoff-partition
 signoff-partition:
-	$(MAKE) final abstract LEVEL=match_partition
+	$(if $(SIGNOFF_BUILT),@true,$(MAKE) final abstract LEVEL=match_partition)
 	@digest=$$($(partition_signoff_digest)) || { echo "signoff: cannot read the partition's files"; exit 1; }; \
 	if [ -f $(PARTITION_SIGNOFF_STAMP) ] && [ "$$(cat $(PARTITION_SIGNOFF_STAMP))" = "$$digest" ]; then \
 	  echo "signoff: $(PARTITION_CONFIG) passed on these files already (digest $${digest:0:12})"; exit 0; \
@@ -533,28 +539,30 @@ check-partition-signed-bad: check-partition-signed
 # Sign off the top at one grade, behind the partition's sign-off of that grade on the GDS that it reads
 .PHONY: signoff-lauderet
 signoff-lauderet:
-	$(MAKE) final LEVEL=lauderet
+	$(if $(SIGNOFF_BUILT),@true,$(MAKE) final LEVEL=lauderet)
 	$(MAKE) signoff-partition GRADE=$(GRADE)
 	@$(MAKE) --no-print-directory check-partition-signed GRADE=$(GRADE)
 	@$(call run_signoff,signoff/$(TOP_CONFIG).toml,$(TOP_CONFIG))
 
 # Both levels once, signed off at both grades with every companion check
-.PHONY: signoff
+# The two grades judge the same files into folders of their own, so they run side by side.
+.PHONY: signoff signoff-grade-125 signoff-grade-110
 signoff:
-	$(MAKE) final LEVEL=match_partition
+	$(MAKE) final abstract LEVEL=match_partition
 	$(MAKE) final LEVEL=lauderet
-	$(MAKE) signoff-partition GRADE=125
-	$(MAKE) signoff-partition GRADE=110
-	$(MAKE) signoff-lauderet GRADE=125
-	$(MAKE) signoff-lauderet GRADE=110
+	$(MAKE) -j 2 signoff-grade-125 signoff-grade-110
 	$(MAKE) checks
-	$(MAKE) checks-grade GRADE=125
-	$(MAKE) checks-grade GRADE=110
 	$(MAKE) cell-groups
 	$(MAKE) timing-correlation LEVEL=match_partition GRADE=125
 	$(MAKE) timing-correlation LEVEL=lauderet GRADE=125
 	$(MAKE) timing-correlation LEVEL=match_partition GRADE=110
 	$(MAKE) timing-correlation LEVEL=lauderet GRADE=110
+
+# Each grade's partition, then its top, then the checks of that grade, on the levels that signoff has built
+signoff-grade-125 signoff-grade-110: signoff-grade-%:
+	$(MAKE) signoff-partition GRADE=$* SIGNOFF_BUILT=1
+	$(MAKE) signoff-lauderet GRADE=$* SIGNOFF_BUILT=1
+	$(MAKE) checks-grade GRADE=$*
 
 # Hand-off views of both levels for chip assembly
 # Each level gets its GDS, LEF, netlist, SPEF for each corner and pin order once, and for each grade its

@@ -102,7 +102,7 @@ flat_log = $(FLAT_DIR)/$(notdir $(4))_$(1)_$(2).log
 flat_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(LIB_$(2)) FLAT_TOP=$(3) FLAT_NETLISTS="$(FLAT_NETLISTS_$(3))" \
   FLAT_SPEF=$(FLAT_SPEF_$(3))_$(2).spef FLAT_BLOCK_INSTANCES="$(FLAT_BLOCKS_$(3))" \
   FLAT_BLOCK_SPEF=$(PARTITION_BUILD)/final_$(2).spef FLAT_SDC=$(4)/$(1).sdc \
-  FLAT_MACRO_LEFS="$(CHECK_SRAM_LEF)" FLAT_MACRO_LIBS="$(CHECK_SRAM_LIB)" $(5) \
+  FLAT_MACRO_LEFS="$(CHECK_SRAM_LEF)" FLAT_MACRO_LIBS="$(CHECK_SRAM_LIB)" FLAT_PENDING=signoff/pending FLAT_GRADE=$(GRADE) $(5) \
   $(pnr_script) scripts/flat_timing.tcl > $(flat_log) 2>&1 || status=1; \
   grep -h "^flat:" $(flat_log) || true; \
   grep -q "^flat: all figures met" $(flat_log) || status=1;
@@ -244,7 +244,7 @@ CASES := tests/cases
 expect_failure = if ( $(1) ); then echo "$(2): the check passed a bad input"; exit 1; \
   else echo "$(2): the check failed on the bad input, as it must"; fi
 
-.PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad
+.PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-flat-listed-bad check-ir-bad check-final-layout-bad
 checks-bad: check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad spares-bad
 
 check-scan-bad: $(CHECK_SRAM_MODEL)
@@ -257,6 +257,17 @@ check-reset-bad: $(CHECK_SRAM_MODEL)
 	@cp $(CHECK_RTL) $(CHECKS_DIR)/bad/rtl/
 	@sed -i -f $(CASES)/reset_unknowns/open_partition_reset.sed $(CHECKS_DIR)/bad/rtl/lauderet.sv
 	@$(call expect_failure,$(call reset_unknowns,bad,$(addprefix $(CHECKS_DIR)/bad/,$(CHECK_RTL))),check-reset-bad)
+
+# Show a listed miss failing once its figure differs from the pending list's
+# The copy of the list gives every flat row of the grade another value, so each listed figure must fail again.
+check-flat-listed-bad:
+	@mkdir -p $(FLAT_DIR) $(CHECKS_DIR)/bad
+	@$(call join_grade_modes,lauderet)
+	@sed -E 's/^(flat:[^:]+:[^:]+:)([-0-9.]+)/\1999/' signoff/pending > $(CHECKS_DIR)/bad/pending
+	@! cmp -s signoff/pending $(CHECKS_DIR)/bad/pending || { echo "check-flat-listed-bad: no listed row to change"; exit 1; }
+	@$(call expect_failure,status=0; \
+	  $(call flat_session,func,slow,lauderet,$(call grade_dir,lauderet),$(CHECK_CLOCK_LIMITS) FLAT_PENDING=$(CHECKS_DIR)/bad/pending) \
+	  exit $$status,check-flat-listed-bad)
 
 check-flat-bad:
 	@mkdir -p $(FLAT_DIR)

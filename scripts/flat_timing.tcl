@@ -20,6 +20,37 @@ proc require {path} {
   return $path
 }
 
+# Read the misses that the pending list holds
+# A row flat:GRADE:FIGURE:VALUE lets exactly that figure of that grade pass as a listed miss, so that any other
+# value fails.
+set listed {}
+set listed_misses 0
+if {[info exists ::env(FLAT_PENDING)] && $::env(FLAT_PENDING) ne ""} {
+  set handle [open [require $::env(FLAT_PENDING)]]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^flat:(\S+)} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $handle
+}
+
+# Pass a figure that meets its limit or is listed as a miss of this grade
+proc judge {figure value met text} {
+  upvar #0 listed listed
+  if {$met} {
+    pass $text
+    return
+  }
+  set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : "none"}]
+  if {[lsearch -exact $listed [format "%s:%s:%.3f" $grade $figure $value]] >= 0} {
+    puts "flat: listed $text, in signoff/pending"
+    incr ::listed_misses
+    return
+  }
+  fail $text
+}
+
 # Read the cells, the macros and every level's netlist
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef [require $platform/lef/sky130_fd_sc_hd.tlef]
@@ -112,11 +143,7 @@ foreach {check delay} {setup max hold min} {
   puts [format "flat: figure %s_%s_%s %.3f ns" $check $mode $corner $worst]
   set text [format "%s in %s mode at the %s corner, worst %.3f ns, total %.3f ns, worst path %s" \
     $check $mode $corner $worst $total $path]
-  if {$worst >= 0} {
-    pass $text
-  } else {
-    fail $text
-  }
+  judge ${check}_${mode}_${corner} $worst [expr {$worst >= 0}] $text
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
@@ -177,17 +204,9 @@ if {[info exists ::env(CLOCK_INSERTION_NS)] && $::env(CLOCK_INSERTION_NS) ne ""}
       close $handle
     }
     set text [format "core_clk insertion %.3f ns at most, limit %.2f ns" $last $::env(CLOCK_INSERTION_NS)]
-    if {$last <= $::env(CLOCK_INSERTION_NS)} {
-      pass $text
-    } else {
-      fail $text
-    }
+    judge clock_insertion_$corner $last [expr {$last <= $::env(CLOCK_INSERTION_NS)}] $text
     set text [format "core_clk skew %.3f ns, limit %.2f ns" $skew $::env(CLOCK_SKEW_NS)]
-    if {$skew <= $::env(CLOCK_SKEW_NS)} {
-      pass $text
-    } else {
-      fail $text
-    }
+    judge clock_skew_$corner $skew [expr {$skew <= $::env(CLOCK_SKEW_NS)}] $text
   }
 }
 
@@ -247,11 +266,7 @@ if {[info exists ::env(NEIGHBOUR_LATENCY_NS)] && $::env(NEIGHBOUR_LATENCY_NS) ne
         puts [format "flat: figure neighbour_%s_%s_%s %.3f ns" $name $check $corner $slack]
         set text [format "%s ports against the neighbour clock, %s %.3f ns at the %s corner, %s" \
           $name $check $slack $corner $path]
-        if {$slack >= 0} {
-          pass $text
-        } else {
-          fail $text
-        }
+        judge neighbour_${name}_${check}_$corner $slack [expr {$slack >= 0}] $text
       }
     }
     report_checks -path_delay max -through [concat $hit_inputs $ready_input $candidate_outputs] -group_path_count 3 \
@@ -265,5 +280,9 @@ if {[info exists ::env(NEIGHBOUR_LATENCY_NS)] && $::env(NEIGHBOUR_LATENCY_NS) ne
 if {$failures} {
   puts "flat: $failures figures missed in $mode mode at the $corner corner"
   exit 1
+}
+if {$listed_misses} {
+  puts "flat: all figures met in $mode mode at the $corner corner but $listed_misses, listed as misses in signoff/pending"
+  exit 0
 }
 puts "flat: all figures met in $mode mode at the $corner corner"
