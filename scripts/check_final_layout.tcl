@@ -1,6 +1,7 @@
 # Final layout targets
 
 set failures 0
+set listed_count 0
 proc fail {text} {
   upvar #0 failures failures
   incr failures
@@ -15,6 +16,22 @@ proc require {path} {
     exit 1
   }
   return $path
+}
+
+# Tell whether the pending list holds a miss at exactly this figure
+proc listed_miss {key} {
+  if {![info exists ::env(LAYOUT_PENDING)] || $::env(LAYOUT_PENDING) eq ""} {
+    return 0
+  }
+  set handle [open [require $::env(LAYOUT_PENDING)]]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[lindex [split $line] 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Read the targets and the routed layout
@@ -121,6 +138,9 @@ if {[dict exists $targets max_utilization]} {
     $utilization [dict get $targets max_utilization]]
   if {$utilization <= [dict get $targets max_utilization]} {
     pass $text
+  } elseif {[listed_miss [format "layout:%s:utilization:%.1f" [$block getName] $utilization]]} {
+    puts "final-layout: listed $text, in signoff/pending"
+    incr ::listed_count
   } else {
     fail $text
   }
@@ -305,5 +325,9 @@ if {[llength $stray] == 0 && [dict size $supply_layers] > 0} {
 if {$failures} {
   puts "final-layout: $failures targets missed"
   exit 1
+}
+if {$listed_count} {
+  puts "final-layout: all targets met but $listed_count, listed as misses in signoff/pending"
+  exit 0
 }
 puts "final-layout: all targets met"

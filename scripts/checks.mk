@@ -218,7 +218,7 @@ check-ir:
 	exit $$status
 
 # Utilization, channels, pins and layers of the final layouts
-final_layout = status=0; LAYOUT_DEF=$(1) LAYOUT_TARGETS=$(2) LAYOUT_LEFS="$(3)" \
+final_layout = status=0; LAYOUT_DEF=$(1) LAYOUT_TARGETS=$(2) LAYOUT_LEFS="$(3)" LAYOUT_PENDING=signoff/pending $(4) \
   $(pnr_script) scripts/check_final_layout.tcl > $(CHECKS_DIR)/layout/$(notdir $(1)).log 2>&1 || status=$$?; \
   grep -h "^final-layout:" $(CHECKS_DIR)/layout/$(notdir $(1)).log || tail -5 $(CHECKS_DIR)/layout/$(notdir $(1)).log; \
   exit $$status
@@ -244,7 +244,8 @@ CASES := tests/cases
 expect_failure = if ( $(1) ); then echo "$(2): the check passed a bad input"; exit 1; \
   else echo "$(2): the check failed on the bad input, as it must"; fi
 
-.PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-flat-listed-bad check-ir-bad check-final-layout-bad
+.PHONY: checks-bad check-scan-bad check-reset-bad check-flat-bad check-flat-listed-bad check-ir-bad check-final-layout-bad \
+  check-final-layout-listed-bad
 checks-bad: check-scan-bad check-reset-bad check-flat-bad check-ir-bad check-final-layout-bad spares-bad
 
 check-scan-bad: $(CHECK_SRAM_MODEL)
@@ -279,6 +280,14 @@ check-ir-bad:
 	@$(call expect_failure,$(call ir_sum,$(CASES)/ir_sum/top/report.json,$(CASES)/ir_sum/partition/report.json),check-ir-bad)
 	@sed -f $(CASES)/ir_current/low_limits.sed $(CHECK_TECH_LEF) > $(CHECKS_DIR)/bad/low_limits.tlef
 	@$(call expect_failure,status=0; $(call ir_current,$(CHECK_TOP_ODB),$(CHECK_TOP_REPORT),$(CHECKS_DIR)/bad/low_limits.tlef,bad_current); exit $$status,check-ir-bad)
+
+# Show a listed miss failing once its figure differs from the pending list's
+check-final-layout-listed-bad:
+	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad
+	@sed -E 's/^(layout:[^:]+:[^:]+:)([-0-9.]+)/\1999/' signoff/pending > $(CHECKS_DIR)/bad/layout_pending
+	@! cmp -s signoff/pending $(CHECKS_DIR)/bad/layout_pending || { echo "check-final-layout-listed-bad: no listed row to change"; exit 1; }
+	@cp $(PARTITION_DEF) $(CHECKS_DIR)/bad/match_partition_listed.def
+	@$(call expect_failure,$(call final_layout,$(CHECKS_DIR)/bad/match_partition_listed.def,flow/match_partition/layout_targets.tcl,,LAYOUT_PENDING=$(CHECKS_DIR)/bad/layout_pending),check-final-layout-listed-bad)
 
 check-final-layout-bad:
 	@mkdir -p $(CHECKS_DIR)/layout $(CHECKS_DIR)/bad
@@ -348,7 +357,7 @@ CORRELATION_CORNER_slow := ss_100C_1v60
 CORRELATION_CORNER_fast := ff_n40C_1v95
 CORRELATION_ASKED ?= $(CORRELATION_DIR)/$(CORRELATION_NAME)_asked.txt
 CORRELATION_ASKED_lauderet := u_template_bank.g_port[6].word[18]$$_DFF_P_/D u_template_bank.g_port[7].word[10]$$_DFF_P_/D \
-  u_candidate_output.cand_tdata[16]$$_DFFE_PP0P_/D
+  u_candidate_output.output_data[16]$$_DFF_P_/D
 CORRELATION_ASKED_match_partition := u_window_shifter.g_lane[1].g_layer[7].window[28]$$_DFF_P_/D
 correlation_prefix = $(CORRELATION_DIR)/$(CORRELATION_NAME)
 correlation_flat_prefix = $(CORRELATION_DIR)/flat_$(notdir $(TOP_BUILD))

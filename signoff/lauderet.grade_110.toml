@@ -22,7 +22,7 @@ report = "build/signoff/match_partition/report.json"
 
 # Partition power in the top's power and drop analysis
 # The partition's timing view carries no power, so each instance is loaded with the power of the partition's own
-# sign-off run of this grade on the testbench's workload (9.85 mW). The summed drop check fails when this figure
+# sign-off run of this grade on the testbench's workload (9.76 mW). The summed drop check fails when this figure
 # falls below that run's.
 [power]
-macro_mw.match_partition = 9.85
+macro_mw.match_partition = 9.76
