@@ -60,16 +60,33 @@ match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006
 match_partition,bench_workload_start_ns,232431
-match_partition,cell_area_um2,167598
+match_partition,cell_area_um2,168460
 match_partition,core_area_um2,243171
 match_partition,die_area_um2,253688
 match_partition,die_width,539.12
 match_partition,excepted_endpoints,0
 match_partition,exceptions,2
-match_partition,hold_slack_ns,0.077442
+match_partition,hold_slack_ns,0.088642
 match_partition,period_ns,9.09
-match_partition,power_mw,9.84935
-match_partition,setup_slack_ns,1.00438
-match_partition,synth_cells,13745
+match_partition,power_mw,9.75992
+match_partition,setup_slack_ns,0.801153
+match_partition,synth_cells,13799
 match_partition,timed_endpoints,13114
-match_partition,wire_length_um,981012
+match_partition,wire_length_um,961498
+match_partition_c,bench_frame_cycles,128
+match_partition_c,bench_latency_cycles,142
+match_partition_c,bench_workload_end_ns,298104
+match_partition_c,bench_workload_start_ns,232472
+match_partition_c,cell_area_um2,168460
+match_partition_c,core_area_um2,243171
+match_partition_c,die_area_um2,253688
+match_partition_c,die_width,539.12
+match_partition_c,excepted_endpoints,0
+match_partition_c,exceptions,2
+match_partition_c,hold_slack_ns,0.088642
+match_partition_c,period_ns,8
+match_partition_c,power_mw,10.5564
+match_partition_c,setup_slack_ns,0.201652
+match_partition_c,synth_cells,13799
+match_partition_c,timed_endpoints,13114
+match_partition_c,wire_length_um,961498
