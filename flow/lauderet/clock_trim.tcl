@@ -49,11 +49,13 @@ puts [format "clock: routed, registers through both levels %.3f to %.3f ns, SRAM
 
 # Size each far buffer to bring its pin nearest the middle of the registers
 # The buffer keeps its place and its wires, so the timer's arrival on the extracted wires tells each cell's
-# result. The clock delay cells reach later than the smallest buffer, and a cell whose wire to the near buffer
-# would exceed a slew of 0.6 ns is passed over, as is one that leaves the port's data under SRAM_TRIM_SLACK of
+# result. The clock delay cells reach later than the smallest buffer, and clkbuf_2 and clkbuf_1 are left out: a
+# clkbuf_1 that this estimate put at 0.6 ns on its wire to the near buffer came out of sign-off's extraction at
+# 0.956 ns against the limit of 0.75 ns. A cell whose wire to the near buffer would exceed a slew of 0.6 ns is
+# passed over, as is one that leaves the port's data under SRAM_TRIM_SLACK of
 # setup slack, unless none keeps it, when the one with the most slack is taken. Only the wires at its own pins are
 # routed again.
-set cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s25_2}
+set cells {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s25_2}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
     continue

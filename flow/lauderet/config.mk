@@ -104,10 +104,10 @@ export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CLOCK_TREE_OPTIONS = $(PROJECT_ROOT)/tools/clock_tree.tcl
 export CLOCK_LEAF_SLEW = 0.16
 export CLOCK_MAX_SKEW = 0.3
-# The trunk aims the middle of the spread at placement 0.55 ns below the limit: once routed, with the spares' 288
-# flip-flops among the sinks, the spread ran 0.3 ns later than the placed estimate, and the routed spread then lies
-# within the 5.9 to 6.5 ns that the specification gives.
-export CLOCK_INSERTION_TARGET = 5.95
+# The trunk aims the middle of the spread at placement 0.7 ns below the limit: once routed, with the spares' 288
+# flip-flops among the sinks, the spread ran 0.3 to 0.4 ns later than the placed estimate. Aimed at 5.95 ns, the
+# latest pin came to 6.598 ns in flat timing against the limit of 6.5 ns.
+export CLOCK_INSERTION_TARGET = 5.8
 # The SRAM clock pins aim this far ahead of the registers' mean, so that the routed layout can trim each one
 # later by the size of its far buffer. At 0.2 ns five pins on the strips' side still came up to 0.27 ns late.
 export SRAM_CLOCK_LEAD = 0.3

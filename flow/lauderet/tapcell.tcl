@@ -23,14 +23,15 @@ for {set index 0} {$index < 3} {incr index} {
 # overflowed at their mouths. The rows at the row's outer edge stay for the SRAM pin buffers and the port-0 repair.
 set pin_side [expr {220 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set core [$block getCoreArea]
+set gaps {}
 foreach {west east} {u_mask_sram0 u_mask_sram1 u_mask_sram1 u_meta_sram u_meta_sram u_mask_sram2 u_mask_sram2 u_mask_sram3
                      u_mask_sram4 u_mask_sram5 u_mask_sram6 u_mask_sram7} {
   set left [[unit_macro $block $west] getBBox]
   set right [[unit_macro $block $east] getBBox]
   if {[$left yMin] > ([$core yMin] + [$core yMax]) / 2} {
-    lappend channels [list [$left xMax] [expr {[$left yMin] - $mouth}] [$right xMin] [expr {[$left yMax] - $pin_side}]]
+    lappend gaps [list [$left xMax] [expr {[$left yMin] - $mouth}] [$right xMin] [expr {[$left yMax] - $pin_side}]]
   } else {
-    lappend channels [list [$left xMax] [expr {[$left yMin] + $pin_side}] [$right xMin] [expr {[$left yMax] + $mouth}]]
+    lappend gaps [list [$left xMax] [expr {[$left yMin] + $pin_side}] [$right xMin] [expr {[$left yMax] + $mouth}]]
   }
 }
 proc inside {box area} {
@@ -39,18 +40,55 @@ proc inside {box area} {
 }
 set removed_rows 0
 set removed_taps 0
-foreach area $channels {
+set moved_taps 0
+foreach area [concat $channels $gaps] {
+  set gap [expr {[lsearch -exact $gaps $area] >= 0}]
+  set doomed {}
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $area]} {
+      lappend doomed $row
+    }
+  }
+
+  # Move the taps of a removed gap row that borders a kept one into the kept row
+  # The taps stand in a checkerboard, so a row whose neighbour goes would keep cells up to 21 um from a tap.
+  foreach row $doomed {
+    set box [$row getBBox]
+    set neighbour ""
+    foreach other [$block getRows] {
+      set other_box [$other getBBox]
+      if {[lsearch -exact $doomed $other] < 0 && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] \
+          && ([$other_box yMax] == [$box yMin] || [$other_box yMin] == [$box yMax])} {
+        set neighbour $other
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![inside [$inst getBBox] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        continue
+      }
+      if {$gap && $neighbour ne "" && [string match TAP_* [$inst getName]]} {
+        set target [$neighbour getBBox]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocationOrient [$neighbour getOrient]
+        $inst setLocation [lindex [$inst getLocation] 0] [$target yMin]
+        $inst setPlacementStatus $status
+        incr moved_taps
+      } else {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [inside [$inst getBBox] $area]} {
       odb::dbInst_destroy $inst
       incr removed_taps
     }
   }
-  foreach row [$block getRows] {
-    if {[inside [$row getBBox] $area]} {
-      odb::dbRow_destroy $row
-      incr removed_rows
-    }
+  foreach row $doomed {
+    odb::dbRow_destroy $row
+    incr removed_rows
   }
 }
-puts "tapcell: removed $removed_rows rows and $removed_taps taps from the partition channels and the SRAM gaps"
+puts "tapcell: removed $removed_rows rows and $removed_taps taps from the partition channels and the SRAM gaps, and moved $moved_taps taps into the rows beside them"
