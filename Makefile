@@ -446,7 +446,8 @@ clean:
 .PHONY: check-flow check-flow-bad
 ROUTE_OVERFLOW_LOG = $(ORFS_WORK)/logs/sky130hd/$(LEVEL)/base/5_1_grt.log
 check-flow: $(LEVEL_DIR)/final.done
-	@LEVEL=$(LEVEL) TIMING_DIR=$(LEVEL_DIR) ROUTE_DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt LAYOUT_ODB=$(FINAL_ODB) \
+	@LEVEL=$(LEVEL) SLACK_CONFIG=$(LEVEL)$(if $(filter 125,$(LAYOUT_GRADE)),_c) TIMING_DIR=$(LEVEL_DIR) \
+	  ROUTE_DRC_REPORT=$(ORFS_REPORTS)/5_route_drc.rpt LAYOUT_ODB=$(FINAL_ODB) \
 	  ROUTE_LOG=$(ROUTE_OVERFLOW_LOG) ROUTE_LOG_READER=$(ROUTE_LOG_READER) \
 	  $(pnr_script) scripts/check_flow.tcl
 

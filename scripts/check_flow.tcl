@@ -41,7 +41,20 @@ proc listed {check} {
   return 0
 }
 
+# Tell whether a configuration's row lists a check
+proc listed_for {name check} {
+  upvar #0 pending pending
+  foreach key $pending {
+    if {$key eq "$name:$check" || [string match "$name:$check:*" $key]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check slack in every mode and corner of the final timing
+# The flow times the layout at its own grade, so a miss stands under that grade's configuration in the list.
+set slack_config [expr {[info exists ::env(SLACK_CONFIG)] && $::env(SLACK_CONFIG) ne "" ? $::env(SLACK_CONFIG) : $level}]
 set reports [lsort [glob -nocomplain $::env(TIMING_DIR)/final_timing_*.txt]]
 if {[llength $reports] == 0} {
   fail "no final timing report in $::env(TIMING_DIR)"
@@ -58,7 +71,7 @@ foreach report $reports {
   set text [format "%s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
   if {$setup >= 0 && $hold >= 0} {
     pass $text
-  } elseif {[listed slack]} {
+  } elseif {[listed_for $slack_config slack]} {
     pass "$text, negative slack listed in signoff/pending"
   } else {
     fail "$text, negative slack not listed in signoff/pending"
