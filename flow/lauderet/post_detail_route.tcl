@@ -42,3 +42,6 @@ if {[llength $slow_nets]} {
 
 # Trim the SRAM clock pins on the routed wires
 source [file join [file dirname [info script]] clock_trim.tcl]
+
+# Give the SRAM pins that still break an antenna rule repeaters of their own
+source [file join [file dirname [info script]] macro_antennas.tcl]
