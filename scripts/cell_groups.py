@@ -11,7 +11,8 @@ PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|fakediode)_")
 
 # Kinds of repair cell, by the name that the step gives each new cell
 # Each is a kind, its part and the name pattern. The SRAM pin buffers are the flow's own, one for each address and
-# mask pin. Tie cells take the name of the pin they tie.
+# mask pin, and the SRAM antenna repeaters the flow's own, one for each SRAM pin of a net that the router's antenna
+# repair could not mend. Tie cells take the name of the pin they tie.
 REPAIR_KINDS = [
     ("slew", "electrical", re.compile(r"^load_slew\d+$")),
     ("capacitance", "electrical", re.compile(r"^max_cap\d+$")),
@@ -23,6 +24,7 @@ REPAIR_KINDS = [
     ("hold", "hold", re.compile(r"^hold\d+$")),
     ("port", "port", re.compile(r"^(input|output)\d+$")),
     ("antenna repeater", "antenna", re.compile(r"^antbuf\d+$")),
+    ("SRAM antenna repeater", "antenna", re.compile(r"^sram_antbuf\d+$")),
     ("antenna load", "antenna", re.compile(r"^antload\d+$")),
     ("tie", "tie", re.compile(r"^.+_\d+$")),
 ]

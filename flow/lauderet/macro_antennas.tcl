@@ -76,7 +76,7 @@ foreach name $nets {
     lassign [nearest_row_point $block $x $y] row_x row_y
     set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] \
       -location [list [expr {double($row_x) / $dbu}] [expr {double($row_y) / $dbu}]] \
-      -buffer_name antbuf -net_name antnet]
+      -buffer_name sram_antbuf -net_name sram_antnet]
     set repeater [$block findInst [get_full_name $repeater]]
     lappend repeaters $repeater
     lappend changed $net [[$repeater findITerm X] getNet]
