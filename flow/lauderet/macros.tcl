@@ -103,7 +103,31 @@ set middle_channel [expr {$channel + $middle_extra}]
 set row_width [expr {4 * $partition_width + 3 * $channel + $middle_extra}]
 set partition_x [snap [expr {($die_width - $row_width) / 2}] $met4_pitch]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
-set partition_y [expr {$row_height * ceil(($south_sram_y + $sram_height + $south_spine) / $row_height - 1e-6)}]
+
+# Line the partition row's long edges up with the global router's cells
+# The router counts a cell that a macro edge cuts by its free part alone. At 260 um above the south SRAMs the row
+# stood at 690.88 um, where its bottom edge left 0.88 um of its 6.9 um cell free and its top edge 4.66 um: the
+# edges over at the end of the whole global route lay in those cells at the row's corners. The row takes the row
+# step nearest that place at which each edge leaves at least 5.9 um of its cell free.
+set partition_target [expr {$south_sram_y + $sram_height + $south_spine}]
+set nearest_step [expr {round($partition_target / $row_height)}]
+set partition_y ""
+for {set distance 0} {$distance < 20 && $partition_y eq ""} {incr distance} {
+  foreach step [list [expr {$nearest_step - $distance}] [expr {$nearest_step + $distance}]] {
+    set y [expr {$step * $row_height}]
+    set bottom_free [expr {fmod($y + 1e-6, $sram_grid)}]
+    set top_free [expr {$sram_grid - fmod($y + $partition_height - 1e-6, $sram_grid)}]
+    if {$partition_y eq "" && $bottom_free >= 5.9 && $top_free >= 5.9} {
+      set partition_y $y
+    }
+  }
+}
+if {$partition_y eq ""} {
+  error "floorplan: no row step near [format %.2f $partition_target] um lines the partition row up with the router's cells"
+}
+puts [format "floorplan: partition row at %.2f um, %.2f um of the router's cell free below it and %.2f um above" \
+  $partition_y [expr {fmod($partition_y + 1e-6, $sram_grid)}] \
+  [expr {$sram_grid - fmod($partition_y + $partition_height - 1e-6, $sram_grid)}]]
 for {set index 0} {$index < 4} {incr index} {
   set x [expr {$partition_x + $index * $stride + ($index >= 2 ? $middle_extra : 0.0)}]
   put [unit_macro $block u_partition$index] $x $partition_y R0

@@ -104,15 +104,18 @@ proc spread {block names pool edge} {
 # Place the hit stream on the west edge of the north spine
 # A margin of 10 um from each macro edge keeps the pins clear of the halos. The 130 hit pins need every met3 track
 # there, the other edges every second one.
+# The hit and candidate pins keep revision B's places. Their bands are bounded by the partition row's first place,
+# the row step at or above 260 um over the south SRAM row, not by where the row now stands.
 set margin [expr {10 * $dbu}]
-set partition_top [[[unit_macro $block u_partition0] getBBox] yMax]
+set south_sram_top [[[unit_macro $block u_mask_sram7] getBBox] yMax]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set partition_bottom [expr {$row_step * int(ceil(double($south_sram_top + 260 * $dbu) / $row_step - 1e-6))}]
+set partition_top [expr {$partition_bottom + [[[unit_macro $block u_partition0] getMaster] getHeight]}]
 set north_sram_bottom [[[unit_macro $block u_mask_sram0] getBBox] yMin]
 set hits [concat hit_tvalid hit_tlast [ports $block {hit_tdata*}]]
 spread $block $hits [slots $block met3 west [expr {$partition_top + $margin}] [expr {$north_sram_bottom - $margin}] 1] west
 
 # Place the candidate stream on the east edge of the south spine
-set partition_bottom [[[unit_macro $block u_partition3] getBBox] yMin]
-set south_sram_top [[[unit_macro $block u_mask_sram7] getBBox] yMax]
 set candidates [concat cand_tvalid cand_tlast cand_tready [ports $block {cand_tdata*}]]
 spread $block $candidates [slots $block met3 east [expr {$south_sram_top + $margin}] [expr {$partition_bottom - $margin}] 2] east
 
