@@ -43,5 +43,8 @@ if {[llength $slow_nets]} {
 # Trim the SRAM clock pins on the routed wires
 source [file join [file dirname [info script]] clock_trim.tcl]
 
+# Clock the flip-flops that cand_tready steers later
+source [file join [file dirname [info script]] ready_skew.tcl]
+
 # Give the SRAM pins that still break an antenna rule repeaters of their own
 source [file join [file dirname [info script]] macro_antennas.tcl]
