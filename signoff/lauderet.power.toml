@@ -2,50 +2,50 @@
 # The chip feeds the met5 strap ends on the east edge and the met4 strap ends on the north and south edges.
 [power]
 sources.VDD = [
-  ["met5", 2742.760, 1773.100],
-  ["met5", 2742.760, 1732.300],
-  ["met5", 2742.760, 1691.500],
-  ["met5", 2742.760, 1650.700],
-  ["met5", 2742.760, 1609.900],
-  ["met5", 2742.760, 1569.100],
-  ["met5", 2742.760, 1528.300],
-  ["met5", 2742.760, 1487.500],
-  ["met5", 2742.760, 1446.700],
-  ["met5", 2742.760, 1405.900],
-  ["met5", 2742.760, 1365.100],
-  ["met5", 2742.760, 1324.300],
-  ["met5", 2742.760, 1283.500],
-  ["met5", 2742.760, 1242.700],
-  ["met5", 2742.760, 1201.900],
-  ["met5", 2742.760, 1161.100],
-  ["met5", 2742.760, 1120.300],
-  ["met5", 2742.760, 1079.500],
-  ["met5", 2742.760, 1038.700],
-  ["met5", 2742.760, 997.900],
-  ["met5", 2742.760, 957.100],
-  ["met5", 2742.760, 916.300],
-  ["met5", 2742.760, 875.500],
-  ["met5", 2742.760, 834.700],
-  ["met5", 2742.760, 793.900],
-  ["met5", 2742.760, 753.100],
-  ["met5", 2742.760, 712.300],
-  ["met5", 2742.760, 671.500],
-  ["met5", 2742.760, 630.700],
-  ["met5", 2742.760, 589.900],
-  ["met5", 2742.760, 549.100],
-  ["met5", 2742.760, 508.300],
-  ["met5", 2742.760, 467.500],
-  ["met5", 2742.760, 426.700],
-  ["met5", 2742.760, 385.900],
-  ["met5", 2742.760, 345.100],
-  ["met5", 2742.760, 304.300],
-  ["met5", 2742.760, 263.500],
-  ["met5", 2742.760, 222.700],
-  ["met5", 2742.760, 181.900],
-  ["met5", 2742.760, 141.100],
-  ["met5", 2742.760, 100.300],
-  ["met5", 2742.760, 59.500],
-  ["met5", 2742.760, 18.700],
+  ["met5", 2742.760, 1776.500],
+  ["met5", 2742.760, 1735.700],
+  ["met5", 2742.760, 1694.900],
+  ["met5", 2742.760, 1654.100],
+  ["met5", 2742.760, 1613.300],
+  ["met5", 2742.760, 1572.500],
+  ["met5", 2742.760, 1531.700],
+  ["met5", 2742.760, 1490.900],
+  ["met5", 2742.760, 1450.100],
+  ["met5", 2742.760, 1409.300],
+  ["met5", 2742.760, 1368.500],
+  ["met5", 2742.760, 1327.700],
+  ["met5", 2742.760, 1286.900],
+  ["met5", 2742.760, 1246.100],
+  ["met5", 2742.760, 1205.300],
+  ["met5", 2742.760, 1164.500],
+  ["met5", 2742.760, 1123.700],
+  ["met5", 2742.760, 1082.900],
+  ["met5", 2742.760, 1042.100],
+  ["met5", 2742.760, 1001.300],
+  ["met5", 2742.760, 960.500],
+  ["met5", 2742.760, 919.700],
+  ["met5", 2742.760, 878.900],
+  ["met5", 2742.760, 838.100],
+  ["met5", 2742.760, 797.300],
+  ["met5", 2742.760, 756.500],
+  ["met5", 2742.760, 715.700],
+  ["met5", 2742.760, 674.900],
+  ["met5", 2742.760, 634.100],
+  ["met5", 2742.760, 593.300],
+  ["met5", 2742.760, 552.500],
+  ["met5", 2742.760, 511.700],
+  ["met5", 2742.760, 470.900],
+  ["met5", 2742.760, 430.100],
+  ["met5", 2742.760, 389.300],
+  ["met5", 2742.760, 348.500],
+  ["met5", 2742.760, 307.700],
+  ["met5", 2742.760, 266.900],
+  ["met5", 2742.760, 226.100],
+  ["met5", 2742.760, 185.300],
+  ["met5", 2742.760, 144.500],
+  ["met5", 2742.760, 103.700],
+  ["met5", 2742.760, 62.900],
+  ["met5", 2742.760, 22.100],
   ["met4", 2725.500, 1791.920],
   ["met4", 2725.500, 8.720],
   ["met4", 2670.300, 1791.920],
@@ -148,49 +148,49 @@ sources.VDD = [
   ["met4", 20.700, 8.720],
 ]
 sources.VSS = [
-  ["met5", 2742.760, 1752.700],
-  ["met5", 2742.760, 1711.900],
-  ["met5", 2742.760, 1671.100],
-  ["met5", 2742.760, 1630.300],
-  ["met5", 2742.760, 1589.500],
-  ["met5", 2742.760, 1548.700],
-  ["met5", 2742.760, 1507.900],
-  ["met5", 2742.760, 1467.100],
-  ["met5", 2742.760, 1426.300],
-  ["met5", 2742.760, 1385.500],
-  ["met5", 2742.760, 1344.700],
-  ["met5", 2742.760, 1303.900],
-  ["met5", 2742.760, 1263.100],
-  ["met5", 2742.760, 1222.300],
-  ["met5", 2742.760, 1181.500],
-  ["met5", 2742.760, 1140.700],
-  ["met5", 2742.760, 1099.900],
-  ["met5", 2742.760, 1059.100],
-  ["met5", 2742.760, 1018.300],
-  ["met5", 2742.760, 977.500],
-  ["met5", 2742.760, 936.700],
-  ["met5", 2742.760, 895.900],
-  ["met5", 2742.760, 855.100],
-  ["met5", 2742.760, 814.300],
-  ["met5", 2742.760, 773.500],
-  ["met5", 2742.760, 732.700],
-  ["met5", 2742.760, 691.900],
-  ["met5", 2742.760, 651.100],
-  ["met5", 2742.760, 610.300],
-  ["met5", 2742.760, 569.500],
-  ["met5", 2742.760, 528.700],
-  ["met5", 2742.760, 487.900],
-  ["met5", 2742.760, 447.100],
-  ["met5", 2742.760, 406.300],
-  ["met5", 2742.760, 365.500],
-  ["met5", 2742.760, 324.700],
-  ["met5", 2742.760, 283.900],
-  ["met5", 2742.760, 243.100],
-  ["met5", 2742.760, 202.300],
-  ["met5", 2742.760, 161.500],
-  ["met5", 2742.760, 120.700],
-  ["met5", 2742.760, 79.900],
-  ["met5", 2742.760, 39.100],
+  ["met5", 2742.760, 1756.100],
+  ["met5", 2742.760, 1715.300],
+  ["met5", 2742.760, 1674.500],
+  ["met5", 2742.760, 1633.700],
+  ["met5", 2742.760, 1592.900],
+  ["met5", 2742.760, 1552.100],
+  ["met5", 2742.760, 1511.300],
+  ["met5", 2742.760, 1470.500],
+  ["met5", 2742.760, 1429.700],
+  ["met5", 2742.760, 1388.900],
+  ["met5", 2742.760, 1348.100],
+  ["met5", 2742.760, 1307.300],
+  ["met5", 2742.760, 1266.500],
+  ["met5", 2742.760, 1225.700],
+  ["met5", 2742.760, 1184.900],
+  ["met5", 2742.760, 1144.100],
+  ["met5", 2742.760, 1103.300],
+  ["met5", 2742.760, 1062.500],
+  ["met5", 2742.760, 1021.700],
+  ["met5", 2742.760, 980.900],
+  ["met5", 2742.760, 940.100],
+  ["met5", 2742.760, 899.300],
+  ["met5", 2742.760, 858.500],
+  ["met5", 2742.760, 817.700],
+  ["met5", 2742.760, 776.900],
+  ["met5", 2742.760, 736.100],
+  ["met5", 2742.760, 695.300],
+  ["met5", 2742.760, 654.500],
+  ["met5", 2742.760, 613.700],
+  ["met5", 2742.760, 572.900],
+  ["met5", 2742.760, 532.100],
+  ["met5", 2742.760, 491.300],
+  ["met5", 2742.760, 450.500],
+  ["met5", 2742.760, 409.700],
+  ["met5", 2742.760, 368.900],
+  ["met5", 2742.760, 328.100],
+  ["met5", 2742.760, 287.300],
+  ["met5", 2742.760, 246.500],
+  ["met5", 2742.760, 205.700],
+  ["met5", 2742.760, 164.900],
+  ["met5", 2742.760, 124.100],
+  ["met5", 2742.760, 83.300],
+  ["met5", 2742.760, 42.500],
   ["met4", 2739.300, 1789.200],
   ["met4", 2739.300, 6.000],
   ["met4", 2684.100, 1789.200],
