@@ -530,3 +530,75 @@ The sign-off check still lists the proved mutants as survivors, since its own pr
    * - top, run mutants_top
      - 100.0%
      - 85.0%
+
+Revision C after the placed trial
+=================================
+
+Rows O1 to O4 come from a review of the plan's placement of revision C's units, made after the placed trial by
+reading the trial's record, the RTL, the specification and the earlier layout records, with no flow run. Each was
+checked against the figures that it cites, and each is covered by revision C's own placement and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or decision
+     - covering test or run
+   * - O1
+     - The register block's traffic to the hit input (the written DEAD_SECTOR copy's 128 bits to the active mask and the frame counters' read data) was planned through the middle partition channel, whose 129 vertical tracks already carry 87 port-0 nets.
+     - high
+     - The narrow channels are closed to vertical wiring, and the DEAD_SECTOR copy and the frame counters stand with their read selects at the partition row's south-west corner, so that about 70 nets run along the south spine to the register block and the copy's bits climb the row end to the active mask. With the copy in the central gap, 240 nets took the row end and the north-west corner overflowed; with it at the hit input, the register reads made a round trip and the hit input's cut overflowed (record Revision C top layout).
+     - revision C's whole and last global routes (4 and 2 gcell edges over, against revision B's 13 and 200) and the tries in runs/revision_c_top_layout.rst
+   * - O2
+     - Moving the quadrant run count into its slice gains nothing unless its register moves, and then the wire lands on the admission path at E137.
+     - high
+     - Each slice registers its quadrant's count at E136, with the bit from the quadrant below entering at the last adder, and ``candidate_output`` prepares ``fits`` for each saturated count, so that only the counts cross to the admission select (record Revision C RTL).
+     - the locked testbench's frames, mute and counters runs at both periods; revision C's merge, seam and admission paths at sign-off (none among the worst paths)
+   * - O3
+     - The exclusive regions collide with SRAM 6's port-0 group and with the spare islands, which are made after global placement outside every region.
+     - medium
+     - The register block's region ends 10 um short of SRAM 6's group; every cell made after global placement, the spare islands among them, joins the region that it stands in before the regions are dropped for legalization.
+     - ``make spares`` on revision C's top: every logic cell within 150 um of an island
+   * - O4
+     - The SRAM read budget used a setup and a read time below the trial's, and kept 0.1 ns of read slack at the clock trim.
+     - medium
+     - The clock trim was set to keep 1.0 ns on both ports. No port-0 clock pin could then move, the reads keeping 0.63 to 0.96 ns with the pins early, and the skew through both levels came to 0.665 ns against 0.5 ns, so the trim keeps 0.3 ns, leaves the two smallest clock buffers out, and the reads stay below the plan's 1.0 ns: at 8.0 ns port 0 keeps +0.367 ns at worst and port 1 +0.992 ns. Open.
+     - ``make sram-margin GRADE=125`` on revision C's layout (record Revision C top layout)
+
+Earlier rows on revision C's runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - id
+     - status on revision C
+     - covering run
+   * - J3
+     - Open. The setup margin is no longer thin at 110 MHz (sign-off +0.860 ns, flat +0.912 ns), but the skew through both levels is 0.546 ns against 0.5 ns, listed in signoff/pending.
+     - ``make check-flat`` at both grades; the top's sign-off at 110 MHz
+   * - J5
+     - Closed for the chains (1,244 to 1,246 of the top's flip-flops a chain, 0.16%). Open for the overflow, down from 13 gcell edges to 4 at the whole route and from 200 to 2 at the last route before detailed routing, one track each with free tracks, listed in signoff/pending.
+     - ``make check-layout`` and ``make check-flow LEVEL=lauderet``
+   * - M1
+     - Closed for the placement: each port-0 group stands at its SRAM's west end. The reads keep less than the 1.0 ns that revision C planned (row O4).
+     - the SRAM clock trim's report in the routed flow; sign-off's slack
+   * - N1
+     - Closed for the port-0 groups at the SRAMs' west ends and the strips closed to registers; open for the overflow of row J5.
+     - as J5 and M1
+   * - N2
+     - Closed: the locked testbench passes on revision C's RTL at 8.0 and 9.09 ns.
+     - sign-off's bench, coverage and mutant checks of all four configurations
+   * - N3
+     - Closed: with the steered flip-flops clocked later on the routed layout, ``cand_tready`` meets 8.0 ns, +0.042 ns against a neighbour clocked at 6.5 ns in flat timing, and is no longer among the worst paths of ``lauderet_c``'s sign-off (+0.015 ns, elsewhere); at 110 MHz it keeps +1.132 ns against the neighbour.
+     - ``make check-flat GRADE=125``; ``lauderet_c``'s sign-off
+   * - N4
+     - Closed: each grade's top reads its own partition run and power.
+     - the levels and summed-drop checks of ``lauderet`` and ``lauderet_c``
+   * - N5
+     - Closed: revision 3's vectors differ from revision 2's only in IDENT.
+     - ``make check-revision-vectors`` and its failing case
+

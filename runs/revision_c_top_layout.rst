@@ -69,7 +69,12 @@ c5           every steered flip-flop clocked 0.35 ns later                      
 c8           c1 with the SRAM clock trim's slack floor at 0.3 ns                 -0.418    +0.060   3 / 2
 c10          taps moved into the rows beside the SRAM gaps' removed parts; no    -0.470    -0.008   6 / 2
              ``clkbuf_1`` or ``clkbuf_2`` as an SRAM's far clock buffer
-c11          c10 with the insertion aimed at 5.8 ns (revision C's layout)        -0.470    +0.064   7 / 0
+c11          c10 with the insertion aimed at 5.8 ns                              -0.470    +0.064   7 / 0
+c12          c11 with repeaters at the SRAM pins that break an antenna rule      -0.470    +0.064   7 / 0
+c13          c12 with nothing held back on met5 at global routing                -0.470    +0.064   3 / 1
+c14          c13 with the partition row lined up with the router's cells         -0.528    +0.092   4 / 2
+c15          c14 with the steered flip-flops clocked later on the routed layout  -0.528    +0.092   4 / 2
+             (revision C's layout)
 ===========  ==================================================================  ========  =======  =========
 
 Each try's cause, read from its congestion report and from the nets whose global-route guides cross the crowded
@@ -95,16 +100,15 @@ cut:
   gave the input, so c1's free repair stays the best figure. Each try moved the global route by a few edges either
   way, so the route counts of c2 to c6 say little about their changes.
 
-Revision C's layout
--------------------
+Sign-off of c11
+---------------
 
-The committed flow is c11's. c8, the best of the tries at 8.0 ns, failed sign-off on two counts that only a change
-to the floorplan or the route could mend: 20 cells in the row beside an SRAM gap's removed part stood up to 21 um
-from a tap, because the taps stand in a checkerboard and their neighbour row had gone, and the SRAM trim's
-``clkbuf_1`` on ``u_mask_sram1``'s ``clk0`` drove its wire at 0.956 ns of slew in sign-off's extraction against
-0.75 ns. c10 moves the taps of a removed gap row into the kept row beside it and leaves the two smallest clock
-buffers out of the trim; its new placement put the latest clock pin at 6.598 ns against the limit of 6.5 ns, and
-c11 aims the tree 0.15 ns earlier.
+c8, the best of the tries at 8.0 ns, failed sign-off on two counts that only a change to the floorplan or the route
+could mend: 20 cells in the row beside an SRAM gap's removed part stood up to 21 um from a tap, because the taps
+stand in a checkerboard and their neighbour row had gone, and the SRAM trim's ``clkbuf_1`` on ``u_mask_sram1``'s
+``clk0`` drove its wire at 0.956 ns of slew in sign-off's extraction against 0.75 ns. c10 moves the taps of a
+removed gap row into the kept row beside it and leaves the two smallest clock buffers out of the trim; its new
+placement put the latest clock pin at 6.598 ns against the limit of 6.5 ns, and c11 aims the tree 0.15 ns earlier.
 
 The SRAM clock trim kept at first the plan's 1.0 ns of read slack on each port (c1 to c6). No port-0 clock pin could
 then move later: their reads kept 0.63 to 0.96 ns with the pins early, and flat timing measured 0.665 ns of skew
@@ -117,13 +121,96 @@ c11's figures, from its flow and flat timing (``make check-flat``):
 * whole global route 7 gcell edges over, one or two tracks each, and none at the last route, against revision B's
   13 and 200; 0 router violations;
 * 8 core scan chains of 1,244 or 1,245 flip-flops (spread 0.08%) and the APB chain of 91;
-* insertion through both levels 5.800 to 6.385 ns at the slow corner, skew 0.585 ns;
+* insertion through both levels 5.800 to 6.385 ns at the slow corner, skew 0.585 ns.
+
+Antenna repair at the SRAM pins (c12)
+-------------------------------------
+
+Sign-off of c11 failed its antenna check on one net: ``net3083``, from ``rebuffer3083`` in the row above the south
+SRAM row to ``csb1`` of ``u_mask_sram6`` and ``u_mask_sram7``, ran 500 um along met5 over ``u_mask_sram7`` to
+reach that macro's pin at its east edge. At ``u_mask_sram6``'s pin the met5 side-area ratio was 10051.6 against
+3312.8. The router's repair found no row near the wire for a diode or a repeater (GRT-0243), and the SRAM's gate
+area of 0.06 um2 leaves no room for a long wire.
+
+The flow now ends the detailed route with ``flow/lauderet/macro_antennas.tcl``: it reads check_antennas's report,
+gives each macro input pin of a net that still breaks a rule a ``buf_4`` (``sram_antbuf*``) in the row nearest the
+pin, legalizes the new cells alone and routes only the wires at their pins again. On c12 the two repeaters stand
+east of ``u_mask_sram7`` and above the gap beside ``u_mask_sram6``, check_antennas then counts no violation, and
+flat timing gives c11's figures at both grades. c12 passed sign-off at 110 MHz (``lauderet``, 30 checks passed)
+and was open at 125 MHz on the slack check alone: -0.114 ns on ``cand_tready`` into ``stored[2]``.
+
+Global route and the partition row (c13, c14)
+---------------------------------------------
+
+The router's own table showed met5's resources 39% below its tracks, against 12 to 16% on met1 to met4: a gcell of
+6.9 um holds two met5 tracks, and a tenth held back rounds down to a whole track. Five of c12's seven edges over
+were met5 edges along the south spine's foot. c13 holds nothing back on met5 (``flow/lauderet/pre_global_route.tcl``):
+the whole route ended 3 edges over and the last 1. The edges left lay in the cells that a macro edge cuts. The
+router counts such a cell by its free part, and the partition row's bottom edge at 690.88 um left 0.88 um of its
+cell free and its top edge 4.66 um; the north SRAMs' bottom edges leave 3.5 um. c14 moves the partition row to
+682.72 um, the row step nearest its place at which both long edges leave at least 5.9 um free, with the hit and
+candidate pins kept at revision B's places (``make check-pin-order`` passes). The whole route then ended 4 edges
+over and the last 2, none at a macro's corner: three in the south spine above ``u_mask_sram5`` and one above the
+gap west of it.
+
+Neither change was made for timing, but each moved the route, and the flow's final setup at 8.0 ns came to
++0.006 ns (c13) and +0.022 ns (c14) against c12's -0.243 ns. Sign-off's slack at 8.0 ns, run alone on each
+(``signoff run --only slack``), was -0.025 ns (c13, 24 endpoints) and -0.015 ns (c14, 3 endpoints), all on
+``cand_tready`` into ``output_data`` and ``output_last``. Flat timing at 8.0 ns (``make check-flat GRADE=125``):
+
+======  ========  ======  ===================  ==================  ==============================
+try     setup     skew    insertion            ``cand_tready``     ``cand_tvalid`` output hold,
+        (ns)      (ns)    (ns)                 against the         fast corner (ns)
+                                               neighbour (ns)
+======  ========  ======  ===================  ==================  ==============================
+c12     -0.069    0.585   5.800 to 6.385       -0.209              +0.019
+c13     -0.053    0.666   5.816 to 6.482       -0.122              +0.023
+c14     -0.002    0.546   5.873 to 6.419       -0.141              -0.006
+c15     +0.062    0.546   5.873 to 6.419       +0.042              +0.063
+======  ========  ======  ===================  ==================  ==============================
+
+c14 keeps the better skew and insertion, and its misses are those of ``cand_tready``'s flip-flops.
+
+A later clock for the steered flip-flops (c15)
+----------------------------------------------
+
+The port's budget counts from the block's mean clock arrival, and the tree clocked the steered flip-flops of
+``candidate_output`` earlier than that: in c14's sign-off path ``cand_tready`` left at 6.463 ns plus the 5.0 ns
+outside, reached ``output_data[6]`` through 1.48 ns of port buffer, inverters and late select, and met a clock at
+5.633 ns after the edge and a setup of 0.447 ns, the scan flip-flop's. The tries c3 to c5 clocked the steered
+flip-flops later before the tree was built, and hold repair then put buffers on the port's net. c15 does it on the
+routed layout, after the SRAM trim (``flow/lauderet/ready_skew.tcl``): each of the 7 leaf nets that clock the 51
+flip-flops that ``cand_tready`` steers gets a ``clkbuf_8`` ahead of those flip-flops' clock pins, where the paths
+that they launch keep 0.4 ns of setup slack and those that they capture 0.12 ns of hold slack in the route's own
+timing, and only the new wires are routed. All 51 qualify. The buffer clocks them about 0.19 ns later at the slow
+corner and 0.075 ns at the fast one, and the route's log gives each flip-flop's slacks before and after.
+
+A ``clkbuf_2`` was tried first: it drove 13 flip-flops at 0.403 ns of clock-pin slew and clocked them 0.15 ns later
+at the fast corner, where ``cand_tready``'s hold into ``data_valid[0]`` then missed by 7 ps in the flow's timing.
+With ``clkbuf_8`` the worst clock-pin slew stays 0.169 ns and the flow's hold +0.017 ns.
+
+Revision C's layout
+-------------------
+
+The committed flow is c15's. Its figures:
+
+* setup at 8.0 ns: -0.528 ns at placement, +0.092 ns after the tree, +0.062 ns final in the flow's own timing
+  (``apb_bridge`` to ``register_block``), +0.062 ns in flat timing, and @@S125@@ at sign-off (``lauderet_c``, worst
+  path @@S125_PATH@@); ``cand_tready`` against a neighbour clocked at 6.5 ns +0.042 ns;
+* at 9.09 ns: +0.912 ns flat, @@S110@@ at sign-off (``lauderet``); hold @@H125@@ and @@H110@@ at sign-off,
+  +0.047 ns flat at the fast corner;
+* whole global route 4 gcell edges over and the last 2, one track each with free tracks, against revision B's 13 and
+  200; 0 router violations, and @@DRC@@;
+* 8 core scan chains of @@CHAINS@@ flip-flops and the APB chain of 91;
+* insertion through both levels 5.873 to 6.419 ns at the slow corner, skew 0.546 ns; the latest pin is
+  ``u_mask_sram6``'s ``clk0``, 0.135 ns after the latest register, where an earlier far buffer leaves the port's
+  address and write data under the trim's 0.3 ns at 8.0 ns;
+* SRAM reads at 8.0 ns: port 0 +0.367 ns at worst (``u_mask_sram1``), port 1 +0.992 ns (``u_mask_sram6``), from
+  ``make sram-margin GRADE=125``;
 * every logic cell within 150 um of a spare island (``make spares``).
 
-What stays open: the global route's last few edges, the skew, and ``cand_tready`` at 8.0 ns. Its path runs from the
-pin through the port buffer, two inverters and the late select (about 1.4 ns, 0.6 to 0.75 ns of it the select) to a
-flip-flop with reset (setup 0.66 ns), against the 3.0 ns that the 5.0 ns outside leaves. The tries after the RTL's
-own fix (c3 to c5) kept the ready copies as cells, or clocked the steered flip-flops later, or both: hold repair
-then put buffers on the port's net ahead of the copies, and the later clock cost the output paths what it gave
-the input, so none did better than repair left free. Each change also moved the route, the tree and the skew by
-amounts comparable to the figures themselves, so the figures of c2 to c6 say little about their changes.
+What stays open: the global route's last few edges, which moved with every change to the floorplan and the route;
+the skew, which the SRAM trim sets at ``u_mask_sram6``'s port 0; the earliest clock pin 27 ps below the 5.9 ns of
+revision C's plan; the SRAM reads below 1.0 ns, on port 0 and by 8 ps on port 1 (row O4); and the flow's own final setup of +0.062 ns, under the
++0.13 ns that the plan asked of it (row M2). Each change to the floorplan, the tree or the route moved these figures
+by amounts comparable to the figures themselves.

@@ -3,21 +3,21 @@ lauderet,bench_frame_cycles,128
 lauderet,bench_latency_cycles,142
 lauderet,bench_workload_end_ns,307006
 lauderet,bench_workload_start_ns,232431
-lauderet,cell_area_um2,500490
+lauderet,cell_area_um2,518278
 lauderet,core_area_um2,4.89524e+06
 lauderet,die_area_um2,4.95e+06
 lauderet,die_aspect,1.52778
 lauderet,die_width,2750
-lauderet,excepted_endpoints,2338
+lauderet,excepted_endpoints,2300
 lauderet,exceptions,16
-lauderet,hold_slack_ns,0.086176
+lauderet,hold_slack_ns,0.052108
 lauderet,max_delays_ns,9
 lauderet,period_ns,9.09
-lauderet,power_mw,133.535
-lauderet,setup_slack_ns,0.008987
-lauderet,synth_cells,19595
-lauderet,timed_endpoints,47468
-lauderet,wire_length_um,3.58644e+06
+lauderet,power_mw,133.85
+lauderet,setup_slack_ns,0.859593
+lauderet,synth_cells,21371
+lauderet,timed_endpoints,47703
+lauderet,wire_length_um,4.0663e+06
 lauderet-b1,bench_frame_cycles,128
 lauderet-b1,bench_latency_cycles,142
 lauderet-b1,bench_workload_end_ns,307006
@@ -56,6 +56,25 @@ lauderet-eco,setup_slack_ns,0.197065
 lauderet-eco,synth_cells,19527
 lauderet-eco,timed_endpoints,46926
 lauderet-eco,wire_length_um,3.60399e+06
+lauderet_c,bench_frame_cycles,128
+lauderet_c,bench_latency_cycles,142
+lauderet_c,bench_workload_end_ns,298104
+lauderet_c,bench_workload_start_ns,232472
+lauderet_c,cell_area_um2,518278
+lauderet_c,core_area_um2,4.89524e+06
+lauderet_c,die_area_um2,4.95e+06
+lauderet_c,die_aspect,1.52778
+lauderet_c,die_width,2750
+lauderet_c,excepted_endpoints,2300
+lauderet_c,exceptions,16
+lauderet_c,hold_slack_ns,0.052108
+lauderet_c,max_delays_ns,8
+lauderet_c,period_ns,8
+lauderet_c,power_mw,144.749
+lauderet_c,setup_slack_ns,0.015119
+lauderet_c,synth_cells,21371
+lauderet_c,timed_endpoints,47703
+lauderet_c,wire_length_um,4.0663e+06
 match_partition,bench_frame_cycles,128
 match_partition,bench_latency_cycles,142
 match_partition,bench_workload_end_ns,307006
