@@ -334,12 +334,13 @@ CELL_GROUPS_BAD := $(CHECKS_DIR)/bad/match_partition_unknown_cell
 cell-groups-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed -f $(CASES)/cell_groups/unknown_repair_cell.sed $(PARTITION_DEF) > $(CELL_GROUPS_BAD).def
+	@! cmp -s $(PARTITION_DEF) $(CELL_GROUPS_BAD).def || { echo "cell-groups-bad: the partition has no hold buffer to rename"; exit 1; }
 	@if $(call cell_groups,match_partition,$(CELL_GROUPS_BAD).def,$(BUILD)/synth/match_partition/match_partition.v,$(PARTITION_BUILD)/orfs/logs/sky130hd/match_partition/base) \
 	  > $(CELL_GROUPS_BAD).log 2>&1; then \
 	  echo "cell-groups-bad: the split passed a repair cell of no known kind"; exit 1; \
 	fi
 	@grep "FAIL" $(CELL_GROUPS_BAD).log
-	@grep -q "^cell-groups: FAIL match_partition: repair cell of no known kind: patch3019 " $(CELL_GROUPS_BAD).log \
+	@grep -q "^cell-groups: FAIL match_partition: repair cell of no known kind: patch[0-9][0-9]* " $(CELL_GROUPS_BAD).log \
 	  || { echo "cell-groups-bad: the split failed for another reason"; exit 1; }
 	@echo "cell-groups-bad: the split failed on the unknown repair cell, as it must"
 

@@ -1,2 +1,2 @@
-# Rename one hold buffer of the partition to a name that no repair step gives
-s/\bhold3019\b/patch3019/g
+# Rename the partition's hold buffers to a name that no repair step gives
+s/\bhold\([0-9][0-9]*\)\b/patch\1/g
