@@ -192,16 +192,18 @@ With ``clkbuf_8`` the worst clock-pin slew stays 0.169 ns and the flow's hold +0
 Revision C's layout
 -------------------
 
-The committed flow is c15's. Its figures:
+The committed flow is c15's. Its figures, which the release run of commit 1709a3c gave again on the same DEFs
+(record Release 3.0):
 
 * setup at 8.0 ns: -0.528 ns at placement, +0.092 ns after the tree, +0.062 ns final in the flow's own timing
-  (``apb_bridge`` to ``register_block``), +0.062 ns in flat timing, and @@S125@@ at sign-off (``lauderet_c``, worst
-  path @@S125_PATH@@); ``cand_tready`` against a neighbour clocked at 6.5 ns +0.042 ns;
-* at 9.09 ns: +0.912 ns flat, @@S110@@ at sign-off (``lauderet``); hold @@H125@@ and @@H110@@ at sign-off,
+  (``apb_bridge`` to ``register_block``), +0.062 ns in flat timing, and +0.015 ns at sign-off (``lauderet_c``, worst
+  path ``u_sequencer``'s read address to the register block's reply); ``cand_tready`` against a neighbour clocked at 6.5 ns +0.042 ns;
+* at 9.09 ns: +0.912 ns flat, +0.860 ns at sign-off (``lauderet``); hold +0.052 ns at sign-off at both grades,
   +0.047 ns flat at the fast corner;
 * whole global route 4 gcell edges over and the last 2, one track each with free tracks, against revision B's 13 and
-  200; 0 router violations, and @@DRC@@;
-* 8 core scan chains of @@CHAINS@@ flip-flops and the APB chain of 91;
+  200; 0 router violations, and none in sign-off's DRC;
+* 8 core scan chains of 1,244 to 1,246 of the top's flip-flops (2,725 to 2,728 through both levels) and the APB
+  chain of 91;
 * insertion through both levels 5.873 to 6.419 ns at the slow corner, skew 0.546 ns; the latest pin is
   ``u_mask_sram6``'s ``clk0``, 0.135 ns after the latest register, where an earlier far buffer leaves the port's
   address and write data under the trim's 0.3 ns at 8.0 ns;
@@ -212,5 +214,7 @@ The committed flow is c15's. Its figures:
 What stays open: the global route's last few edges, which moved with every change to the floorplan and the route;
 the skew, which the SRAM trim sets at ``u_mask_sram6``'s port 0; the earliest clock pin 27 ps below the 5.9 ns of
 revision C's plan; the SRAM reads below 1.0 ns, on port 0 and by 8 ps on port 1 (row O4); and the flow's own final setup of +0.062 ns, under the
-+0.13 ns that the plan asked of it (row M2). Each change to the floorplan, the tree or the route moved these figures
++0.13 ns that the plan asked of it (row M2); on the top's endpoints under 1.0 ns at 8.0 ns the flow reads at most
+0.203 ns above sign-off (``u_template_bank.g_port[3].word[7]``, ``make timing-correlation``), so even that margin
+would not cover every endpoint. Each change to the floorplan, the tree or the route moved these figures
 by amounts comparable to the figures themselves.
