@@ -132,7 +132,7 @@ export ROUTED_REPAIR = $(PROJECT_ROOT)/tools/routed_repair.tcl
 export ROUTED_REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # The steered flip-flops take a later clock through a clkbuf_8, about 0.19 ns at the slow corner and 0.075 ns at the
 # fast one, where the paths that they launch keep this much setup slack, and those that they capture this much
-# hold slack, in the route's timing without the derates.
+# hold slack, in the route's own timing of the routed wires.
 export READY_SKEW_CELL = clkbuf_8
 export READY_SKEW_SETUP = 0.4
 export READY_SKEW_HOLD = 0.12
