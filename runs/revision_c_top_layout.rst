@@ -211,6 +211,12 @@ The committed flow is c15's. Its figures, which the release run of commit 1709a3
   ``make sram-margin GRADE=125``;
 * every logic cell within 150 um of a spare island (``make spares``).
 
+The four edges left at c15's whole route sit beside the top's met4 supply straps in the south spine: three cross
+the VDD strap at x 1014.3 um, and one lies between the VDD strap at 572.7 um and the VSS strap at 586.5 um. Each
+strap drops a stack of vias to the met1 rails in every row (read from the placed database), and the stacks take
+met2 and met3 tracks from the wires that cross the strap there. Fewer strap-to-rail joins in the spines would
+free them, at some cost in drop; that was not tried.
+
 What stays open: the global route's last few edges, which moved with every change to the floorplan and the route;
 the skew, which the SRAM trim sets at ``u_mask_sram6``'s port 0; the earliest clock pin 27 ps below the 5.9 ns of
 revision C's plan; the SRAM reads below 1.0 ns, on port 0 and by 8 ps on port 1 (row O4); and the flow's own final setup of +0.062 ns, under the
