@@ -110,6 +110,7 @@ Clocks and resets
 =================
 
 ``core_clk`` runs at 110 MHz in the standard grade and 125 MHz in the fast one, and ``apb_clk`` at 50 MHz, asynchronous to it.
+Neither clock may stop in mode ``func``.
 The block's tree puts every ``core_clk`` flip-flop and SRAM clock pin, the spares' included, at 5.873 to 6.419 ns after the pin at the slow corner (mean 6.058 ns) and at 2.125 to 2.311 ns at the fast corner (mean 2.199 ns), from the flat timing of revision C's final layout (``make check-flat``).
 Balance the block's clock pin so that its mean arrival lands with the registers of the hit receiver and the global trigger, which the chip's tree balances to 6.5 ns.
 At 125 MHz ``cand_tready`` then keeps +0.042 ns of setup slack, and the candidate outputs +1.071 ns of setup and +0.063 ns of hold (fast corner), so keep the trigger's registers within a few tens of picoseconds of that balance.

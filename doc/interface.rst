@@ -7,7 +7,7 @@ Lauderet-TF interface
 Lauderet-TF takes hit frames from the receiver on an AXI4-Stream without backpressure, sends candidates to the global trigger on an AXI4-Stream, and is set up over APB3.
 This document gives what you see at the ports of ``lauderet`` and ``match_partition`` and at the registers.
 The function behind them (framing, match rule, merge, candidate word and cycle budget) is in the Lauderet-TF specification, section Function.
-It covers revision B (release 2.0), revision B1 (release 2.1) and the planned revision C.
+It covers revision B (release 2.0), revision B1 (release 2.1) and revision C (release 3.0).
 B and B1 differ only in CONTROL's mute bit and IDENT's revision field.
 Revision C is a 125 MHz grade of B1's function, and differs from B1 only in IDENT's revision field and in the wait states that its faster ``core_clk`` gives (section Transfers and wait states).
 
@@ -192,7 +192,7 @@ The first row that applies decides.
      - FRAMES_ACCEPTED
 
 A dropped frame never changes the spacing, so it never delays an accepted frame.
-Beats that arrive while ``core_rst_n`` is asserted are ignored.
+Beats that arrive while ``core_rst_n`` is asserted are ignored, and so are beats sampled before the fourth ``core_clk`` edge after it rises (the fifth with a lost sample).
 
 Beats may come in the two cycles after an accepted last beat (edges E1 and E2).
 They are held in the skid register and written to the hit buffer after the accepted frame's window is loaded, so they count for the next frame exactly as if they had not been held.
@@ -209,8 +209,8 @@ The candidate word is given in the Lauderet-TF specification, section Candidate 
 
 Frames leave in the order in which they were accepted.
 A frame's candidates leave in run order, with ``cand_tlast`` on its last candidate, and a frame with no run sends nothing.
-With ``cand_tready`` held high and the FIFO empty, the first candidate of a frame is shown after edge E141 of the cycle budget (Lauderet-TF specification, section Throughput and latency), and the frame's later candidates follow on consecutive cycles.
-``cand_tvalid`` can be low between candidates in other cases, and you should not rely on back-to-back transfers.
+When no candidate is held after the frame's edge E137, its first candidate is shown after edge E141 of the cycle budget (Lauderet-TF specification, section Throughput and latency), and while ``cand_tready`` is high its later candidates follow on consecutive cycles.
+``cand_tvalid`` is high whenever the FIFO holds a candidate.
 
 The FIFO holds 16 candidates, counting the output register.
 At edge E137 a frame with r runs is admitted when the candidates held before that edge, including one that leaves at that edge, plus the lesser of r and 8 come to at most 16.
