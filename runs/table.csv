@@ -58,3 +58,38 @@ revision B1 try 10 (commit 112afda),lauderet,19563,signed off (SIGNOFF PASS laud
 revision C trial at 8.0 ns (B1's RTL),match_partition,13799,placed,0.441,0.000,0.064 ideal clock,,,163903,revision_c_trial.rst
 revision C trial at 8.0 ns (B1's RTL),lauderet,20656,placed,-0.823,-28.544,0.326 ideal clock,4921 gcell edges in routing probe,0 in routing probe,3234424,revision_c_trial.rst
 revision C trial at 8.0 ns with the central-gap region (B1's RTL),lauderet,20656,placed,0.045,0.000,,1293 gcell edges in routing probe,0 in routing probe,,revision_c_trial.rst
+release 2.1 first run of 112afda,match_partition,,stopped: sign-off could not build the partition's bench (package not listed),,,,,,,release_2_1.rst
+release 2.1 run of f3bd30f,match_partition,13745,signed off (SIGNOFF PASS with the release bars; DEF equal to release 2.0's),1.004,0.000,0.077,92 gcell edges at the whole global route (not held),0,167598,release_2_1.rst
+release 2.1 run of f3bd30f,lauderet,19595,signed off (SIGNOFF PASS with the release bars; DEF equal to release 2.0's),0.009,0.000,0.086,13 gcell edges at the whole global route; 200 after the incremental routes,0,500490,release_2_1.rst
+release 2.1 run of f3bd30f,lauderet-b1,19563,signed off (SIGNOFF PASS with the release bars; DEF that of revision B1 try 10),0.009,0.000,0.086,,0,500490,release_2_1.rst
+revision C partition at 8.0 ns with revision B's settings,match_partition,13799,routed,,,,"65 gcell edges at the whole global route; 28, 4 and 42 at the incremental routes",0 router violations,,revision_c_partition.rst
+revision C partition: up to 100 congestion passes and no repair on the routes,match_partition,13799,global route,,,,65 gcell edges at the whole global route; 65 at the last,,,revision_c_partition.rst
+revision C partition: a tenth of the tracks held back,match_partition,13799,global route,,,,0 gcell edges at the whole global route; 3 and 1 at the incremental routes after repair,,,revision_c_partition.rst
+revision C partition: every net routed again after repair and diodes (the partition of release 3.0),match_partition,13799,routed (flow timing at 8.0 ns),0.134,0.000,,0 gcell edges at the whole global route; 0 at the last,,,revision_c_partition.rst
+revision C top try T2: regions; port-0 groups at the gaps' mouths; copy in the gap,lauderet,,placed,-0.599,,,2082 tracks in routing probe,,,revision_c_top_layout.rst
+revision C top try T9: copy and read selects at the hit input; nets cut by buffers at the row's west end,lauderet,,placed,-0.711,,,1271 tracks in routing probe,,,revision_c_top_layout.rst
+revision C top try v1: T9 without the buffers; narrow channels closed,lauderet,,placed,-0.892,,,2285 tracks in routing probe,,,revision_c_top_layout.rst
+revision C top try v2: copy in the gap; north read gather above the middle channel,lauderet,,global route,0.142 after clock tree (-0.279 placed),,,30 gcell edges at the whole global route; 136 at the last,,,revision_c_top_layout.rst
+"revision C top try v4: copy and read selects at the hit input, with v2's gather",lauderet,,global route,0.080 after clock tree (-1.040 placed),,,115 gcell edges at the whole global route; 123 at the last,,,revision_c_top_layout.rst
+"revision C top try v9: copy and counters at the row end, below the hit input",lauderet,,global route,-0.149 after clock tree (-1.372 placed),,,28 gcell edges at the whole global route; 135 at the last,,,revision_c_top_layout.rst
+revision C top try v11: register block and APB bridge at the gap's north end; south gather,lauderet,,global route,-0.153 after clock tree (-0.364 placed),,,13 gcell edges at the whole global route; 21 at the last,,,revision_c_top_layout.rst
+revision C top try v12: port-0 group of u_mask_sram4 in the spine,lauderet,,global route,-0.147 after clock tree (-1.356 placed),,,7 gcell edges at the whole global route; 8 at the last,,,revision_c_top_layout.rst
+revision C top try v13: v12 with the SRAM gaps' rows removed at their spine side,lauderet,,global route,-0.110 after clock tree (-1.076 placed),,,220 gcell edges at the whole global route; 85 at the last,,,revision_c_top_layout.rst
+revision C top try v14: v13 with the row-end region at the row's south corner,lauderet,,global route,0.021 after clock tree (-0.245 placed),,,6 gcell edges at the whole global route; 4 at the last,,,revision_c_top_layout.rst
+revision C top try c1: v14 on revision C's RTL,lauderet,,global route,0.060 after clock tree (-0.418 placed),,,3 gcell edges at the whole global route; 2 at the last,,,revision_c_top_layout.rst
+revision C top try c3: c1 with the ready copies kept and the steered flip-flops that drive no pin clocked later,lauderet,,global route,,,,10 gcell edges at the whole global route; 2 at the last,,,revision_c_top_layout.rst
+revision C top try c4: c3 with the ready copies sized to buf_12,lauderet,,global route,,,,5 gcell edges at the whole global route; 4 at the last,,,revision_c_top_layout.rst
+revision C top try c5: every steered flip-flop clocked 0.35 ns later,lauderet,,global route,,,,20 gcell edges at the whole global route; 7 at the last,,,revision_c_top_layout.rst
+revision C top try c8: c1 with the SRAM clock trim's slack floor at 0.3 ns,lauderet,,sign-off failed (cells up to 21 um from a tap; SRAM clock pin slew 0.956 ns),0.060 after clock tree (-0.418 placed),,,3 gcell edges at the whole global route; 2 at the last,,,revision_c_top_layout.rst
+revision C top try c10: taps beside the SRAM gaps' removed rows; no clkbuf_1 or clkbuf_2 as an SRAM's far clock buffer,lauderet,,global route,-0.008 after clock tree (-0.470 placed),,,6 gcell edges at the whole global route; 2 at the last,,,revision_c_top_layout.rst
+revision C top try c11: c10 with the insertion aimed at 5.8 ns,lauderet,,sign-off failed (antenna on net3083),-0.243 final (flow); -0.069 flat,,,7 gcell edges at the whole global route; 0 at the last,0 router violations,,revision_c_top_layout.rst
+revision C top try c12: c11 with repeaters at the SRAM pins that break an antenna rule,lauderet,,signed off at 110 MHz (SIGNOFF PASS; 30 passed),1.021 flat,,,7 gcell edges at the whole global route; 0 at the last,0 router violations,,revision_c_top_layout.rst
+revision C top try c12: c11 with repeaters at the SRAM pins that break an antenna rule,lauderet_c,,sign-off open at 125 MHz on the slack check alone,-0.114 (sign-off); -0.243 final (flow),,,7 gcell edges at the whole global route; 0 at the last,0 router violations,,revision_c_top_layout.rst
+revision C top try c13: c12 with nothing held back on met5 at global routing,lauderet_c,,routed; sign-off slack check alone,-0.025 (sign-off; 24 endpoints); 0.006 final (flow); -0.053 flat,,,3 gcell edges at the whole global route; 1 at the last,,,revision_c_top_layout.rst
+revision C top try c14: c13 with the partition row lined up with the router's cells,lauderet_c,,routed; sign-off slack check alone,-0.015 (sign-off; 3 endpoints); 0.022 final (flow); -0.002 flat,,,4 gcell edges at the whole global route; 2 at the last,,,revision_c_top_layout.rst
+revision C top try c15: c14 with the steered flip-flops clocked later on the routed layout (revision C's layout),lauderet_c,21371,routed (flow timing; figures given again by the release 3.0 run),0.062 final (flow); 0.062 flat; 0.092 after clock tree,0.000,,4 gcell edges at the whole global route; 2 at the last,0,,revision_c_top_layout.rst
+release 3.0 first run of 1276617 (outside the folder of the locked limits),lauderet,,stopped during the tops' sign-off (lock check not applicable),,,,,,,release_3_0.rst
+release 3.0 run of 1709a3c,match_partition_c,13799,signed off (SIGNOFF PASS with the release bars; 29 passed),0.202,0.000,0.089,0 gcell edges at the whole global route; 0 at the last,0,168460,release_3_0.rst
+release 3.0 run of 1709a3c,match_partition,13799,signed off (SIGNOFF PASS with the release bars; 29 passed),0.801,0.000,0.089,0 gcell edges at the whole global route; 0 at the last,0,168460,release_3_0.rst
+release 3.0 run of 1709a3c,lauderet_c,21371,signed off (SIGNOFF PASS with the release bars; 31 passed),0.015,0.000,0.052,4 gcell edges at the whole global route; 2 at the last (listed in signoff/pending),0,518278,release_3_0.rst
+release 3.0 run of 1709a3c,lauderet,21371,signed off (SIGNOFF PASS with the release bars; 31 passed),0.860,0.000,0.052,4 gcell edges at the whole global route; 2 at the last (listed in signoff/pending),0,518278,release_3_0.rst
