@@ -9,7 +9,7 @@ This document gives what you see at the ports of ``lauderet`` and ``match_partit
 The function behind them (framing, match rule, merge, candidate word and cycle budget) is in the Lauderet-TF specification, section Function.
 It covers revision B (release 2.0), revision B1 (release 2.1) and revision C (release 3.0).
 B and B1 differ only in CONTROL's mute bit and IDENT's revision field.
-Revision C is a 125 MHz grade of B1's function, and differs from B1 only in IDENT's revision field and in the wait states that its faster ``core_clk`` gives (section Transfers and wait states).
+Revision C is B1's function in two grades, 110 MHz and 125 MHz, and differs from B1 only in IDENT's revision field and, in the 125 MHz grade, in the wait states of its faster ``core_clk`` (section Transfers and wait states).
 
 Top ports
 =========
